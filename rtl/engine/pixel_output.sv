@@ -7,6 +7,7 @@ module pixel_output
 (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      reset_ahead_n,
 
   // Dithered pixels
   input  logic                      in_valid,
@@ -80,15 +81,21 @@ module pixel_output
     if (!reset_n) begin
       read_pointer <= '0;
       count        <= '0;
-      pix_valid    <= 1'b0;
     end else begin
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
       count <= pop ? count_popped : count_kept;
-      if (load) begin
-        pix_valid <= filled;
-      end
+    end
+  end
+
+  // The valid drops one cycle ahead of the engine reset, so that no pixel is
+  // handed over at an edge that resets the engine.
+  always_ff @(posedge clk) begin
+    if (!reset_n || !reset_ahead_n) begin
+      pix_valid <= 1'b0;
+    end else if (load) begin
+      pix_valid <= filled;
     end
   end
 

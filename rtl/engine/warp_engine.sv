@@ -515,6 +515,7 @@ module warp_engine
   pixel_output u_pixel_output (
     .clk            (gated_clk),
     .reset_n        (reset_n),
+    .reset_ahead_n  (rst_n),
     .in_valid       (dither_valid),
     .in_pixel       (dither_pixel),
     .in_first       (dither_flags[1]),
