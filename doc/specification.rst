@@ -394,16 +394,483 @@ no credit.
 8 Clocking, Reset and Modes
 ===========================
 
+8.1 Modes and scan
+------------------
+
 There is one clock, ``clk``. The modes are ``func`` (678 ps) and ``shift``
 (scan shift, 5 ns). ``scan_en`` is held at 0 in ``func`` and timed in
 ``shift``. Every clock gate is a ``clock_gate`` wrapper around an ASAP7
 integrated clock gate whose test enable is ``scan_en``.
 
+Every flop is a scan flop with a synchronous reset. The chains are listed
+below.
+
+======= ================ ================ ========================================
+Level   Chains           Flops per chain  Ports
+======= ================ ================ ========================================
+Top     12               about 2,000      South edge
+Engine  8 in each copy   about 2,720      North edge of the engine, and of the
+                                          top above it
+======= ================ ================ ========================================
+
+The engine chains are cut by x position and start and end on the north edge.
+The top chains are cut into 12 stripes of equal flop count, and each pair of
+chain pins stands near the middle of its stripe.
+
+In ``shift`` every clock gate passes the clock through its test enable, so
+every chain shifts whatever the gate enables hold. The SRAM chip enables are
+held low, so a shift neither reads nor writes the store or the mesh macros.
+
+8.2 Clock gates
+---------------
+
+Each gate enable is the OR of the valid bits of the stages it clocks, those of
+the stage upstream, and the reset both one stage ahead in the reset pipeline
+and at the unit itself, so that a gate opens for the first arrival, stays open
+until the last read has left the SRAM, and passes the edges that a synchronous
+reset needs. The reset one stage ahead alone would close the gate one cycle
+before the last reset edge of the unit, which is the edge that raises a ready
+output again. The gated branches of the top are listed below.
+
+============== ====== ======================================= ===================================
+Branch         Copies Registers and pins clocked              Enable terms
+============== ====== ======================================= ===================================
+Group          4      Hub registers, bank input registers,    Group stages from grant to lane
+                      SRAM clock pins                         launch, fill and request inputs,
+                                                              resets
+Lane           8      Lane stations                           Station valid bits, busy source
+                                                              groups, resets
+Mesh channel   4      Port register, station and queue of     Channel valid bits, port valid,
+                      one mesh channel                        credits in flight, resets
+Engine root    4      Clock pin of one engine                 None at the top
+Trunk          1      Fill port, request and credit           None
+                      stations, reset pipeline
+============== ====== ======================================= ===================================
+
+Inside each engine, the root gate of ``engine_clock_control`` drives every
+register except those of the configuration decoder and the mesh input. Below
+it, each half of a window buffer slot has a write gate of its own. Those gates
+clock only data registers, which have no reset and no valid bit, so their
+enable is the write of that half slot alone.
+
+8.3 Clock tree
+--------------
+
+``clk`` enters at the south centre. An H-tree on M6 and M7, with double width
+and double spacing, carries it to the gates of section 8.2 and to the clock
+pins of the engines. Each engine builds its own tree from its clock pin on the
+south edge, with an insertion delay of at most 280 ps at SS.
+
+The top tree delivers each engine clock pin earlier than the top registers by
+the insertion delay in the engine timing model. Registers on both sides of
+every engine port then stand within 30 ps of each other, which keeps them
+inside the port skew window of sign-off (5% of the period, 34 ps). The port
+registers of the top stand within the same window of the mean arrival, from
+which the port budgets count.
+
+An SRAM input needs 50 ps of hold at every corner. Each SRAM clock pin is
+therefore tapped from the group branch ahead of the bank input registers, so
+the SRAM samples before the register that launches its address and data
+changes. The early clock also helps the read path into the hub, which already
+carries the 218 ps access, and costs setup only on the short path through the
+pin channel. Hold buffers in the pin channel cover what the tap leaves.
+
+8.4 Reset
+---------
+
 ``rst_n`` is a synchronous, active-low reset. The reset pipeline registers it
-at the south edge and delivers it to every group, lane, mesh channel and
-engine through the same number of stages, so every part enters and leaves
-reset in the same cycle. Each gate enable is the OR of the valid bits of the
-stages it clocks, those of the stage upstream and the reset one stage ahead in
-the reset pipeline, so that a gate opens for the first arrival, stays open
-until the last read has left the SRAM, and passes the edges that a
-synchronous reset needs.
+at the south edge and delivers it to every group, lane, mesh channel and engine
+through the same number of stages, so every part enters and leaves reset in the
+same cycle. A reset of one cycle at the port is stretched to two. A gate whose
+enable sees only the reset one stage ahead passes the edges one cycle before
+the unit's reset edges, and without the stretch it would pass none of them.
+
+There is one clock domain, so a reset always covers both levels, and no unit
+can be reset alone. The state after reset is listed below.
+
+================= ===========================================================
+Unit              State after reset
+================= ===========================================================
+Fill port         Input register empty, 2 write credits per group,
+                  ``fill_parity_error`` low
+Groups            Request queues and fill write queues empty
+Lanes, stations   No request, credit or beat in flight
+Mesh channels     Empty, every credit returned
+View store        Contents unchanged
+Engines           Projector state off, settings at their reset values,
+                  frame number 0, no frame in progress, vertex ring empty,
+                  4 credits per group, pixel queue, window buffers and output
+                  buffer empty, reuse tags cleared
+================= ===========================================================
+
+While the logic behind a port is in reset, the port accepts no transfer and
+offers none. ``fill_ready``, ``meshN_ready`` and the engine's ``mesh_ready``
+are low, and ``pixN_valid``, ``req_valid``, ``req_credit`` and the lane valid
+bits are low. Transfers in flight when reset begins are lost. A fill beat that
+was taken before the reset is either written whole or not at all, because one
+grant writes all 16 banks of its group at the same edge. The cycle at which
+each port stops and starts again is given in the interface document.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The die is about 959 um wide and 553 um tall. Its bands are listed below from
+south to north.
+
+================= =========== =================================================
+Band              Height (um) Content
+================= =========== =================================================
+South strip       30          Fill port, fill distribution, mesh port
+                              registers, reset pipeline root, top scan ports
+Lower macro row   166.6       Four groups of 8 macros, read pins facing north
+Hub channel       30          Request queues, arbiter, bank addresses, read
+                              data and window registers, rotate stage, mesh
+                              channel stations
+Upper macro row   166.6       Four groups of 8 macros, read pins facing south
+Return channel    40          Request and credit stations, lane launch and
+                              merge stations, mesh channel queues
+Engine row        113.4       Engines 0 to 3, west to east
+North strip       5.4         Pixel and engine scan ports
+================= =========== =================================================
+
+The die is divided into four columns of 239.76 um, and group g occupies the
+column under engine g. A request from engine g to its own group and the window
+that it returns therefore stay inside one column. The engine row is as tall as
+the engine that synthesis gives (section 9.4), and the rest of the die height
+follows from the macro height and the channels.
+
+9.2 Store groups
+----------------
+
+A ``fakeram7_2048x39`` is 20.3 um wide and 166.6 um tall, and every signal pin
+lies on one long edge on M4. Read data pins fill one end of that edge, write
+data the middle, and address, enables and clock the other end. Each macro row
+of a group holds four pairs of macros. The two macros of a pair are mirrored so
+that their pin edges face one pin channel of 10 um between them, and
+neighbouring pairs stand back to back. A pair with its channel is 50.7 um wide,
+and the four pairs of a row take 202.9 um, centred in the 239.76 um column.
+
+The orientations are listed below. A macro in R0 has its pins on its west edge
+with the read data at its south end.
+
+=============== =========== =========== ======================================
+Row             West macro  East macro  Read data pins
+=============== =========== =========== ======================================
+Upper           MY          R0          South end, next to the hub channel
+Lower           R180        MX          North end, next to the hub channel
+=============== =========== =========== ======================================
+
+The read path carries the SRAM access of 218 ps in its cycle, so the read pins
+face the hub and the read data wires stay under about 190 um. The bank input
+registers sit in the pin channel beside the address pins, at the far end of the
+macro, where a whole cycle is left for the address wires from the hub. The pin
+channel also holds about five hold buffers per SRAM input and the repeaters of
+wires that pass over the macros.
+
+9.3 Routing over the store
+--------------------------
+
+The macros block M1 to M4. Over them, wires run on M5 and M7 vertically and on
+M6 horizontally. The lanes run east to west on M6 over the upper macro row and
+on M4 and M6 in the return channel. Vertical hops between the hub channel and
+the return channel use M7 over the upper macro row, and the fill and mesh wires
+from the south strip use M5 and M7.
+
+Every engine has a lane source in a group on the other half of the die, so the
+cut at the die centre carries all 2,304 lane wires. The horizontal tracks
+across that cut are listed below.
+
+================= ====== =========== ========== ========
+Region            Layer  Height (um) Pitch (um) Tracks
+================= ====== =========== ========== ========
+Upper macro row   M6     166.6       0.064      2,603
+Return channel    M6     40          0.064      625
+Return channel    M4     40          0.048      833
+Total                                           4,061
+================= ====== =========== ========== ========
+
+The lanes take 57% of these tracks before the M6 power straps of the top are
+taken out. The request buses, 18 bits from each engine, and the credit returns
+run in the return channel beside them.
+
+The merge station of a lane sits above its nearer source group, so the beat
+from the farther group crosses the longer wire and then passes only a data
+input of the merge multiplexer. Two lanes have both sources one column away:
+lane 0 of engine 1 (groups 0 and 2) and lane 1 of engine 2 (groups 1 and 3).
+Their merge stations sit above the engine's own column, two hops of about
+240 um. A mesh channel crosses both macro rows with one station in the hub
+channel, two hops of about 200 um.
+
+9.4 Engine row
+--------------
+
+The four engines stand in a row along the north edge, engine N above group N.
+An engine is 228.1 um wide, its column less a channel of 11.7 um, and 113.4 um
+tall, which gives its cells about 64% of the core. The channels between engines
+stay under 12 um. No bus passes through an engine, because the four instances
+must stay identical. The mesh macro, a ``fakeram_256x64`` of 16.7 um by 42 um,
+sits in the north-west corner of the engine in MY, so its pins face the
+configuration decoder and the mesh pins.
+
+9.5 Pins
+--------
+
+Every pin of both levels is on M5. The pins of the top level are listed below
+by edge.
+
+===================== ============================================ ======
+Edge                  Ports                                        Pins
+===================== ============================================ ======
+South, centre         ``clk``, ``rst_n``, ``scan_en``              3
+South, centre         ``fill_*``                                   592
+South, below engine N ``meshN_*``                                  66
+South                 Top chains                                   24
+North, above engine N ``pixN_*``                                   34
+North, above engine N Chains of engine N                           16
+===================== ============================================ ======
+
+The south edge carries 883 pins and the north edge 200. Clock, reset and
+``scan_en`` stand at the centre of the south edge, with the fill port on both
+sides of them at a pitch of 0.144 um, ``fill_data[575:288]`` to the east and
+the rest to the west. Each mesh port enters below the west end of its engine,
+under the engine's own mesh pins. On the north edge each port stands directly
+above the engine pin that it connects to.
+
+The pins of an engine are listed below by edge, from west to east.
+
+====== ============================================= ============ ======
+Edge   Ports                                         x (um)       Pins
+====== ============================================= ============ ======
+South  ``mesh_*``                                    1 to 15      66
+South  ``ret0_*``                                    16 to 106    289
+South  ``rst_n``, ``req_credit``, ``clk``, ``req_*`` 106 to 122   24
+South  ``ret1_*``                                    122 to 212   289
+North  ``pix_*``                                     centre       34
+North  ``scan_en``                                   centre - 9   1
+North  ``scan_in[i]``, ``scan_out[i]``               middle of    16
+                                                     each eighth
+====== ============================================= ============ ======
+
+``clk`` stands at the centre of the south edge (114.048 um). Each valid pin
+stands in the middle of its bus. ``scan_en`` of the engines comes from the
+south centre of the top and is timed in ``shift`` only.
+
+10 Power
+========
+
+10.1 Grid
+---------
+
+The straps of each level are listed below.
+
+====== ========== ======================= ===================================
+Layer  Direction  Engine                  Top
+====== ========== ======================= ===================================
+M1, M2 Horizontal Cell rails              Cell rails
+M5     Vertical   0.12 um every 5.4 um    0.12 um every 5.4 um
+M6     Horizontal 0.288 um every 10.8 um, 0.288 um every 10.8 um
+                  the supply pins
+M7     Vertical   None                    0.288 um every 21.6 um
+M8     Horizontal None                    1.6 um every 50 um
+M9     Vertical   None                    1.6 um every 50 um, bumps
+====== ========== ======================= ===================================
+
+The supply pins of the macros are M4 bars across the macro width, and the M5
+straps above them connect them with M4 to M5 vias. The M7 straps join the M8
+mesh to the M6 straps of the top and to the M6 pins of every engine, wherever
+an engine stands. The grid is fed at bumps on M9, one for each supply every
+50 um.
+
+10.2 Static drop
+----------------
+
+The drop inside an engine adds to the drop of the top grid that feeds its M6
+pins, so the limit of 3% per rail is shared out between the levels. The shares
+are listed below, at the typical supply of 0.7 V.
+
+======= ====== ========= =====================================================
+Level   Share  Drop (mV) Macro power in the analysis
+======= ====== ========= =====================================================
+Engine  1.0%   7         1.5 mW for its ``fakeram_256x64``
+Top     2.0%   14        4 mW for each ``fakeram7_2048x39``, 256 mW in all
+======= ====== ========= =====================================================
+
+The store macros draw about 366 mA per rail, all of it through the two macro
+rows, so the top grid there is the densest.
+
+10.3 Standby
+------------
+
+In standby every projector is blanked or off, no fill arrives and the mesh
+ports carry only configuration beats. The gates that then close are listed
+below.
+
+============== ====== ============================================= =============================================
+Gate           Copies Closes when                                   Stops
+============== ====== ============================================= =============================================
+Engine root    4      State blank or off and the pipeline empty     Every engine register except the
+                                                                    configuration decoder and the mesh input
+Group          4      Queues, stages and upstream inputs empty      Hub, bank input registers, SRAM clocks
+Lane           8      Stations and source groups empty              Lane stations
+Mesh channel   4      Channel and port empty, no credit in flight   Mesh channel, between configuration beats
+============== ====== ============================================= =============================================
+
+Leaf gating alone would leave every buffer and wire of both trees running.
+These 20 gates stop the trees below them as well, which is what brings the
+standby power under its limit (section 11.7).
+
+11 Sizes and Margins
+====================
+
+11.1 Rates
+----------
+
+An engine draws at most 0.5 pixel per cycle, and the sustained workload must
+hold 0.4. Each pixel needs one window per lane, and a window takes a lane for
+two cycles, so a lane takes at most one window every two cycles. Window reuse
+only lowers the request rate, never the rate of filtering. The sizes below are
+set for the peak of 0.5 pixel and 0.5 window per lane per cycle.
+
+11.2 Stations
+-------------
+
+After clock-to-output, setup, uncertainty and OCV, about 450 ps of a cycle are
+left for the wire of one hop. Repeated M4 runs at about 1.00 ps/um with BUFx4
+at SS. For M6 and M7 the delay per um below is scaled from M4 by the square
+root of the wire resistance and capacitance of the platform, which holds for
+repeaters spaced at their optimum.
+
+====== ============ ========== ================== ============ ============
+Layer  r (ohm/um)   c (fF/um)  Delay (ps/um, est) Longest hop  Delay (ps)
+====== ============ ========== ================== ============ ============
+M4     20.3         0.189      1.00               350 um       350
+M6     11.9         0.176      0.74               500 um       370
+M7     12.5         0.147      0.69               500 um       345
+====== ============ ========== ================== ============ ============
+
+Hops of up to 500 um therefore run on M6 or M7 with BUFx8 or stronger, and a
+hop on M4 is at most 350 um. The remaining 80 ps to 105 ps cover the merge
+multiplexer of a lane station and detours around the pin channels.
+
+11.3 Latency
+------------
+
+The hops of the farthest pair, engine 0 and group 3, are listed below with
+their planned lengths, in the cycle order of section 7.2.
+
+============================================== ============ ==========
+Hop                                            Length (um)  Layers
+============================================== ============ ==========
+Request port register to request station       about 415    M6
+Request station to request queue of group 3    about 415    M6, M7
+Grant to bank input register                   about 285    M4 to M7
+SRAM read data to read data register           about 190    M4 to M6
+Rotated window to lane launch                  about 200    M7
+Lane launch to merge station above group 1     about 480    M6
+Merge station to engine 0 input register       about 270    M4, M6
+============================================== ============ ==========
+
+Every hop fits one cycle under section 11.2, so the farthest path takes the 11
+cycles of section 7.2. The limit of 13 cycles leaves two stations in reserve,
+which layout may spend on any bus.
+
+11.4 Credits and queues
+-----------------------
+
+A request leaves the engine port register in cycle 0, is granted in cycle 3 at
+the earliest, and its credit is back in the engine's credit register in cycle
+5, so a credit cannot be spent again before cycle 6. An engine sends at most
+0.5 request per cycle to one group, because only one of its lanes reads that
+group. Over the six cycles of the loop it therefore holds three credits of a
+group at the peak, and the fourth lets each request wait two cycles in the
+arbiter before the rate drops. The queue of an engine in a group has as many
+entries as the engine has credits, so it can never overflow.
+
+The fill port passes a beat to its group in the cycle after it takes it, and
+the grant of the write returns the credit, so the port can spend a credit again
+four cycles after it last did. Two credits therefore let one group take 0.5
+beat per cycle and the four groups together the full beat per cycle of the
+port. The store needs far less. A band of 512 by 2,048 pixels in all 8 views is
+524,288 beats, and a 2560x1600 frame at 0.4 pixel per cycle takes 10.2 million
+cycles, so even a full refill in every frame is about 0.05 beat per cycle. The
+second credit lets a burst into one group run at half the port rate, and the
+write queue of 2 entries holds what the two credits send. When all four engines
+wait on the same group, round robin still gives the fill one grant in five
+(section 7.1).
+
+11.5 Pixel queue, window buffer and output buffer
+-------------------------------------------------
+
+The pixel queue, the window buffer and the output buffer are sized from the
+engine latencies of the interface document (FRONT, window latency and BACK).
+Counting the first request of a pixel as cycle 0, the pixel is admitted in
+cycle -1, when it reserves its queue entry, its output slot and a window slot
+for each new window. Beat 1 of its later window is in the engine input register
+in cycle 12, the pixel leaves the queue for the filters in cycle 13, and
+``pix_valid`` rises in cycle 35. The slot of a window is freed once the next
+new window on its lane has been read by the filter. At the peak that window is
+requested two cycles later, so the slot is held until about cycle 17.
+
+The time for which each resource is held is listed below, with the number in
+use at 0.5 pixel per cycle.
+
+=================== ============= ============ =========== ========
+Resource            Held (cycles) Used at peak At 13-cycle Size
+                                               latency
+=================== ============= ============ =========== ========
+Pixel queue entry   14            7            8           16
+Window slot         about 18      9            10          8
+Output buffer slot  37            18.5         19.5        32
+=================== ============= ============ =========== ========
+
+The 16 queue entries cover 32 cycles, which leaves 18 cycles of waiting in the
+groups before the queue limits the rate. The 32 output slots cover 64 cycles,
+which absorbs 27 cycles of contention or of a transmitter that pulls late. The
+window buffer is the one resource below the peak. Eight slots hold a lane that
+needs a new window for every pixel to about 0.44 window per cycle, still above
+the sustained 0.4, and with window reuse at about five times magnification such
+runs are short.
+
+11.6 Mesh channel
+-----------------
+
+A mesh channel carries no valid and ready pair over its 400 um. It returns
+credits instead, as the request network does. A beat taken at the port reaches
+the queue at the engine end two cycles later, and the credit of a beat that the
+engine takes is back at the port counter three cycles after that. The round
+trip is six cycles, so 6 entries would pass one beat per cycle. The engine
+takes one beat in three cycles at most, because its registered ready rises only
+for a beat that it has already sampled, which is what lets it hold a frame beat
+off. The channel therefore never limits the stream, and its entries take a
+burst of beats from the host at the full rate of the port. The vertices need
+far less. A vertex row of 41 beats takes about 123 cycles at the engine,
+against 327,680 cycles to draw the 64 lines of one cell row of a 2,560-pixel
+frame at 0.5 pixel per cycle.
+
+11.7 Idle budget
+----------------
+
+Standby power counts from the registers that stay clocked, the trunk of the top
+tree with the gate cells, and leakage. The registers that stay clocked are
+listed below, counted from the RTL.
+
+========================================================= =========
+Registers clocked in standby                              Count
+========================================================= =========
+Configuration decoder and root gate control, per engine   about 380
+Fill port                                                 1,239
+Request and credit stations                               272
+Reset pipeline                                            33
+Total                                                     about 3,060
+========================================================= =========
+
+Synthesis gives about 21,750 registers in each engine and about 24,000 at the
+top, about 111,000 in all, so under 3% stay clocked. Leakage at TT is small
+beside clock power. An SLVT scan flop leaks about 23 nW, about 1% of its clock
+pin power when it is clocked at 1.475 GHz, and at most 35% of cells are SLVT.
+Standby power should therefore come to a few percent of the workload power, and
+most of the 15% is margin for the trunk, the gate cells and the mesh channels
+that open for configuration beats. The ratio is measured on the routed design.

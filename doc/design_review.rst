@@ -1,0 +1,147 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst
+.. Design review findings and their fixes
+.. ---------------------------------------------------------------------------
+
+==========================
+Wallowa-GDC Design Review
+==========================
+
+1 First Review
+==============
+
+The plan was reviewed before any design work, in three independent passes that
+had only the requirements and the plan. The passes covered ordinary operation,
+limits, errors and mode changes, and the budgets. Each finding below comes with
+a failing case that was checked against the plan and the kit files, and the
+plan was changed as stated. Sections named in the fix column are those of the
+specification unless another document is named.
+
+The serious findings are listed below.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by             |
++======+==============================================+==========+==========================================+========================+
+| R1   | The projector state resets to off, so the    | Serious  | Every gate enable includes the reset as  | reset_off (in four     |
+|      | engine root gate stays closed through reset. |          | it stands one stage ahead in the reset   | states, and on the     |
+|      | Credits, queue pointers and pix_valid keep   |          | pipeline (specification, section 8.2).   | netlist from random    |
+|      | their power-up values, and a credit counter  |          |                                          | start states),         |
+|      | that starts at 7 sends 7 requests into a     |          |                                          | reset_mid              |
+|      | 4-entry queue. The engine hangs.             |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R2   | Group 3 is idle and its gate is closed when  | Serious  | Each enable also includes the valid bits | gates                  |
+|      | a fill beat for view 3 arrives. The beat is  |          | one stage upstream. The fill port holds  |                        |
+|      | never granted and the next one overwrites    |          | 2 write credits per group and lowers     |                        |
+|      | it. A first request into an idle group is    |          | fill_ready when a beat has none          |                        |
+|      | lost in the same way, and the last read is   |          | (sections 7.3 and 8.2).                  |                        |
+|      | lost when the gate closes between the grant  |          |                                          |                        |
+|      | and the SRAM edge.                           |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R3   | Source x = 0.5 gives origin -1, which reads  | Serious  | The origin is clamped to the configured  | band_edges             |
+|      | column 511. Origin 510 wraps block column    |          | band, taps outside the band fold onto    |                        |
+|      | 128 to 0, and y0 = -1 reads ring row 31. A   |          | its edge pixel, and the view pair is at  |                        |
+|      | view angle of 7.5 pairs view 7 with view 8,  |          | most (6, 7) (sections 4.3 and 4.4).      |                        |
+|      | which truncates to view 0.                   |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R4   | Engine 2 is blanked at row 300 while it      | Serious  | Blank and off take effect at the end of  | blank_on               |
+|      | holds vertex rows 4 to 7. Row 8 cannot be    |          | the frame, vertex beats are accepted and |                        |
+|      | written, mesh_ready stays low and the on     |          | dropped while the projector is not on,   |                        |
+|      | packet behind it never arrives.              |          | and a frame beat clears the ring and the |                        |
+|      |                                              |          | counters (section 5). The interface      |                        |
+|      |                                              |          | document gives the order that the host   |                        |
+|      |                                              |          | uses.                                    |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R5   | pix_ready is low for 200 cycles, as in a     | Serious  | A pixel enters the pipeline only against | panel                  |
+|      | horizontal blanking interval. Credits and    |          | a reserved slot of the 32-entry output   |                        |
+|      | queue entries are freed on arrival and the   |          | buffer (section 6.3).                    |                        |
+|      | lanes cannot stall, so about 100 pixels      |          |                                          |                        |
+|      | arrive for an output buffer of no stated     |          |                                          |                        |
+|      | depth.                                       |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R6   | Engines draw views (0, 1), (2, 3), (4, 5)    | Serious  | Each lane keeps its last window and      | workload, with         |
+|      | and (6, 7). Engine 0 crosses to (1, 2), so   |          | reuses it while view and origin repeat.  | staggered view         |
+|      | group 2 serves three engines at 1.2 windows  |          | At about five times magnification this   | crossings, reporting   |
+|      | per cycle and each gets 0.33 pixel per       |          | removes most requests (section 6.1).     | the slowest engine     |
+|      | cycle. With crossings at x = 640, 1,280 and  |          |                                          |                        |
+|      | 1,920 the slowest engine averages exactly    |          |                                          |                        |
+|      | 0.400 before any other loss.                 |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R7   | Sign-off times an inserted enable in some    | Serious  | scan_en is held at 0 in func and timed   | signoff --early on     |
+|      | mode. In func the scan_en tree from the      |          | in shift with the scan budget of 2.0 ns  | both levels in both    |
+|      | south strip to the engines (about 875 um and |          | (section 8.1).                           | modes                  |
+|      | 20,000 loads) needs about 710 ps against 658 |          |                                          |                        |
+|      | ps. An ICG whose test enable is held at 1    |          |                                          |                        |
+|      | passes no clock edge in the timer, so hold   |          |                                          |                        |
+|      | in shift would go unrepaired.                |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+
+The minor findings are listed below.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by             |
++======+==============================================+==========+==========================================+========================+
+| R8   | Repeated M4 runs at about 1.00 ps/um with    | Minor    | Hops of 500 um run only on M6 or M7 with | Placed timing of the   |
+|      | BUFx4 at SS, so a hop of 500 um needs about  |          | BUFx8 or stronger, hops on M4 are at     | lane and request paths |
+|      | 500 ps against about 450 ps left after       |          | most 350 um, and the bus table names the |                        |
+|      | clock-to-output, setup, uncertainty and OCV. |          | repeater of each bus (section 11.2).     |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R9   | The registers and multiplexers of the top    | Minor    | The planned 36,000 stays the synthesized | Cell count of the      |
+|      | come to about 37,000 synthesized cells, with |          | count and layout buffers are counted     | first synthesis and    |
+|      | about 10,000 lane repeaters and 3,400 SRAM   |          | apart. The top has 12 chains, and the    | the scan stitch report |
+|      | hold buffers still to come. Eight top chains |          | pin channels leave room for hold buffers |                        |
+|      | would hold about 2,700 flops each.           |          | (sections 8.1 and 9.2).                  |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R10  | About 14,400 sinks at the clock-slew limit   | Minor    | The engine insertion delay is budgeted   | Flat timing and the    |
+|      | of 60 ps need a root gate, four buffer       |          | at 280 ps, and the top is balanced       | clock check at both    |
+|      | levels and a leaf gate, about 270 ps at SS.  |          | against the engine timing model (section | levels                 |
+|      | A top balanced to 180 ps misses the port     |          | 8.3).                                    |                        |
+|      | skew window of 34 ps by about 90 ps.         |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R11  | M6 and M8 are both horizontal, so via stacks | Minor    | Narrow vertical M7 straps at a coarse    | signoff grid and IR    |
+|      | form only where straps happen to overlap,    |          | pitch cross the engine M6 pins (section  | checks at the top      |
+|      | and a misaligned engine gets no connection.  |          | 10.1).                                   |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R12  | With strict priority for fill, a refill of   | Minor    | Fill is a fifth requester of the round-  | fill_burst             |
+|      | one block row (128 beats) stops every read   |          | robin arbiter and holds 2 write credits  |                        |
+|      | from that group for 128 cycles.              |          | per group (section 7.1).                 |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R13  | Switching lane 0 of engine 0 from group 2    | Minor    | No change. With window reuse a lane      | workload, whose rate   |
+|      | (11 cycles) to group 0 (about 9 cycles)      |          | drains only at a view crossing, about    | includes the drains    |
+|      | could start 2 cycles before the full drain   |          | three times a line, and a rule tied to   |                        |
+|      | ends.                                        |          | measured latencies would break when a    |                        |
+|      |                                              |          | station is added. Every pair now has the |                        |
+|      |                                              |          | same stages (section 7.2), so the early  |                        |
+|      |                                              |          | start would gain nothing.                |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+
+2 Second Review
+===============
+
+A later review of the plan found the cases below, and the plan was changed as
+stated.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by             |
++======+==============================================+==========+==========================================+========================+
+| R14  | Returned windows had nowhere to wait. A      | Serious  | Each lane has a window buffer of 8       | lane_skew              |
+|      | window could arrive on a lane while a queued |          | slots. A request reserves a slot, and    |                        |
+|      | pixel still needed the window before it in   |          | the slot is freed only after a later     |                        |
+|      | the same place, and overwrite it.            |          | window on the lane has been filtered     |                        |
+|      |                                              |          | (section 6.2).                           |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R15  | The next frame beat could arrive while the   | Serious  | A frame beat waits, with mesh_ready low, | frame_change           |
+|      | last lines of a frame were still in the      |          | until the frame in progress has left the |                        |
+|      | pipeline, and clear the vertex ring and the  |          | pixel port. Pending settings load at the |                        |
+|      | counters under them.                         |          | frame beat (section 5.1).                |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R16  | A fill beat could be overtaken by a later    | Serious  | A request that leaves its port register  | fill_visibility        |
+|      | read of the same block, and no time was      |          | 13 cycles (T_vis) or more after the fill |                        |
+|      | given after which a read returns the new     |          | handshake returns the new data. The      |                        |
+|      | data.                                        |          | bound is given in the interface          |                        |
+|      |                                              |          | document, section 7.1.                   |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R17  | The window kept for reuse survived a frame   | Serious  | The reuse tags of both lanes are cleared | frame_change           |
+|      | change. The first pixel of a new frame could |          | at every frame beat (section 6.1).       |                        |
+|      | reuse a window read before the store was     |          |                                          |                        |
+|      | refilled.                                    |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
