@@ -1,0 +1,74 @@
+# ---------------------------------------------------------------------------
+# wallowa.toml
+# Sign-off configuration of the top level
+# ---------------------------------------------------------------------------
+include  = "signoff/wallowa.limits.toml"
+design   = "designs/wallowa.json"
+patience = 3
+
+[files]
+synth = "build/flow/wallowa/synth/wallowa.v"
+def   = "build/flow/wallowa/placed.def"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name  = "warp_engine"
+lef   = "build/warp_engine/views/warp_engine.lef"
+lib   = { slow = "build/warp_engine/views/warp_engine_slow.lib", fast = "build/warp_engine/views/warp_engine_fast.lib", typical = "build/warp_engine/views/warp_engine_typical.lib" }
+
+# Port budgets of this level
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.240]
+output_ns = [0.0, 0.240]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "mesh*"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.340]
+driver = "BUFx2_ASAP7_75t_R"
+[[timing.port]]
+name = "pix*"
+modes = ["shift"]
+input_ns = [0.0, 0.240]
+output_ns = [0.0, 0.240]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wallowa.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wallowa.shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched in layout"
