@@ -7,6 +7,7 @@ module mesh_store
 (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
 
   // Frame
   input  logic        frame_start,
@@ -108,7 +109,7 @@ module mesh_store
 
   sram_256x64 u_ring (
     .clk          (clk),
-    .chip_enable  (read_valid | hold_valid),
+    .chip_enable  ((read_valid | hold_valid) & ~scan_en),
     .write_enable (writing),
     .address      (read_valid ? read_address : hold_address),
     .write_data   (hold_data),

@@ -118,6 +118,7 @@ module warp_engine
   mesh_store u_mesh_store (
     .clk               (gated_clk),
     .reset_n           (reset_n),
+    .scan_en           (scan_en),
     .frame_start       (frame_start),
     .vertex_columns    (vertex_columns),
     .vertex_rows       (vertex_rows),
