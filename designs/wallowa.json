@@ -50,6 +50,7 @@
     "top": "wallowa_tb",
     "files": [
       "model/wallowa_model_pkg.sv",
+      "tb/wallowa_tb_pkg.sv",
       "tb/wallowa_tb.sv"
     ],
     "inc": [],

@@ -50,6 +50,7 @@
       "rtl/top/return_lane.sv",
       "rtl/top/wallowa.sv",
       "model/wallowa_model_pkg.sv",
+      "tb/wallowa_tb_pkg.sv",
       "tb/wallowa_tb.sv"
     ],
     "inc": [],
