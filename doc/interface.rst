@@ -120,14 +120,17 @@ their valid outputs never wait for ready.
 
 ``fill_addr`` is the block address of section 2.5, so bits 11:10 name the group
 and bit 12 the view slot. The beat is taken into the fill input register and
-passed on to the write queue of its group when the port holds a write credit
-for that group. ``fill_ready`` is low while the input register holds a beat
-whose group has no credit. Without contention, a beat taken in cycle p (the
-cycle in which ``fill_valid`` and ``fill_ready`` are both high) is granted in
-cycle p + 4 and written into the macros at the edge that ends cycle p + 5. The
-grant returns the write credit, which the port can spend again four cycles
-after it spent it. One group therefore takes at most 0.5 beat per cycle, and
-the four groups together one beat per cycle.
+passed on, through the fill station under its group, to the write queue of
+that group when the port holds a write credit for the group. ``fill_ready`` is
+low while the input register holds a beat whose group has no credit. Without
+contention, a beat taken in cycle p (the cycle in which ``fill_valid`` and
+``fill_ready`` are both high) is granted in cycle p + 4 and written into the
+macros at the edge that ends cycle p + 5. The grant returns the write credit
+through the same station, and the port can spend it again five cycles after it
+spent it. One group therefore takes at most two beats in five cycles (0.4 beat
+per cycle). Without contention the port takes one beat per cycle as long as no
+group receives more than two of any five consecutive beats, which holds for
+beats spread evenly over three or four groups.
 
 ``fill_parity_error`` is a sticky flag. It rises when the parity check of any
 store read fails (section 2.2) and falls only in reset. The flag is high from

@@ -387,9 +387,13 @@ contention is 11 cycles everywhere, against the limit of 13.
 
 A fill beat is taken into the fill input register when ``fill_valid`` and
 ``fill_ready`` are both high at a clock edge. The port holds two write credits
-per group and spends one when it passes a beat to that group's write queue.
-``fill_ready`` is low while the input register holds a beat whose group has
-no credit.
+per group and spends one when it passes a beat to that group's fill station,
+which writes it into the group's write queue in the next cycle. There is one
+station per group, in the south strip under the group's column, and the grant
+of the write returns the credit through it. ``fill_ready`` is low while the
+input register holds a beat whose group has no credit. The input register
+loads ``fill_addr`` and ``fill_data`` in every cycle in which it holds no
+waiting beat, so ``fill_valid`` drives only the control registers of the port.
 
 8 Clocking, Reset and Modes
 ===========================
@@ -443,9 +447,15 @@ Lane           8      Lane stations                           Station valid bits
 Mesh channel   4      Port register, station and queue of     Channel valid bits, port valid,
                       one mesh channel                        credits in flight, resets
 Engine root    4      Clock pin of one engine                 None at the top
-Trunk          1      Fill port, request and credit           None
-                      stations, reset pipeline
+Fill station   4      Word and data registers of one fill     Beat passing to the group
+                      station
+Trunk          1      Rest of the fill port, request and      None
+                      credit stations, reset pipeline
 ============== ====== ======================================= ===================================
+
+A fill station gate clocks only data registers, which have no reset, so its
+enable is the beat passing to its group alone. The valid bit of the station
+stays on the trunk.
 
 Inside each engine, the root gate of ``engine_clock_control`` drives every
 register except those of the configuration decoder and the mesh input. Below
@@ -523,8 +533,9 @@ south to north.
 ================= =========== =================================================
 Band              Height (um) Content
 ================= =========== =================================================
-South strip       30          Fill port, fill distribution, mesh port
-                              registers, reset pipeline root, top scan ports
+South strip       30          Fill port, a fill station under each group,
+                              mesh port registers, reset pipeline root, top
+                              scan ports
 Lower macro row   166.6       Four groups of 8 macros, read pins facing north
 Hub channel       30          Request queues, arbiter, bank addresses, read
                               data and window registers, rotate stage, mesh
@@ -716,10 +727,11 @@ Engine root    4      State blank or off and the pipeline empty     Every engine
 Group          4      Queues, stages and upstream inputs empty      Hub, bank input registers, SRAM clocks
 Lane           8      Stations and source groups empty              Lane stations
 Mesh channel   4      Channel and port empty, no credit in flight   Mesh channel, between configuration beats
+Fill station   4      No fill beat for its group                    Word and data of the station
 ============== ====== ============================================= =============================================
 
 Leaf gating alone would leave every buffer and wire of both trees running.
-These 20 gates stop the trees below them as well, which is what brings the
+These 24 gates stop the trees below them as well, which is what brings the
 standby power under its limit (section 11.7).
 
 11 Sizes and Margins
@@ -789,17 +801,25 @@ group at the peak, and the fourth lets each request wait two cycles in the
 arbiter before the rate drops. The queue of an engine in a group has as many
 entries as the engine has credits, so it can never overflow.
 
-The fill port passes a beat to its group in the cycle after it takes it, and
-the grant of the write returns the credit, so the port can spend a credit again
-four cycles after it last did. Two credits therefore let one group take 0.5
-beat per cycle and the four groups together the full beat per cycle of the
-port. The store needs far less. A band of 512 by 2,048 pixels in all 8 views is
+The fill port passes a beat to the station of its group in the cycle after it
+takes it, and the beat is in the write queue one cycle later. The grant of the
+write returns the credit through the same station. The hub of an outer group
+is about 550 um from the port counters, where a credit pulse still has to pass
+the adder and the ready logic, so the station registers the credit once more on
+its way back. A credit spent in cycle t is therefore back in the counter in
+cycle t + 5 at the earliest, and two credits let one group take 0.4 beat per
+cycle. The four groups together take the full beat per cycle of the port, as
+long as no group receives more than two of any five consecutive beats.
+
+The store needs far less. A band of 512 by 2,048 pixels in all 8 views is
 524,288 beats, and a 2560x1600 frame at 0.4 pixel per cycle takes 10.2 million
 cycles, so even a full refill in every frame is about 0.05 beat per cycle. The
-second credit lets a burst into one group run at half the port rate, and the
-write queue of 2 entries holds what the two credits send. When all four engines
-wait on the same group, round robin still gives the fill one grant in five
-(section 7.1).
+second credit lets a burst into one group run at 0.4 of the port rate, and the
+write queue of 2 entries holds what the two credits send. Half the port rate
+for one group would need a third credit (0.5 x 5 = 2.5, rounded up), and with
+it a third entry in every write queue, 624 more registers per group. When all
+four engines wait on the same group, round robin still gives the fill one grant
+in five (section 7.1).
 
 11.5 Pixel queue, window buffer and output buffer
 -------------------------------------------------
@@ -861,14 +881,14 @@ listed below, counted from the RTL.
 Registers clocked in standby                              Count
 ========================================================= =========
 Configuration decoder and root gate control, per engine   about 380
-Fill port                                                 1,239
+Fill port, except the word and data of the stations       609
 Request and credit stations                               272
 Reset pipeline                                            33
-Total                                                     about 3,060
+Total                                                     about 2,430
 ========================================================= =========
 
-Synthesis gives about 21,750 registers in each engine and about 24,000 at the
-top, about 111,000 in all, so under 3% stay clocked. Leakage at TT is small
+Synthesis gives about 21,750 registers in each engine and about 25,900 at the
+top, about 113,000 in all, so under 3% stay clocked. Leakage at TT is small
 beside clock power. An SLVT scan flop leaks about 23 nW, about 1% of its clock
 pin power when it is clocked at 1.475 GHz, and at most 35% of cells are SLVT.
 Standby power should therefore come to a few percent of the workload power, and

@@ -88,8 +88,8 @@ module wallowa
 
   // Fill distribution
   logic [GROUPS-1:0]                              group_fill_valid;
-  logic [WORD_ADDR_BITS-1:0]                      group_fill_word;
-  logic [BANKS*WORD_BITS-1:0]                     group_fill_data;
+  logic [GROUPS-1:0][WORD_ADDR_BITS-1:0]          group_fill_word;
+  logic [GROUPS-1:0][BANKS*WORD_BITS-1:0]         group_fill_data;
   logic [GROUPS-1:0]                              group_fill_credit;
   logic [GROUPS-1:0]                              group_parity_error;
 
@@ -181,8 +181,8 @@ module wallowa
     .req_y         (group_req_y[0]),
     .credit        (group_credit[0]),
     .fill_valid    (group_fill_valid[0]),
-    .fill_word     (group_fill_word),
-    .fill_data     (group_fill_data),
+    .fill_word     (group_fill_word[0]),
+    .fill_data     (group_fill_data[0]),
     .fill_credit   (group_fill_credit[0]),
     .launch_valid  (group_launch_valid[0]),
     .launch_data   (group_launch_data[0]),
@@ -203,8 +203,8 @@ module wallowa
     .req_y         (group_req_y[1]),
     .credit        (group_credit[1]),
     .fill_valid    (group_fill_valid[1]),
-    .fill_word     (group_fill_word),
-    .fill_data     (group_fill_data),
+    .fill_word     (group_fill_word[1]),
+    .fill_data     (group_fill_data[1]),
     .fill_credit   (group_fill_credit[1]),
     .launch_valid  (group_launch_valid[1]),
     .launch_data   (group_launch_data[1]),
@@ -225,8 +225,8 @@ module wallowa
     .req_y         (group_req_y[2]),
     .credit        (group_credit[2]),
     .fill_valid    (group_fill_valid[2]),
-    .fill_word     (group_fill_word),
-    .fill_data     (group_fill_data),
+    .fill_word     (group_fill_word[2]),
+    .fill_data     (group_fill_data[2]),
     .fill_credit   (group_fill_credit[2]),
     .launch_valid  (group_launch_valid[2]),
     .launch_data   (group_launch_data[2]),
@@ -247,8 +247,8 @@ module wallowa
     .req_y         (group_req_y[3]),
     .credit        (group_credit[3]),
     .fill_valid    (group_fill_valid[3]),
-    .fill_word     (group_fill_word),
-    .fill_data     (group_fill_data),
+    .fill_word     (group_fill_word[3]),
+    .fill_data     (group_fill_data[3]),
     .fill_credit   (group_fill_credit[3]),
     .launch_valid  (group_launch_valid[3]),
     .launch_data   (group_launch_data[3]),
