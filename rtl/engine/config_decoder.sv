@@ -237,8 +237,13 @@ module config_decoder
         pending_x_limit <= 9'(beat[9:0] - 10'd4);
         pending_y_limit <= 11'(beat[21:10] - 12'd4);
       end
-      if (take_matrix) begin
-        pending_matrix[36*beat[1:0] +: 36] <= beat[37:2];
+      // Rows are written through constant slices. A variable part-select here
+      // becomes a select with a negative base in the Verilog that Yosys
+      // writes, and Verilator evaluates that select as out of range.
+      for (int row = 0; row < 3; row++) begin
+        if (take_matrix && beat[1:0] == 2'(row)) begin
+          pending_matrix[36*row +: 36] <= beat[37:2];
+        end
       end
       if (take_dither) begin
         pending_dither <= beat[0];
