@@ -331,8 +331,12 @@ arrived, so windows on a lane arrive in request order.
 Each lane has a window buffer of ``WINDOW_SLOTS`` = 8 slots. A request
 reserves the next slot of its lane, the returning beats are written into it,
 and the slot is freed when a later pixel that uses a new window on that lane
-has been filtered. No window is overwritten while a queued pixel still needs
-it, whatever the order and delay of the returns.
+has been filtered. A request for a new window waits while every slot of its
+lane is held, and a reused window needs no slot. No window is therefore
+overwritten while a queued pixel still needs it, whatever the order and delay
+of the returns. With four credits per group at most seven windows are in
+flight on one lane, so together with the window in use all eight slots can be
+held, and the wait is a normal event under contention.
 
 6.3 Pixel queue and output buffer
 ---------------------------------
@@ -394,6 +398,45 @@ of the write returns the credit through it. ``fill_ready`` is low while the
 input register holds a beat whose group has no credit. The input register
 loads ``fill_addr`` and ``fill_data`` in every cycle in which it holds no
 waiting beat, so ``fill_valid`` drives only the control registers of the port.
+
+7.4 Protocol rules
+------------------
+
+The request, credit and lane protocol was model-checked before its RTL was
+written, with one model of its messages and one of the group pipeline cycle
+by cycle (``model/murphi``, run by ``make model``). Both found no error and no
+deadlock under the rules below, and each of the t + 1 rule, the drain before a
+lane changes group and the wait for a free window slot was needed: a model
+without it reported two beats in one launch register, two beats in one merge
+station, or a slot overwritten while a queued pixel needed it.
+
+The rules that the models fixed, and that the RTL follows, are listed below.
+
+==== ==========================================================================
+Rule Statement
+==== ==========================================================================
+P1   The round-robin pointer rests on the last requester granted. The search
+     starts at the next one in the order engine 0 to engine 3, then fill, and
+     skips requesters that are empty or not eligible. After reset it rests on
+     fill.
+P2   The t + 1 rule applies to engines only. Fill writes use no lane, so the
+     fill queue may be granted in consecutive cycles.
+P3   A request in the queue input register (cycle 2) can be granted in cycle 3.
+P4   A window has arrived when its beat 1 is in the engine input register. The
+     lane may request from another group from the next cycle on.
+P5   A reused window is always the newest window requested on its lane.
+P6   Beat 0 goes from the rotate register to the launch register of its engine
+     lane, and beat 1 waits one cycle in a hold register of the group.
+P7   A fill write passes the grant, bank input and SRAM stages like a read, so
+     a window sees every fill beat that its group granted before it and none
+     granted after. The visibility bound T_vis of the interface document
+     follows from this order and the depth of the write queue.
+==== ==========================================================================
+
+The models leave out reset, clock gating, the frame beat that clears the reuse
+tags, data values and lane 1, and the message model runs at two credits, two
+queue entries, two window slots and three queued pixels, the smallest sizes at
+which the collisions above occur.
 
 8 Clocking, Reset and Modes
 ===========================
