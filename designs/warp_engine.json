@@ -3,7 +3,6 @@
   "files": [
     "rtl/common/wallowa_pkg.sv",
     "rtl/common/clock_gate.sv",
-    "rtl/common/sram_2048x39.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/engine/kernel_table.sv",
     "rtl/engine/horizontal_filter.sv",
@@ -37,6 +36,7 @@
   "bench": {
     "top": "wallowa_tb",
     "files": [
+      "rtl/common/sram_2048x39.sv",
       "rtl/top/reset_pipeline.sv",
       "rtl/top/fill_port.sv",
       "rtl/top/mesh_channel.sv",

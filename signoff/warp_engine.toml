@@ -12,6 +12,10 @@ def   = "build/flow/warp_engine/placed.def"
 [[macro]]
 name = "fakeram_256x64"
 
+# View store banks of the top, simulated around the engine by the bench
+[[macro]]
+name = "fakeram7_2048x39"
+
 # Port budgets of this level
 [[timing.port]]
 name = "ret*"
