@@ -1,0 +1,7 @@
+# -----------------------------------------------------------------------------
+# bus_layers.tcl
+# Router layer range for the top's bus nets
+# -----------------------------------------------------------------------------
+# laypnr keeps a net's range in the database, prices the net's estimate on
+# those layers, routes it there and hands the range on to buffers added later.
+set_net_routing -layers $::env(BUS_LAYERS) $::bus_nets
