@@ -19,10 +19,11 @@ export CORNERS      = slow fast
 MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # The SRAM has a typical view only, which both corners read.
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
-export ADDITIONAL_LIBS = $(MACRO_LIB)
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)
+export ADDITIONAL_LIBS   = $(MACRO_LIB)
+export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -53,3 +54,28 @@ export MAX_ROUTING_LAYER   = M6
 export PLACE_DENSITY         = 0.72
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(COMMON_FLOW)/place_repair.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Timing is repaired in POST_CTS_TCL, once the SDC has been read again on the
+# built tree.
+export LAYER_PARASITICS_FILE  = $(COMMON_FLOW)/wire_rc.tcl
+export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(COMMON_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The tree is built of SLVT buffers. With RVT ones it took 350 ps at SS, over
+# the engine's budget of 280 ps, and the SS to FF scaling of RVT and SLVT
+# cells on one path moved the branches apart at FF.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+
+# Flat timing at the top reads hold inside the engine a few ps worse than
+# the engine alone, so hold is repaired with 5 ps in hand.
+export HOLD_SLACK_MARGIN = 5
+export PORT_BUFFER_CELL  = BUFx2_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/report_layout.tcl
