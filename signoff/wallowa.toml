@@ -18,8 +18,8 @@ name = "fakeram_256x64"
 
 [[macro]]
 name  = "warp_engine"
-lef   = "build/warp_engine/views/warp_engine.lef"
-lib   = { slow = "build/warp_engine/views/warp_engine_slow.lib", fast = "build/warp_engine/views/warp_engine_fast.lib", typical = "build/warp_engine/views/warp_engine_typical.lib" }
+lef   = "build/flow/warp_engine/views/warp_engine.lef"
+lib   = { slow = "build/flow/warp_engine/views/warp_engine_slow.lib", fast = "build/flow/warp_engine/views/warp_engine_fast.lib", typical = "build/flow/warp_engine/views/warp_engine_typical.lib" }
 
 # Port budgets of this level
 [[timing.port]]

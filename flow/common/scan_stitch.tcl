@@ -4,11 +4,20 @@
 # -----------------------------------------------------------------------------
 # The flops are cut by x into SCAN_CHAINS chains of equal length, one for each
 # scan_in and scan_out pair. Each chain snakes through columns of its stripe,
-# starting and ending at the north edge, where its pins are. Falling-edge flops
-# go first in a chain, so that no bit is passed on twice in a cycle.
+# starting and ending at the edge that holds its pins, SCAN_PIN_EDGE (north
+# unless set). Falling-edge flops go first in a chain, so that no bit is
+# passed on twice in a cycle.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
+
+set pin_edge north
+if {[info exists ::env(SCAN_PIN_EDGE)] && $::env(SCAN_PIN_EDGE) ne ""} {
+  set pin_edge $::env(SCAN_PIN_EDGE)
+}
+if {$pin_edge ni {north south}} {
+  error "scan_stitch: SCAN_PIN_EDGE is $pin_edge, not north or south"
+}
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -100,7 +109,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set x_max  [lindex $stripe end 1]
 
   # Columns about sqrt(3 A / N) wide keep the hops shortest; their count is
-  # even, so that the chain ends at the north edge where it began.
+  # even, so that the chain ends at the edge where it began.
   set y_span  [expr {[[$block getCoreArea] dy] / double($dbu)}]
   set width   [expr {max($x_max - $x_min, 0.1)}]
   set column  [expr {sqrt(3.0 * $width * $y_span / [llength $stripe])}]
@@ -110,7 +119,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach flop $stripe {
     lassign $flop inst x y falling
     set index [expr {min($columns - 1, int(($x - $x_min) / $width * $columns))}]
-    set along [expr {$index % 2 ? $y : -$y}]
+    set along [expr {($index % 2) == ($pin_edge eq "north") ? $y : -$y}]
     lappend keyed [list [expr {!$falling}] $index $along $inst $x $y]
   }
   set keyed [lsort -real -index 2 $keyed]
@@ -120,7 +129,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set net    [port_net $block "scan_in\[$chain\]"]
   set wire   0.0
   set last_x [expr {($x_min + $x_max) / 2.0}]
-  set last_y [expr {[[$block getDieArea] yMax] / double($dbu)}]
+  set last_y [expr {$pin_edge eq "north" ? [[$block getDieArea] yMax] / double($dbu) : 0.0}]
   set length 0
   foreach entry $keyed {
     lassign $entry rising index along inst x y
@@ -137,4 +146,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
-puts "scan_stitch: $total flops in $chains chains"
+puts "scan_stitch: $total flops in $chains chains from the $pin_edge edge"

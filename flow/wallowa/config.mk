@@ -1,0 +1,71 @@
+# -----------------------------------------------------------------------------
+# config.mk
+# Top level layout settings
+# -----------------------------------------------------------------------------
+export DESIGN_NAME     = wallowa
+export DESIGN_NICKNAME = wallowa
+export PLATFORM        = asap7
+
+COMMON_FLOW  = $(DESIGN_DIR)/../common
+ENGINE_VIEWS ?= $(WORK_HOME)/../warp_engine/views
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+
+# The SRAM has a typical view only, which both corners read. The engine
+# brings a view of its own for each corner.
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(ENGINE_VIEWS)/warp_engine_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(ENGINE_VIEWS)/warp_engine_fast.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(ENGINE_VIEWS)/warp_engine_slow.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(ENGINE_VIEWS)/warp_engine.lef
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Band heights from south to north, in um. The engine row takes the engine's
+# own height, and the die is four columns of one engine and one channel.
+export TOP_CORE_MARGIN    = 1.08
+export SOUTH_STRIP        = 30
+export HUB_CHANNEL        = 30
+export RETURN_CHANNEL     = 40
+export NORTH_STRIP        = 5.4
+export PIN_CHANNEL        = 10
+export ENGINE_CHANNEL_MAX = 12
+
+export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/floorplan.tcl
+export FOOTPRINT_TCL       = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export PRE_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/place_start.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_global.tcl
+export POST_RESIZE_TCL       = $(DESIGN_DIR)/place_repair.tcl
+
+# The top's own chains have their pins on the south edge.
+export SCAN_CHAINS   = 12
+export SCAN_PIN_EDGE = south
+
+# Hops longer than 350 um, the most that the bus plan allows on M4, run on
+# M6 and M7 with repeaters. Shorter wires keep every layer, so that the
+# channels keep their lower layers for them.
+export BUS_LAYERS     = M6-M7
+export BUS_MIN_LENGTH = 350
+export BUS_LAYERS_TCL = $(DESIGN_DIR)/../../tools/bus_layers.tcl
