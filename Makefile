@@ -176,6 +176,15 @@ picture-%: $(BUILD)/%/place.done
 	IMAGE_FILE=$(BUILD)/$*/placed.png \
 	openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
+# The README's picture, from the placed top at a small size
+readme-picture: $(BUILD)/wallowa/place.done
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 \
+	LEF_FILES="$(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)" \
+	DEF_FILE=$(BUILD)/wallowa/placed.def \
+	IMAGE_FILE=doc/images/wallowa_placed.png \
+	openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/wallowa/readme_picture.log 2>&1
+
 model:
 	model/murphi/run.sh
 
@@ -202,7 +211,7 @@ check-floorplan-top:    check-floorplan-wallowa
 clean-%:
 	rm -rf $(BUILD)/$*
 
-.PHONY: FORCE model synth-engine synth-top floorplan-engine floorplan-top place-engine \
+.PHONY: FORCE model readme-picture synth-engine synth-top floorplan-engine floorplan-top place-engine \
         place-top early-engine early-top picture-engine picture-top \
         check-floorplan-engine check-floorplan-top test-check-floorplan
 

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# -----------------------------------------------------------------------------
+# own_check.sh
+# Runs a project check against its open-item row
+# -----------------------------------------------------------------------------
+# Usage: scripts/own_check.sh KEY COMMAND [ARGUMENTS...]
+# A failing check passes CI only while signoff/pending holds a row KEY, and a
+# row whose check passes must be removed, as for the sign-off command's rows.
+set -uo pipefail
+
+key="$1"
+shift
+pending="$(dirname "$0")/../signoff/pending"
+
+listed=""
+if [ -f "$pending" ]; then
+  listed="$(awk -v key="$key" '$1 == key { $1 = ""; sub(/^ +/, ""); print }' "$pending")"
+fi
+
+"$@"
+status=$?
+
+if [ "$status" -eq 0 ] && [ -n "$listed" ]; then
+  echo "CHECK $key PASS, but signoff/pending still lists it: remove the row"
+  exit 1
+fi
+if [ "$status" -eq 0 ]; then
+  echo "CHECK $key PASS"
+  exit 0
+fi
+if [ -n "$listed" ]; then
+  echo "CHECK $key OPEN (listed in signoff/pending: $listed)"
+  exit 0
+fi
+echo "CHECK $key FAIL (exit $status, not listed in signoff/pending)"
+exit 1
