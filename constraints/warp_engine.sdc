@@ -76,35 +76,41 @@ set_load 10 [all_outputs]
 #   scan (func)    top scan port                          300      378
 #   scan (shift)   top scan port                         2200     2800
 #   scan_en        top enable tree (shift only)          3000     2000
+#
+# Inputs that a register of the top drives keep 25 ps of outside delay for
+# hold. That register's clock to QN is at least 33.7 ps at FF (SDFHx1 and
+# DFFHQNx1, smallest load and slew), and an inverter and the wire follow it,
+# so the engine's input registers need not carry the hold margin that the
+# spread between early and late clock arrival asks for.
 
 source /opt/signoff/sdc.tcl
 set clock_reference [at_mean_arrival clk]
 
-#   Bus           Direction  Outside  Ports
+#   Bus           Direction  Outside  Minimum  Ports
 set port_budgets {
-  ret0          input      518      {ret0_valid ret0_data[*]}
-  ret1          input      518      {ret1_valid ret1_data[*]}
-  req_credit    input      518      {req_credit[*]}
-  mesh          input      518      {mesh_valid mesh_data[*]}
-  rst_n         input      518      {rst_n}
-  req           output     478      {req_valid req_group[*] req_view_slot req_x[*] req_y[*]}
-  mesh_ready    output     478      {mesh_ready}
-  pix_ready     input      300      {pix_ready}
-  pix           output     300      {pix_valid pix_data[*] pix_sof pix_eol}
+  ret0          input      518      25       {ret0_valid ret0_data[*]}
+  ret1          input      518      25       {ret1_valid ret1_data[*]}
+  req_credit    input      518      25       {req_credit[*]}
+  mesh          input      518      25       {mesh_valid mesh_data[*]}
+  rst_n         input      518      25       {rst_n}
+  req           output     478      0        {req_valid req_group[*] req_view_slot req_x[*] req_y[*]}
+  mesh_ready    output     478      0        {mesh_ready}
+  pix_ready     input      300      0        {pix_ready}
+  pix           output     300      0        {pix_valid pix_data[*] pix_sof pix_eol}
 }
 
 if {$sdc_mode eq "shift"} {
   lappend port_budgets \
-    scan_en     input      3000     {scan_en} \
-    scan_in     input      2200     {scan_in[*]} \
-    scan_out    output     2200     {scan_out[*]}
+    scan_en     input      3000     0        {scan_en} \
+    scan_in     input      2200     0        {scan_in[*]} \
+    scan_out    output     2200     0        {scan_out[*]}
 } else {
   lappend port_budgets \
-    scan_in     input      300      {scan_in[*]} \
-    scan_out    output     300      {scan_out[*]}
+    scan_in     input      300      0        {scan_in[*]} \
+    scan_out    output     300      0        {scan_out[*]}
 }
 
-foreach {bus direction outside ports} $port_budgets {
+foreach {bus direction outside minimum ports} $port_budgets {
   set_${direction}_delay {*}$clock_reference -max $outside [get_ports $ports]
-  set_${direction}_delay {*}$clock_reference -min 0        [get_ports $ports]
+  set_${direction}_delay {*}$clock_reference -min $minimum [get_ports $ports]
 }

@@ -19,11 +19,11 @@ name = "fakeram7_2048x39"
 # Port budgets of this level
 [[timing.port]]
 name = "ret*"
-input_ns = [0.0, 0.518]
+input_ns = [0.025, 0.518]
 driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "req_credit*"
-input_ns = [0.0, 0.518]
+input_ns = [0.025, 0.518]
 driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "req_*"
@@ -35,11 +35,11 @@ output_ns = [0.0, 0.478]
 load_ff = 10
 [[timing.port]]
 name = "mesh_*"
-input_ns = [0.0, 0.518]
+input_ns = [0.025, 0.518]
 driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.518]
+input_ns = [0.025, 0.518]
 driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "pix*"
