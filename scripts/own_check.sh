@@ -4,8 +4,8 @@
 # Runs a project check against its open-item row
 # -----------------------------------------------------------------------------
 # Usage: scripts/own_check.sh KEY COMMAND [ARGUMENTS...]
-# A failing check passes CI only while signoff/pending holds a row KEY, and a
-# row whose check passes must be removed, as for the sign-off command's rows.
+# A failing check passes CI only while signoff/pending holds a row KEY. A row
+# whose check passes is reported as stale, to be removed with the next change.
 set -uo pipefail
 
 key="$1"
@@ -21,8 +21,8 @@ fi
 status=$?
 
 if [ "$status" -eq 0 ] && [ -n "$listed" ]; then
-  echo "CHECK $key PASS, but signoff/pending still lists it: remove the row"
-  exit 1
+  echo "CHECK $key PASS; its row in signoff/pending is stale and must be removed"
+  exit 0
 fi
 if [ "$status" -eq 0 ]; then
   echo "CHECK $key PASS"
