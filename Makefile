@@ -239,7 +239,7 @@ test-bus-lengths:
 # Continuous integration
 # -----------------------------------------------------------------------------
 # Each sign-off run has a folder of its own. A run ends in SIGNOFF OPEN or
-# PARTIAL while every miss stands in tb/pending or signoff/pending, and a
+# PARTIAL while every miss stands in signoff/pending, and a
 # project check fails unless signoff/pending lists its key.
 CI_OUT   = build/ci
 CI_CORES = 4

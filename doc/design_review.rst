@@ -114,6 +114,11 @@ The minor findings are listed below.
 |      |                                              |          | start would gain nothing.                |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 
+The fix of R9 has not held so far. The first synthesis gave 83,963 cells at
+the top and 85,398 per engine (run S1 of the run table), because of the
+window pipelines, the launch registers for four engines and one inverter for
+each flop. Both figures stand as open items with their causes.
+
 2 Second Review
 ===============
 

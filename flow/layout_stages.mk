@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # layout_stages.mk
-# Clock tree, routing, final stage and views of a level
+# Clock tree, routing, final and view stages
 # -----------------------------------------------------------------------------
 # Included by the Makefile after the placement rules. A stage's hooks are the
 # files of flow/common and flow/LEVEL whose names begin with the stage.

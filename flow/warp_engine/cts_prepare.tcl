@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # cts_prepare.tcl
-# Clock gates and SRAM clock pin made ready for the tree
+# Clock gates and SRAM clock pin before the tree
 # -----------------------------------------------------------------------------
 set block [ord::get_db_block]
 set db    [ord::get_db]

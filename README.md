@@ -24,9 +24,8 @@ floorplans with the specification's clock, and the engine has a first routed
 database. The RTL passes all twelve testbench runs in both simulators; the
 Murphi models of the request and lane protocol pass. Clock trees of the top,
 routing of the top, GDS, hand-off views from routed databases and full
-sign-off runs are still to come. Open items stand in
-[signoff/pending](signoff/pending) and [tb/pending](tb/pending), each with its
-figure.
+sign-off runs are still to come. Every open item stands in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Targets and Results
 
