@@ -30,6 +30,13 @@ module wallowa_tb;
   localparam int FRONT               = 18;
   localparam int BACK                = 23;
 
+  // Interface, section 4.7, and specification, section 7.2: window latency of an idle
+  // engine and group
+  localparam int WINDOW_LATENCY      = 11;
+
+  // Specification, section 11.1: pixels per cycle that the workload must sustain
+  localparam real SUSTAINED_RATE     = 0.4;
+
   // Interface, section 7.1: a request this many cycles after the cycle that took a fill
   // beat returns that beat's data
   localparam int FILL_VISIBLE        = 13;
@@ -609,8 +616,16 @@ module wallowa_tb;
     int lower [ENGINES] = '{0, 2, 4, 5};
     real slowest = 1.0;
 
+    // Entries with many set bits, rows near unity gain
+    matrix_t dense [ENGINES] = '{
+      '{'{1365, -341,    5}, '{-171, 1109,   85}, '{  43, -213, 1195}},
+      '{'{ 819,  213,   -9}, '{ 427,  683,  -87}, '{-293,  341,  975}},
+      '{'{1173, -107,  -43}, '{  85,  851,   87}, '{ 171,  170,  683}},
+      '{'{ 989,   91,  -55}, '{-341, 1365,    0}, '{  21,  -85, 1087}}};
+
     for (int e = 0; e < ENGINES; e++) begin
       start_projector(e, 512, 2048, 1);
+      send_matrix(e, dense[e]);
       frames.push_back(workload_plan(e, 96.0 + 128.0 * e, lower[e]).build(512, 4, 512, 2048));
     end
     prepare_store(frames);
@@ -631,11 +646,48 @@ module wallowa_tb;
         slowest = rate;
     end
     $display("FIGURE pixels_per_cycle %0.3f", slowest);
+    if (slowest < SUSTAINED_RATE)
+      fail($sformatf("slowest engine draws %0.3f pixels per cycle, below %0.1f", slowest,
+                     SUSTAINED_RATE));
   endtask
+
+  // Blocks in round-robin order over the groups, so that every group keeps a fill beat queued
+  function automatic void interleave_groups(ref logic [12:0] blocks [$]);
+    logic [12:0] by_group [GROUPS][$];
+    int longest = 0;
+    foreach (blocks[k])
+      by_group[blocks[k][12:10] % GROUPS].push_back(blocks[k]);
+    for (int g = 0; g < GROUPS; g++)
+      if (by_group[g].size() > longest)
+        longest = by_group[g].size();
+    blocks.delete();
+    for (int k = 0; k < longest; k++)
+      for (int g = 0; g < GROUPS; g++)
+        if (k < by_group[g].size())
+          blocks.push_back(by_group[g][k]);
+  endfunction
+
+  // The view falls by one every four pixels from x = 40 on, and the origin moves at every odd
+  // x. Each crossing therefore lies between two pixels of one origin. The pixel after it needs
+  // one new window, and the pixel after that needs a window of the same group at a new origin,
+  // so the two requests can leave in consecutive cycles.
+  function automatic frame_setup crossing_frame(int e, int k);
+    frame_setup frame = new(64, 1);
+    int sx = 32 * (20 + 40 * e + 8 * k) + 16;
+    int sy = 32 * (6 + e) + 7 + 9 * k;
+    for (int r = 0; r < 2; r++) begin
+      frame.vertex.push_back(vertex_beat(sx, sy, 4032, 30 + 40 * k));
+      frame.vertex.push_back(vertex_beat(sx + 1024, sy, 0, 30 + 40 * k));
+    end
+    return frame;
+  endfunction
 
   task automatic run_latency();
     frame_setup frames [ENGINES][4];
+    frame_setup crossing [ENGINES][2];
     frame_setup all_frames [$];
+    logic [12:0] crossing_blocks [$];
+    bit needed [8192] = '{default: 1'b0};
     int worst = 0;
 
     for (int e = 0; e < ENGINES; e++) begin
@@ -644,6 +696,11 @@ module wallowa_tb;
         mesh_plan plan = new(20.4 + 8.0 * v + 32.0 * e, 0.0, 9.7 + e, 0.0, v + 0.5, 0.0, 16.0);
         frames[e][v] = plan.build(1, 1, 512, 2048);
         all_frames.push_back(frames[e][v]);
+      end
+      for (int k = 0; k < 2; k++) begin
+        crossing[e][k] = crossing_frame(e, k);
+        all_frames.push_back(crossing[e][k]);
+        mark_blocks(crossing[e][k], needed);
       end
     end
     prepare_store(all_frames);
@@ -662,15 +719,40 @@ module wallowa_tb;
         latency = int'(frame_first_pixel[e] - 1 - BACK - request);
         $display("engine %0d groups %0d and %0d: window latency %0d cycles", e, v, (v + 1) % 4,
                  latency);
+        if (latency != WINDOW_LATENCY)
+          fail($sformatf("engine %0d, groups %0d and %0d: window latency %0d cycles, expected %0d",
+                         e, v, (v + 1) % 4, latency, WINDOW_LATENCY));
         if (latency > worst)
           worst = latency;
         idle(30);
       end
     $display("FIGURE window_latency_cycles %0d", worst);
+
+    // View crossings, one engine at a time, first into idle groups, then with fill beats
+    // queued in every group
+    for (int address = 0; address < 8192; address++)
+      if (needed[address])
+        crossing_blocks.push_back(address);
+    interleave_groups(crossing_blocks);
+    for (int k = 0; k < 2; k++) begin
+      if (k == 1) begin
+        background_blocks = crossing_blocks;
+        background_next = 0;
+        background_on = 1;
+        idle(29);
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        send_frame(e, crossing[e][k]);
+        wait_engine(e);
+        idle(30);
+      end
+    end
+    stop_background_fill();
   endtask
 
   task automatic run_reset_off();
     frame_setup frames [$];
+    mesh_items_t behind [2];
 
     idle(100);
     for (int e = 0; e < ENGINES; e++) begin
@@ -688,10 +770,34 @@ module wallowa_tb;
       mesh_plan plan = new(50.0 + 10.0 * e, 0.3, 3.0 + e, 0.07, 2.0 * e - 0.7, 0.05, 70.0);
       frames.push_back(plan.build(4, 300, 512, 2048));
     end
+
+    // The tallest frame, one pixel wide, has 65 vertex rows and runs y across the whole band
+    for (int e = 0; e < 2; e++) begin
+      mesh_plan plan = new(70.3 + 90.0 * e, 0.0, 1.2 + 0.3 * e, 0.5, 4.0 * e + 1.6, 0.0, 90.0);
+      frames.push_back(plan.build(1, 4095, 512, 2048));
+    end
     prepare_store(frames);
     wait_fill_drained();
     for (int e = 0; e < ENGINES; e++)
       send_frame(e, frames[e]);
+
+    // Vertex beats beyond the last row of a frame are dropped at once, so the beats behind
+    // them pass long before the frame ends
+    for (int e = 2; e < ENGINES; e++) begin
+      for (int k = 0; k < 2 * frames[e].columns() + 1; k++)
+        send(e, frames[e].vertex[k]);
+      for (int k = 0; k < 2 * MESH_CHANNEL_DEPTH; k++)
+        send(e, {4'h9, 60'(k)});
+      behind[e - 2] = last_items(e, 2 * MESH_CHANNEL_DEPTH);
+    end
+    for (int e = 0; e < 2; e++)
+      send_frame(e, frames[4 + e]);
+    wait_all();
+    for (int e = 2; e < ENGINES; e++)
+      for (int k = 0; k < behind[e - 2].size(); k++)
+        if (behind[e - 2][k].taken > frame_end[e])
+          fail($sformatf("engine %0d: beat %0d behind the extra vertices taken after the frame end",
+                         e, k));
   endtask
 
   task automatic run_gates();
@@ -728,6 +834,10 @@ module wallowa_tb;
     frame_setup frames [$];
     frame_setup widest;
     mesh_plan plan;
+    int sweep_pixels [ENGINES] = '{321, 450, 515, 1409};
+    int sweep_lines [ENGINES]  = '{6, 6, 6, 4};
+    int sweep_width [ENGINES]  = '{64, 100, 4, 512};
+    int sweep_height [ENGINES] = '{4, 5, 6, 4};
 
     // Low edges and the right edge of a narrow band
     plan = new(0.5, 0.52, 0.5, 7.8, 1.25, 0.002, 30.0);
@@ -765,6 +875,22 @@ module wallowa_tb;
     prepare_store(frames);
     wait_fill_drained();
     send_frame(1, widest);
+
+    // Lines that end one to three pixels into a cell, while x sweeps across the whole band
+    // and each line of y meets another fold
+    wait_all();
+    frames.delete();
+    for (int e = 0; e < ENGINES; e++) begin
+      plan = new(0.3 + 0.1 * e, (sweep_width[e] + 1.5) / real'(sweep_pixels[e]),
+                 0.6 + 0.05 * e, 1.0, 0.4 + 1.7 * e, 0.0005, 50.0 * e);
+      frames.push_back(plan.build(sweep_pixels[e], sweep_lines[e], sweep_width[e],
+                                  sweep_height[e]));
+      start_projector(e, sweep_width[e], sweep_height[e], e % 2);
+    end
+    prepare_store(frames);
+    wait_fill_drained();
+    for (int e = 0; e < ENGINES; e++)
+      send_frame(e, frames[e]);
   endtask
 
   function automatic frame_setup blank_on_frame(int e, int k);
@@ -954,6 +1080,38 @@ module wallowa_tb;
       send_frame(e, after[(e + 1) % ENGINES]);
     end
     wait_all();
+
+    // One-cycle resets with every engine drawing, each at another point of the frames. Such a
+    // reset gives the parts only two reset edges, so a pipeline stage that misses its reset
+    // still holds a pixel afterwards.
+    use_background_fill();
+    for (int round = 0; round < 4; round++) begin
+      longint drawn = pixel_count[round];
+      for (int e = 0; e < ENGINES; e++) begin
+        start_projector(e, 512, 2048, 1);
+        send_frame(e, frames[(e + round) % ENGINES]);
+      end
+      while (pixel_count[round] < drawn + 40 + 70 * round)
+        @(negedge clk);
+      idle(round);
+      rst_n = 1'b0;
+      @(negedge clk);
+      rst_n = 1'b1;
+      while (!parts_in_reset)
+        @(negedge clk);
+      for (int e = 0; e < ENGINES; e++)
+        while (mesh_queue[e].size() > (mesh_presented[e] ? 1 : 0))
+          void'(mesh_queue[e].pop_back());
+      while (reset_exit_edge < 0)
+        @(negedge clk);
+      idle(20);
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      start_projector(e, 512, 2048, 0);
+      send_frame(e, after[e]);
+    end
+    wait_all();
+    stop_background_fill();
   endtask
 
   task automatic run_fill_burst();
@@ -1183,6 +1341,9 @@ module wallowa_tb;
     frame_setup frames [$];
     frame_setup skewed;
     mesh_plan plan;
+    frame_setup minified;
+    frame_setup crossing;
+    frame_setup loads [ENGINES];
     real knots [5] = '{10.0, 74.0, 82.0, 146.0, 150.0};
     logic [12:0] group0 [$];
 
@@ -1197,7 +1358,8 @@ module wallowa_tb;
     frames.push_back(skewed);
     for (int e = 1; e < ENGINES; e++) begin
       plan = new(20.0 * e, 1.5, 3.0 + 4.0 * e, 0.5, 3.5, 0.0, 5.0);
-      frames.push_back(plan.build(256, 2, 512, 2048));
+      loads[e] = plan.build(256, 2, 512, 2048);
+      frames.push_back(loads[e]);
     end
     for (int e = 0; e < ENGINES; e++)
       start_projector(e, 512, 2048, 1);
@@ -1214,6 +1376,33 @@ module wallowa_tb;
       send_frame(e, frames[e]);
     idle(40);
     send_frame(0, skewed);
+    wait_all();
+
+    // Engine 0 minifies by 4.5 with no window reuse on either lane, so that the window buffer
+    // of lane 1 fills while group 0 holds lane 0 back. Engine 1 crosses from views 0 and 1 to
+    // views 1 and 2 in mid-line, so that lane 0 leaves the loaded group 0 for the idle group 2.
+    plan = new(10.3, 4.5, 20.6, 0.7, 0.5, 0.0, 90.0);
+    minified = plan.build(96, 2, 512, 2048);
+    plan = new(200.0, 0.21, 12.3, 0.2, 0.75, 0.5 / 128.0, 60.0);
+    crossing = plan.build(128, 3, 512, 2048);
+    frames.delete();
+    frames.push_back(minified);
+    frames.push_back(crossing);
+    background_on = 0;
+    prepare_store(frames);
+    wait_fill_drained();
+    group0.delete();
+    for (int address = 0; address < 8192; address++)
+      if (block_ready[address] && address[12:10] % 4 == 0)
+        group0.push_back(address);
+    background_blocks = group0;
+    background_next = 0;
+    background_on = 1;
+    for (int e = 2; e < ENGINES; e++)
+      send_frame(e, loads[e]);
+    idle(40);
+    send_frame(0, minified);
+    send_frame(1, crossing);
     wait_all();
     stop_background_fill();
   endtask

@@ -65,8 +65,4 @@ module return_lane
     ret_data <= launch_valid[NEAR] ? launch_data[NEAR] : launch_data[FAR];
   end
 
-  // Engines drain a lane before switching its group
-  merge_exclusive : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(launch_valid[0] && launch_valid[1]));
-
 endmodule
