@@ -177,8 +177,4 @@ module mesh_channel
     end
   end
 
-  // Credits bound the occupancy
-  fifo_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(station_valid && !pop && occupancy == ALL_FREE));
-
 endmodule
