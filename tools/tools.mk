@@ -38,3 +38,10 @@ synthesize = SYNTH_TOP=$1 \
 # -----------------------------------------------------------------------------
 # $(call layout_script,SCRIPT,LOG) runs one Tcl script in a fresh session.
 layout_script = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $1 > $2 2>&1
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+# Scan shift of a netlist, zero-delay with the cells' specify blocks off. The
+# file list goes last, and the testbench top is scan_shift_tb.
+SCAN_SIMULATE = $(SIM_EXE) sim -nospecify --threads 4 --top scan_shift_tb -f
