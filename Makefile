@@ -267,3 +267,44 @@ ci-layout:
 	$(MAKE) --no-print-directory test-bus-lengths
 
 .PHONY: check-buses test-bus-lengths ci ci-function ci-layout
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+# Every chain of a level's final netlist traced and shifted in simulation.
+# SCAN_NETLIST names another netlist of the level.
+scan_case   = tests/cases/scan_shift
+scan_models = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+              sim/models/fakeram_256x64.sv sim/models/fakeram7_2048x39.sv
+scan_chains = $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/$1/config.mk)
+
+# $(call scan_shift,NETLIST,LEVEL,FOLDER)
+scan_shift = python3 scripts/scan_shift.py --netlist $1 --work $3 \
+               --lef $(call synthesis_lefs,$2) $($2_LAYOUT_LEFS) \
+               --models $(scan_models) --simulate "$(SCAN_SIMULATE)"
+
+scan-shift-%:
+	$(call scan_shift,$(or $(SCAN_NETLIST),$(call results,$*)/6_final.v),$*,build/scan/$*) \
+	  --chains $(call scan_chains,$*)
+
+scan-shift-engine: scan-shift-warp_engine
+scan-shift-top:    scan-shift-wallowa
+
+# The two-chain case must pass, and each of its broken copies must fail with
+# every line of its expected list.
+scan_variants = swapped cut gate_off
+
+test-scan-shift:
+	@mkdir -p build/scan/test
+	$(call scan_shift,$(scan_case)/chains.v,warp_engine,build/scan/test/chains) \
+	  > build/scan/test/chains.log 2>&1 || { cat build/scan/test/chains.log; exit 1; }
+	for variant in $(scan_variants); do \
+	  sed -f $(scan_case)/$$variant.sed $(scan_case)/chains.v > build/scan/test/$$variant.v || exit 1; \
+	  ! $(call scan_shift,build/scan/test/$$variant.v,warp_engine,build/scan/test/$$variant) \
+	    > build/scan/test/$$variant.log 2>&1 || { echo "$$variant: passed"; exit 1; }; \
+	  while IFS= read -r line; do \
+	    grep -qF -- "$$line" build/scan/test/$$variant.log || { echo "$$variant: not reported: $$line"; exit 1; }; \
+	  done < $(scan_case)/$$variant.txt || exit 1; \
+	done
+
+.PHONY: scan-shift-engine scan-shift-top test-scan-shift
