@@ -130,6 +130,66 @@ $(BUILD)/%/final_views.done: $(BUILD)/%/final_views.key
 	touch $@
 
 # -----------------------------------------------------------------------------
+# Hold ECO
+# -----------------------------------------------------------------------------
+# The stock flow repairs the functional mode only. This stage times the routed
+# level in the shift mode, puts delay cells before the pins that the scan
+# enable reaches too early, and routes them incrementally on a copy of the
+# final database (flow variant eco). The result must meet setup and hold in
+# both modes at every corner.
+#
+# The platform's dont-use list bars the delay cells from repair to ease
+# congestion. The few placed here by hand do not crowd the routing. The margin
+# (ps) is twice the flow's because the new nets are timed without wire, and
+# sign-off reads the fast corner about 1.3 ps worse than the final report.
+ECO_HOLD_PORT   ?= scan_en
+ECO_HOLD_CELLS  ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+ECO_HOLD_MARGIN ?= 10
+
+eco_results = $(BUILD)/$1/results/asap7/$1/eco
+eco_reports = $(BUILD)/$1/eco
+eco_inputs  = constraints/$1.shift.sdc $(call level_sdc,$1) flow/common/report_layout.tcl \
+              flow/common/write_def.tcl $(call stage_hooks,$1,eco)
+eco_orfs    = $(call orfs,$1) FLOW_VARIANT=eco
+
+# $(call eco_report,LEVEL,MODE)
+eco_report = $(call eco_orfs,$1) run RUN_SCRIPT=$(CURDIR)/flow/common/report_layout.tcl \
+               RUN_LOG_NAME_STEM=eco_report_$2 LAYOUT_STAGE=final \
+               LEVEL_SDC=$(CURDIR)/constraints/$1.$2.sdc \
+               LEVEL_REPORTS=$(CURDIR)/$(call eco_reports,$1)/$2
+
+# Every setup and hold figure of the two reports must be at least 0 ps.
+eco_gate = awk '$$1 ~ /^(setup|hold)_wns_/ { count++; if ($$2 < 0) { print FILENAME ": " $$0; bad = 1 } } \
+  END { \
+    if (count != 12) { printf "eco gate: %d of 12 slack figures found\n", count; exit 1 } \
+    if (!bad) print "eco gate: setup and hold met in both modes"; \
+    exit bad }' $(call eco_reports,$1)/func/final_report.rpt $(call eco_reports,$1)/shift/final_report.rpt
+
+$(BUILD)/%/eco.key: FORCE $(BUILD)/%/final.done
+	$(call stamp,$(BUILD)/$*/final.key $(call eco_inputs,$*),\
+	  $(PNR_VERSION) $(ECO_HOLD_PORT) $(ECO_HOLD_CELLS) $(ECO_HOLD_MARGIN))
+
+$(BUILD)/%/eco.done: $(BUILD)/%/eco.key
+	rm -rf $(call eco_results,$*) $(BUILD)/$*/logs/asap7/$*/eco $(BUILD)/$*/reports/asap7/$*/eco \
+	       $(BUILD)/$*/objects/asap7/$*/eco $(call eco_reports,$*) $(BUILD)/$*/eco.def
+	mkdir -p $(call eco_results,$*) $(call eco_reports,$*)/func $(call eco_reports,$*)/shift
+	cp $(call results,$*)/6_final.sdc $(call eco_results,$*)/6_1_fill.sdc
+	cp $(call results,$*)/6_final.sdc $(call eco_results,$*)/6_final.sdc
+	$(call eco_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
+	  ECO_SOURCE_DIR=$(CURDIR)/$(call results,$*) ECO_SDC=$(CURDIR)/constraints/$*.shift.sdc \
+	  ECO_HOLD_PORT=$(ECO_HOLD_PORT) ECO_HOLD_CELLS='$(ECO_HOLD_CELLS)' ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_REPORT=$(CURDIR)/$(call eco_reports,$*)/eco_hold.rpt
+	test -s $(call eco_results,$*)/6_1_fill.odb
+	$(call eco_orfs,$*) do-6_report
+	$(call eco_orfs,$*) do-gds
+	test -s $(call eco_results,$*)/6_final.gds
+	$(call eco_report,$*,func)
+	$(call eco_report,$*,shift)
+	$(call eco_gate,$*)
+	$(call write_def,$(call eco_results,$*)/6_final.odb,$(BUILD)/$*/eco.def)
+	touch $@
+
+# -----------------------------------------------------------------------------
 # Level names
 # -----------------------------------------------------------------------------
 cts-%:         $(BUILD)/%/cts.done ;
@@ -137,11 +197,13 @@ grt-%:         $(BUILD)/%/grt.done ;
 route-%:       $(BUILD)/%/route.done ;
 final-%:       $(BUILD)/%/final.done ;
 final-views-%: $(BUILD)/%/final_views.done ;
+eco-%:         $(BUILD)/%/eco.done ;
 
 cts-engine:         cts-warp_engine
 grt-engine:         grt-warp_engine
 route-engine:       route-warp_engine
 final-engine:       final-warp_engine
 final-views-engine: final-views-warp_engine
+eco-engine:         eco-warp_engine
 
-.PHONY: cts-engine grt-engine route-engine final-engine final-views-engine
+.PHONY: cts-engine grt-engine route-engine final-engine final-views-engine eco-engine
