@@ -7,7 +7,8 @@ design  = "designs/warp_engine.json"
 
 [files]
 synth = "build/flow/warp_engine/synth/warp_engine.v"
-def   = "build/flow/warp_engine/placed.def"
+def   = "build/flow/warp_engine/eco.def"
+gds   = "build/flow/warp_engine/results/asap7/warp_engine/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
