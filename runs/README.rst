@@ -18,6 +18,7 @@ G0  top    T9 database     global route -1,235.9 -1,013,000 --        3.3%     -
 G13 top    scratch, 80 um  global route -8.6     -30        --        1.2%     --  --         ``top_route_trials.rst``
 R1  engine tree at 45facc4 final        -1.2     -1.8       -18.8     0        0   17,038     ``engine_route_1.rst``
 R2  engine tree at fc45572 final        +3.2     0          +4.3      0        0   16,968     ``engine_route_1.rst``
+F1  engine R2 database     sign-off     +4.1     0          -25.7     0        0   16,190     ``engine_signoff_1.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 Each row is one run that decided something, with its record beside this

@@ -20,35 +20,42 @@ to a 30-bit pixel stream for its projector.
 The picture is the placed top of run T9 (macros and engine outlines; `make
 readme-picture` draws it from the placed database). The design is not signed
 off. Both levels are synthesized and placed at full size on their designed
-floorplans with the specification's clock, and the engine has a first routed
-database. The RTL passes all twelve testbench runs in both simulators; the
-Murphi models of the request and lane protocol pass. Clock trees of the top,
-routing of the top, GDS, hand-off views from routed databases and full
-sign-off runs are still to come. Every open item stands in
+floorplans with the specification's clock. The engine is routed, with a hold
+ECO on the routed database, and its first whole sign-off run passed 24 checks
+and failed four, each handled since (run F1). The top is placed only: its
+return lanes do not fit the M6 tracks over the upper macro row, which needs a
+change of the return path before the top can route (runs G0 to G24). The RTL
+passes all twelve testbench runs in both simulators, and the Murphi models of
+the request and lane protocol pass. Every open item stands in
 [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and Results
 
 Figures come from the runs named, recorded in [runs/](runs/README.rst). The
-function figures are from `signoff run --only lock,design,bench,mutants` on
-commit 782edf3 (RTL unchanged since).
+bench and mutant figures are from the function checks of commit 3a88e93; the
+engine's layout figures are from run F1, the sign-off run of routed database
+R2 (commit 4200616), and its shift-mode hold from the ECO stage after it.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Clock at SS, engine | 678 ps, WNS >= 0 | +2.8 ps placed, ideal clocks; -1.2 ps routed (first pass) | E5; engine route stage | placed met, routed open |
-| Clock at SS, top | 678 ps, WNS >= 0 | -20.9 ps placed, ideal clocks (12 endpoints) | T9 | open |
-| Hold at SS and FF | >= 0 | -18.8 ps at FF on the routed engine (651 endpoints) | engine route stage | open |
+| Setup at SS, engine | 678 ps | +4.1 ps routed (func; TT +46.4, FF +65.9) | F1 | met |
+| Hold, engine | >= 0 at SS and FF | func +0.2 / +5.7 ps; shift -25.7 ps before the ECO, met after it | F1, ECO | met after ECO |
+| Setup at SS, top | 678 ps | -20.9 ps placed, ideal clocks (12 fill parity endpoints) | T9 | open |
+| Top routing | routed, no overflow | 278 tracks of overflow in the best global-route trial | G13 | open |
 | Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | bench `workload` | met |
 | Window latency, every pair | <= 13 cycles | 11 on all 16 pairs | bench `latency`, bus table | met |
-| Engine utilization | 64% | 63.1% floorplan, 65% placed | E5 | met |
+| Engine insertion delay | <= 280 ps at SS | 224 ps, skew 21.9 ps | F1 | met |
+| Clock-pin slew | <= 60 ps at TT | 30.3 ps (engine) | F1 | met |
+| Engine utilization | 64% | 63.1% floorplan, 67.5% routed | E5, F1 | met at floorplan |
 | Channels between engines | <= 12 um | 11.664 um | T9 | met |
-| SLVT share | <= 35% | engine 7.3% (routed), top 8.2% (placed) | engine route stage, T9 | met so far |
-| Idle standard-cell power | <= 15% of full load at TT | not measured | | open |
-| Static IR drop | 1.0% engine, 2.0% top | not analysed | | open |
+| SLVT share | <= 35% | engine 6.6% (routed), top 8.2% (placed) | R2, T9 | met so far |
+| Static IR drop | 1.0% engine, 2.0% top | engine 0.59%; top not analysed | F1 | engine met |
+| Idle standard-cell power | <= 15% of full load at TT | not measured; engine full load 65.8 mW | F1 | open |
 | Flat timing across both levels | sign-off | not run | | open |
-| Mutants, engine | 26 of 30, 14 of 20 | both draws over their bars | function check on 782edf3 | met |
-| Mutants, top | 26 of 30, 14 of 20 | 20 of 30, 15 of 20 | function check on 782edf3 | open |
-| Cells, engine | planned 66,000 | 85,479 synthesized | S1 | over plan |
+| Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F1, top coverage run | met |
+| Mutants, engine | 85% and 70% | 96.7% and 85% | F1 | met |
+| Mutants, top | 85% and 70% | 70% (21 of 30) and 85% | function check | open |
+| Cells, engine | planned 66,000 | 85,089 synthesized | F1 | over plan |
 | Cells, top | planned 36,000 | 79,203 synthesized | T9 | over plan |
 
 The die is 959.040 x 553.770 um (1.73 to 1) and the engine 228.096 x
