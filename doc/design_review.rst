@@ -150,3 +150,27 @@ stated.
 |      | reuse a window read before the store was     |          |                                          |                        |
 |      | refilled.                                    |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
+
+3 Findings from Layout
+======================
+
+Layout of the planned design found the faults below in the plan itself. They
+change the architecture, so each fix goes through the same review before it
+is built.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by             |
++======+==============================================+==========+==========================================+========================+
+| R18  | About 2,300 lane wires cross each column     | Serious  | None yet. Planned lane drivers with      | Global-route trials G0 |
+|      | boundary between x = 360 and 600 um over the |          | repeaters in the macro gaps cut the      | to G24                 |
+|      | upper macro row. There M6 is the only        |          | overflow from 86,428 to 25,135 tracks,   |                        |
+|      | horizontal layer, since the macros block M1  |          | and a taller return channel to 278, but  |                        |
+|      | to M4 and M7 is vertical, and it holds about |          | not to zero. Carrying some lanes over    |                        |
+|      | 2,240 tracks. The plan's 65% counted M4      |          | the lower macro row and the hub channel, |                        |
+|      | tracks that the macros block.                |          | or on M8, is still to be reviewed.       |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R19  | The plan's cell counts leave out the window  | Minor    | No change to the design. The counts are  | Run S1, open items     |
+|      | buffer that R14 added and the inverter that  |          | recorded as open items against the plan: |                        |
+|      | every ASAP7 flop needs while synthesis keeps |          | 85,089 per engine and 79,203 at the top. |                        |
+|      | register polarity for equivalence.           |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
