@@ -3,6 +3,17 @@
 .. Run table of Wallowa-GDC
 .. ---------------------------------------------------------------------------
 
+==========
+Run Table
+==========
+
+Each row is one run that decided something, with its record beside this
+file. Slacks are at SS, with ideal clocks until a clock tree exists. Hold is
+at FF before routing and the worst of SS and FF after it. Overflow is the
+share of the die over capacity in a global route. Area is the design area
+that the router reports for the level (cells, and macros at the top). A dash
+means that the stage did not produce the figure.
+
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 Run Level  Source          Stage        WNS (ps) TNS (ps)   Hold (ps) Overflow DRC Area (um2) Record
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
@@ -14,6 +25,7 @@ E4  engine before fbd348c  placement    +11.2    0          --        --       -
 E5  engine tree at 285f213 placement    +2.8     0          -7.5      --       --  16,397     ``engine_placement.rst``
 T1  top    tree at 285f213 placement    -157.7   -34,052    -6.5      0.2%     --  339,820    ``top_placement_1.rst``
 T9  top    tree at 50060d5 placement    -20.9    -83.7      -6.4      3.2%     --  341,277    ``top_placement_2.rst``
+T10 top    tree at dac5dda placement    +10.6    0          --        --       --  341,175    ``top_placement_2.rst``
 G0  top    T9 database     global route -1,235.9 -1,013,000 --        3.3%     --  --         ``top_route_trials.rst``
 G13 top    scratch, 80 um  global route -8.6     -30        --        1.2%     --  --         ``top_route_trials.rst``
 R1  engine tree at 45facc4 final        -1.2     -1.8       -18.8     0        0   17,038     ``engine_route_1.rst``
@@ -21,26 +33,6 @@ R2  engine tree at fc45572 final        +3.2     0          +4.3      0        0
 F1  engine R2 database     sign-off     +4.1     0          -25.7     0        0   16,190     ``engine_signoff_1.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
-Each row is one run that decided something, with its record beside this
-file. Slacks are at SS with ideal clocks until a clock tree exists, and hold
-is at FF (the worst of SS and FF once routed). Overflow is the share of the die over capacity in a global route of
-the placed database. Area is the design area that the router reports for the
-placed level (cells, and macros at the top). A dash means that the stage did
-not produce the figure.
-
-=== ====== =============== ========= ======== ======== ========= ======== === ========== ========================
-Run Level  Source          Stage     WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (um2) Record
-=== ====== =============== ========= ======== ======== ========= ======== === ========== ========================
-S1  both   tree at f29cfa7 synthesis --       --       --        --       --  --         ``synthesis_first.rst``
-E1  engine before fbd348c  placement -126.2   -16,711  --        --       --  --         ``engine_placement.rst``
-E2  engine before fbd348c  placement -18.8    -1,174   --        --       --  --         ``engine_placement.rst``
-E3  engine before fbd348c  placement -11.9    -52      --        --       --  --         ``engine_placement.rst``
-E4  engine before fbd348c  placement +11.2    0        --        --       --  --         ``engine_placement.rst``
-E5  engine tree at 285f213 placement +2.8     0        -7.5      --       --  16,397     ``engine_placement.rst``
-T1  top    tree at 285f213 placement -157.7   -34,052  -6.5      0.2%     --  339,820    ``top_placement_1.rst``
-T9  top    tree at 50060d5 placement -20.9    -83.7    -6.4      3.2%     --  341,277    ``top_placement_2.rst``
-=== ====== =============== ========= ======== ======== ========= ======== === ========== ========================
-
 "tree at" names the commit whose working tree the run was made from, and
 "before" the commit that first held the run's scripts, which were then still
-uncommitted. Later rows name a clean commit.
+uncommitted. A database name means that the run read that database.

@@ -72,3 +72,11 @@ The next step for the top is to make the lanes routable before routing
 starts: repeaters of the lane and fill hops planned in the pin channels, so
 that the wires run over the macro rows on M6 as the floorplan intends, or one
 of the two spare lane stations, or a taller return channel.
+
+Run T10 moved the fill parity generation ahead of the fill input register,
+so that the hop to the column stations carries no logic (48 more flops). All
+twelve bench runs passed in Verilator, and the reset, fill and workload runs
+four-state. The top then placed with WNS +10.6 ps, TNS 0 and no failing
+endpoint of 58,002 (78,948 synthesized cells, 192,944 placed with taps and
+repair buffers, 7.4% SLVT), and the bus-length and floorplan checks passed.
+The engine views were those of T9.

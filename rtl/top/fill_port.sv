@@ -30,7 +30,6 @@ module fill_port
   logic                               input_valid;
   logic                               input_load;
   logic [BLOCK_ADDR_BITS-1:0]         input_addr;
-  logic [WINDOW_BITS-1:0]             input_data;
   logic [1:0]                         input_group;
   logic                               space;
   logic                               accept;
@@ -43,7 +42,7 @@ module fill_port
   logic [GROUPS-1:0][CREDIT_BITS-1:0] next_credits;
   logic [GROUPS-1:0]                  credit_return;
   logic [WORD_ADDR_BITS-1:0]          word_address;
-  logic [BANKS*WORD_BITS-1:0]         word_data;
+  logic [BANKS*WORD_BITS-1:0]         input_words;
 
   // ---------------------------------------------------------------------------
   // Handshake
@@ -111,29 +110,33 @@ module fill_port
   // Fill input register
   // ---------------------------------------------------------------------------
 
+  // ---------------------------------------------------------------------------
+  // Parity generation
+  // ---------------------------------------------------------------------------
+
+  // Parity is formed ahead of the input register, so that the hop to the
+  // column stations carries no logic.
+  logic [BANKS*WORD_BITS-1:0] port_words;
+
+  // Block pixel (i, j) goes to bank 4 j + i, which is its place in the beat
+  for (genvar b = 0; b < BANKS; b++) begin : g_parity
+    logic [PIXEL_BITS-1:0] pixel;
+
+    assign pixel = fill_data[PIXEL_BITS*b +: PIXEL_BITS];
+    assign port_words[WORD_BITS*b +: WORD_BITS] = {^pixel[2*COLOR_BITS +: COLOR_BITS],
+                                                   ^pixel[COLOR_BITS +: COLOR_BITS],
+                                                   ^pixel[0 +: COLOR_BITS],
+                                                   pixel};
+  end
+
   // The register loads in every cycle in which it holds no beat that must
   // stay, whether or not a beat is offered, so fill_valid drives only the
   // control bits.
   always_ff @(posedge clk) begin
     if (input_load) begin
       input_addr <= fill_addr;
-      input_data <= fill_data;
+      input_words  <= port_words;
     end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Parity generation
-  // ---------------------------------------------------------------------------
-
-  // Block pixel (i, j) goes to bank 4 j + i, which is its place in the beat
-  for (genvar b = 0; b < BANKS; b++) begin : g_parity
-    logic [PIXEL_BITS-1:0] pixel;
-
-    assign pixel = input_data[PIXEL_BITS*b +: PIXEL_BITS];
-    assign word_data[WORD_BITS*b +: WORD_BITS] = {^pixel[2*COLOR_BITS +: COLOR_BITS],
-                                                  ^pixel[COLOR_BITS +: COLOR_BITS],
-                                                  ^pixel[0 +: COLOR_BITS],
-                                                  pixel};
   end
 
   // View v is in group v mod 4 at slot v div 4
@@ -170,7 +173,7 @@ module fill_port
 
     always_ff @(posedge station_clk) begin
       station_word <= word_address;
-      station_data <= word_data;
+      station_data <= input_words;
     end
 
     assign group_fill_word[g] = station_word;

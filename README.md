@@ -40,7 +40,7 @@ R2 (commit 4200616), and its shift-mode hold from the ECO stage after it.
 |---|---|---|---|---|
 | Setup at SS, engine | 678 ps | +4.1 ps routed (func; TT +46.4, FF +65.9) | F1 | met |
 | Hold, engine | >= 0 at SS and FF | func +0.2 / +5.7 ps; shift -25.7 ps before the ECO, met after it | F1, ECO | met after ECO |
-| Setup at SS, top | 678 ps | -20.9 ps placed, ideal clocks (12 fill parity endpoints) | T9 | open |
+| Setup at SS, top | 678 ps | +10.6 ps placed, ideal clocks; not routed | T10 | placed met, routed open |
 | Top routing | routed, no overflow | 278 tracks of overflow in the best global-route trial | G13 | open |
 | Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | bench `workload` | met |
 | Window latency, every pair | <= 13 cycles | 11 on all 16 pairs | bench `latency`, bus table | met |
@@ -56,7 +56,7 @@ R2 (commit 4200616), and its shift-mode hold from the ECO stage after it.
 | Mutants, engine | 85% and 70% | 96.7% and 85% | F1 | met |
 | Mutants, top | 85% and 70% | 70% (21 of 30) and 85% | function check | open |
 | Cells, engine | planned 66,000 | 85,089 synthesized | F1 | over plan |
-| Cells, top | planned 36,000 | 79,203 synthesized | T9 | over plan |
+| Cells, top | planned 36,000 | 78,948 synthesized | T10 | over plan |
 
 The die is 959.040 x 553.770 um (1.73 to 1) and the engine 228.096 x
 113.940 um. The die is taller than the planned 510 um because the engine needs
