@@ -5,7 +5,7 @@
 # -----------------------------------------------------------------------------
 # Usage: scripts/own_check.sh KEY COMMAND [ARGUMENTS...]
 # A failing check passes CI only while signoff/pending holds a row KEY. A row
-# whose check passes is reported as stale, to be removed with the next change.
+# whose check passes is reported, to be removed once the pass holds.
 set -uo pipefail
 
 key="$1"
@@ -21,7 +21,7 @@ fi
 status=$?
 
 if [ "$status" -eq 0 ] && [ -n "$listed" ]; then
-  echo "CHECK $key PASS; its row in signoff/pending is stale and must be removed"
+  echo "CHECK $key PASS (signoff/pending still lists it: remove the row once the pass holds)"
   exit 0
 fi
 if [ "$status" -eq 0 ]; then

@@ -32,9 +32,10 @@ the request and lane protocol pass. Every open item stands in
 ## Targets and Results
 
 Figures come from the runs named, recorded in [runs/](runs/README.rst). The
-bench and mutant figures are from the function checks of commit 3a88e93; the
-engine's layout figures are from run F1, the sign-off run of routed database
-R2 (commit 4200616), and its shift-mode hold from the ECO stage after it.
+bench and top mutant figures are from the CI run of commit cb16959 (28
+minutes, passed); the engine's layout figures are from run F1, the sign-off
+run of routed database R2 (commit 4200616), and its shift-mode hold from the
+ECO stage after it.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -48,7 +49,7 @@ R2 (commit 4200616), and its shift-mode hold from the ECO stage after it.
 | Clock-pin slew | <= 60 ps at TT | 30.3 ps (engine) | F1 | met |
 | Engine utilization | 64% | 63.1% floorplan, 67.5% routed | E5, F1 | met at floorplan |
 | Channels between engines | <= 12 um | 11.664 um | T9 | met |
-| SLVT share | <= 35% | engine 6.6% (routed), top 8.2% (placed) | R2, T9 | met so far |
+| SLVT share | <= 35% | engine 6.6% (routed), top 7.4% (placed) | R2, T10 | met so far |
 | Static IR drop | 1.0% engine, 2.0% top | engine 0.59%; top not analysed | F1 | engine met |
 | Idle standard-cell power | <= 15% of full load at TT | not measured; engine full load 65.8 mW | F1 | open |
 | Flat timing across both levels | sign-off | not run | | open |
@@ -78,8 +79,10 @@ It runs the sign-off command's lock, design, bench and mutant checks at both
 levels, synthesizes and places both levels at full size, runs the early
 sign-off on each placed database and the floorplan check on both. Other
 targets are `make place-engine`, `make place-top`, `make early-engine`,
-`make picture-top` and `make model` (the Murphi models of the request and
-lane protocol, outside CI).
+`make final-views-engine` (clock tree, routing, final report and views of the
+engine), `make eco-engine` (the hold ECO on the routed engine),
+`make scan-shift-engine`, `make picture-top` and `make model` (the Murphi
+models of the request and lane protocol, outside CI).
 
 ## Contents
 
