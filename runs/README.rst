@@ -31,6 +31,7 @@ G13 top    scratch, 80 um  global route -8.6     -30        --        1.2%     -
 R1  engine tree at 45facc4 final        -1.2     -1.8       -18.8     0        0   17,038     ``engine_route_1.rst``
 R2  engine tree at fc45572 final        +3.2     0          +4.3      0        0   16,968     ``engine_route_1.rst``
 F1  engine R2 database     sign-off     +4.1     0          -25.7     0        0   16,190     ``engine_signoff_1.rst``
+F2  engine ECO database    sign-off     +4.1     0          +0.2      0        0   16,190     ``engine_signoff_2.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 "tree at" names the commit whose working tree the run was made from, and

@@ -19,10 +19,10 @@ to a 30-bit pixel stream for its projector.
 
 The picture is the placed top of run T9 (macros and engine outlines; `make
 readme-picture` draws it from the placed database). The design is not signed
-off. Both levels are synthesized and placed at full size on their designed
-floorplans with the specification's clock. The engine is routed, with a hold
-ECO on the routed database, and its first whole sign-off run passed 24 checks
-and failed four, each handled since (run F1). The top is placed only: its
+off as a whole. Both levels are synthesized and placed at full size on their
+designed floorplans with the specification's clock. The engine is routed, with
+a hold ECO on the routed database, and its whole sign-off run ends in SIGNOFF
+PASS at its own level (run F2). The top is placed only: its
 return lanes do not fit the M6 tracks over the upper macro row, which needs a
 change of the return path before the top can route (runs G0 to G24). The RTL
 passes all twelve testbench runs in both simulators, and the Murphi models of
@@ -33,30 +33,30 @@ the request and lane protocol pass. Every open item stands in
 
 Figures come from the runs named, recorded in [runs/](runs/README.rst). The
 bench and top mutant figures are from the CI run of commit cb16959 (28
-minutes, passed); the engine's layout figures are from run F1, the sign-off
-run of routed database R2 (commit 4200616), and its shift-mode hold from the
-ECO stage after it.
+minutes, passed); the engine's figures are from run F2, the whole sign-off
+run of the routed database after the hold ECO (SIGNOFF PASS, figures recorded
+in runs/signoff.csv).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup at SS, engine | 678 ps | +4.1 ps routed (func; TT +46.4, FF +65.9) | F1 | met |
-| Hold, engine | >= 0 at SS and FF | func +0.2 / +5.7 ps; shift -25.7 ps before the ECO, met after it | F1, ECO | met after ECO |
+| Setup at SS, engine | 678 ps | +4.1 ps routed (func; TT +46.4, FF +65.9) | F2 | met |
+| Hold, engine | >= 0 at SS and FF | func +0.2 / +5.7 ps; shift met after the ECO (-25.7 ps before it, run F1) | F2 | met |
 | Setup at SS, top | 678 ps | +10.6 ps placed, ideal clocks; not routed | T10 | placed met, routed open |
 | Top routing | routed, no overflow | 278 tracks of overflow in the best global-route trial | G13 | open |
 | Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | bench `workload` | met |
 | Window latency, every pair | <= 13 cycles | 11 on all 16 pairs | bench `latency`, bus table | met |
-| Engine insertion delay | <= 280 ps at SS | 224 ps, skew 21.9 ps | F1 | met |
-| Clock-pin slew | <= 60 ps at TT | 30.3 ps (engine) | F1 | met |
-| Engine utilization | 64% | 63.1% floorplan, 67.5% routed | E5, F1 | met at floorplan |
+| Engine insertion delay | <= 280 ps at SS | 224 ps, skew 21.9 ps | F2 | met |
+| Clock-pin slew | <= 60 ps at TT | 30.3 ps (engine) | F2 | met |
+| Engine utilization | 64% | 63.1% floorplan, 67.5% routed | E5, F2 | met at floorplan |
 | Channels between engines | <= 12 um | 11.664 um | T9 | met |
 | SLVT share | <= 35% | engine 6.6% (routed), top 7.4% (placed) | R2, T10 | met so far |
-| Static IR drop | 1.0% engine, 2.0% top | engine 0.59%; top not analysed | F1 | engine met |
-| Idle standard-cell power | <= 15% of full load at TT | not measured; engine full load 65.8 mW | F1 | open |
+| Static IR drop | 1.0% engine, 2.0% top | engine 0.59%; top not analysed | F2 | engine met |
+| Idle standard-cell power | <= 15% of full load at TT | not measured; engine full load 65.8 mW | F2 | open |
 | Flat timing across both levels | sign-off | not run | | open |
-| Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F1, top coverage run | met |
-| Mutants, engine | 85% and 70% | 96.7% and 85% | F1 | met |
+| Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F2, top coverage run | met |
+| Mutants, engine | 85% and 70% | 96.7% and 85% | F1, F2 | met |
 | Mutants, top | 85% and 70% | 70% (21 of 30) and 85% | function check | open |
-| Cells, engine | planned 66,000 | 85,089 synthesized | F1 | over plan |
+| Cells, engine | planned 66,000 | 85,089 synthesized | F2 | over plan |
 | Cells, top | planned 36,000 | 78,948 synthesized | T10 | over plan |
 
 The die is 959.040 x 553.770 um (1.73 to 1) and the engine 228.096 x
