@@ -4,4 +4,8 @@
 # -----------------------------------------------------------------------------
 # laypnr keeps a net's range in the database, prices the net's estimate on
 # those layers, routes it there and hands the range on to buffers added later.
-set_net_routing -layers $::env(BUS_LAYERS) $::bus_nets
+foreach {layers nets} $::bus_layer_sets {
+  if {[llength $nets]} {
+    set_net_routing -layers $layers $nets
+  }
+}

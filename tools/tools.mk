@@ -45,3 +45,34 @@ layout_script = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $1 > $2 2>&1
 # Scan shift of a netlist, zero-delay with the cells' specify blocks off. The
 # file list goes last, and the testbench top is scan_shift_tb.
 SCAN_SIMULATE = $(SIM_EXE) sim -nospecify --threads 4 --top scan_shift_tb -f
+
+# Activity of one bench run as SAIF, from a time in ps to the end of the run.
+# The simulator leaves out unpacked arrays, which hold most registers, unless
+# +vcd_arrays asks for them.
+# $(call activity_simulate,PLUSARGS,FROM_PS,SAIF,LOG)
+activity_simulate = $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps --top wallowa_tb \
+                      -f tb/files.f $1 +vcd_arrays \
+                      --activity $3 --activity-from $2 --activity-scope wallowa_tb.dut > $4 2>&1
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+# $(call prove_equivalence,LEVEL,NETLIST,FOLDER) proves NETLIST equal to the
+# level's RTL. It exits with 1 where a difference is found and with 2 where
+# the proof is undecided or cannot run.
+prove_equivalence = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
+                    SYNTH_TOP=$1 \
+                    SYNTH_RTL="$($1_RTL)" \
+                    SYNTH_BLACKBOXES="$($1_BLACKBOXES)" \
+                    SYNTH_SDC=constraints/$1.func.sdc \
+                    SYNTH_LIBS="$(call synthesis_libs,$1)" \
+                    SYNTH_LEFS="$(call synthesis_lefs,$1)" \
+                    SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
+                    PLATFORM_DIR=$(PLATFORM_DIR) \
+                    NUM_CORES=$(EQUIV_THREADS) \
+                    EQUIV_LIBS="$(call equivalence_libs,$1)" \
+                    EQUIV_CLOCK=$(EQUIV_CLOCK) \
+                    EQUIV_HELD="$(EQUIV_HELD)" \
+                    EQUIV_UNCHECKED_OUTPUTS="$(EQUIV_UNCHECKED_OUTPUTS)" \
+                    EQUIV_BUDGET=$(EQUIV_BUDGET) \
+                    tools/equiv.sh $2 $3
