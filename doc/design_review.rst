@@ -161,16 +161,52 @@ is built.
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by             |
 +======+==============================================+==========+==========================================+========================+
-| R18  | About 2,300 lane wires cross each column     | Serious  | None yet. Planned lane drivers with      | Global-route trials G0 |
-|      | boundary between x = 360 and 600 um over the |          | repeaters in the macro gaps cut the      | to G24                 |
-|      | upper macro row. There M6 is the only        |          | overflow from 86,428 to 25,135 tracks,   |                        |
-|      | horizontal layer, since the macros block M1  |          | and a taller return channel to 278, but  |                        |
-|      | to M4 and M7 is vertical, and it holds about |          | not to zero. Carrying some lanes over    |                        |
-|      | 2,240 tracks. The plan's 65% counted M4      |          | the lower macro row and the hub channel, |                        |
-|      | tracks that the macros block.                |          | or on M8, is still to be reviewed.       |                        |
+| R18  | About 2,300 lane wires cross each column     | Serious  | The lanes are split between the two      | Global-route trials G0 |
+|      | boundary between x = 360 and 600 um over the |          | macro rows. The lane of each engine      | to G24, runs H1 to H3, |
+|      | upper macro row. There M6 is the only        |          | whose near group stands under it         | top route T11          |
+|      | horizontal layer, since the macros block M1  |          | launches and merges in the hub channel   |                        |
+|      | to M4 and M7 is vertical, and it holds about |          | and crosses over the lower row, so each  |                        |
+|      | 2,240 tracks. The plan's 65% counted M4      |          | row carries 1,152 lane wires (section    |                        |
+|      | tracks that the macros block.                |          | 9.3). M8 stays for power only.           |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | R19  | The plan's cell counts leave out the window  | Minor    | No change to the design. The counts are  | Run S1, open items     |
 |      | buffer that R14 added and the inverter that  |          | recorded as open items against the plan: |                        |
 |      | every ASAP7 flop needs while synthesis keeps |          | 85,089 per engine and 79,203 at the top. |                        |
 |      | register polarity for equivalence.           |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+
+4 Review of the Split Return Path
+=================================
+
+The fix of R18 changes the floorplan and the lane stations, so it was worked
+through the same cases as the plan: hop lengths and cycles, area of the
+channels, the other buses that share the rows, and the clock. The findings
+are listed below.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by             |
++======+==============================================+==========+==========================================+========================+
+| R20  | A hub lane whose merge station stands in     | Serious  | The hub lane of engine E is lane E mod 2,| Bus table, section 5.4 |
+|      | another column than its engine (engine 0,    |          | whose near group is under the engine, so |                        |
+|      | lane 1, merged above group 1) has a last hop |          | every hub merge station stands in its    |                        |
+|      | of about 550 um from the hub to the engine   |          | engine's column and its last hop is the  |                        |
+|      | pins, over the 500 um limit of M6 and M7.    |          | 210 um rise over the upper row.          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R21  | The hub channel of 30 um holds the group     | Minor    | The hub channel is 40 um, with the lane  | Runs H1 to H3          |
+|      | logic and now up to 576 launch and 288 merge |          | stations in its top 16 um; the window    |                        |
+|      | flops of the hub lanes in each column, with  |          | latency stays 11 cycles, since no        |                        |
+|      | their BUFx12f drivers.                       |          | register was added.                      |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R22  | The fill distribution (636 bits each way     | Serious  | The south strip is 40 um, and bus nets   | Run H3, top route T11  |
+|      | from the centre) was held to M6 and M7 in a  |          | that stay inside it may use M4 as well   |                        |
+|      | 30 um south strip, about 430 M6 tracks. A    |          | (section 9.3).                           |                        |
+|      | trial detailed route left 190,000 violations |          |                                          |                        |
+|      | there, most of them M6 shorts.               |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R23  | A clock gate that serves a whole unit is     | Serious  | The tree builder may copy clock gates,   | Top clock tree, run    |
+|      | clocked a subtree ahead of its registers,    |          | one for each cluster of registers. The   | T11                    |
+|      | so an enable that comes from a far register  |          | lane, group and mesh gate enables that   |                        |
+|      | or a port loses that time. After the first   |          | still miss are listed as open items.     |                        |
+|      | top clock tree the lane, group and mesh gate |          |                                          |                        |
+|      | enables missed setup by up to 170 ps.        |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+

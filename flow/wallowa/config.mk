@@ -31,8 +31,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(ENGINE_VIEWS
 # Band heights from south to north, in um. The engine row takes the engine's
 # own height, and the die is four columns of one engine and one channel.
 export TOP_CORE_MARGIN    = 1.08
-export SOUTH_STRIP        = 30
-export HUB_CHANNEL        = 30
+export SOUTH_STRIP        = 40
+export HUB_CHANNEL        = 40
+export HUB_LANE_BAND      = 16
 export RETURN_CHANNEL     = 40
 export NORTH_STRIP        = 5.4
 export PIN_CHANNEL        = 10
@@ -66,6 +67,54 @@ export SCAN_PIN_EDGE = south
 # Hops longer than 350 um, the most that the bus plan allows on M4, run on
 # M6 and M7 with repeaters. Shorter wires keep every layer, so that the
 # channels keep their lower layers for them.
-export BUS_LAYERS     = M6-M7
-export BUS_MIN_LENGTH = 350
-export BUS_LAYERS_TCL = $(DESIGN_DIR)/../../tools/bus_layers.tcl
+export BUS_LAYERS       = M6-M7
+export STRIP_BUS_LAYERS = M4-M7
+export LANE_LAYERS      = M4-M7
+export BUS_MIN_LENGTH   = 350
+export BUS_LAYERS_TCL   = $(DESIGN_DIR)/../../tools/bus_layers.tcl
+
+# Each lane hop is driven by one strong buffer beside its register, with a
+# repeater every LANE_SEGMENT um in the macro gaps: in the upper row for the
+# return channel's hops and in the lower row for the hub channel's, from the
+# channel's edge down to LANE_REPEATER_DEPTH um into the row.
+export LANE_DRIVER         = BUFx12f_ASAP7_75t_R
+export LANE_INVERTER       = INVx11_ASAP7_75t_R
+export LANE_SEGMENT        = 180
+export LANE_REPEATER_DEPTH = 120
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The SRAMs come off the tree before it is built and hang on their bank
+# registers' branches after it. Trunk nets longer than CTS_TRUNK_SPAN um run
+# on M6 and M7 at double width and spacing.
+export LAYER_PARASITICS_FILE  = $(COMMON_FLOW)/wire_rc.tcl
+export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(DESIGN_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CTS_DETACHED_MACROS    = fakeram7_*
+
+# Clock gates may be copied, one for each cluster of their registers. A gate
+# that drives a whole unit is clocked a subtree ahead of its registers, which
+# takes that much from the path to its enable.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clone_clock_gates \
+                  -buf_list {$(CTS_BUF_LIST)}
+export CTS_TRUNK_SPAN         = 100
+
+export HOLD_SLACK_MARGIN = 5
+export PORT_BUFFER_CELL  = BUFx2_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/report_layout.tcl
+
+# The router gets a wall-time limit, so that a route which does not close
+# still ends with its violations in the report.
+export DETAILED_ROUTE_ARGS = -droute_time_limit 1800 -drc_report_iter_step 5 -verbose 1
+
+# -----------------------------------------------------------------------------
+# Final report
+# -----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_layers.tcl

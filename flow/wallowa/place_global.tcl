@@ -1,8 +1,9 @@
 # -----------------------------------------------------------------------------
 # place_global.tcl
-# Scan chains, regions and bus layers after global placement
+# Scan chains, regions, lanes and bus layers after global placement
 # -----------------------------------------------------------------------------
 source $::env(DESIGN_DIR)/../common/scan_stitch.tcl
+source $::env(DESIGN_DIR)/geometry.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -61,6 +62,8 @@ proc repeater_tree {net} {
 }
 
 set ::repeater_masters {}
+source $::env(DESIGN_DIR)/place_lanes.tcl
+
 set excluded {}
 foreach net [sta::find_all_clk_nets] {
   dict set excluded $net 1
@@ -110,7 +113,48 @@ foreach net [$block getNets] {
   set span_total [expr {$span_total + $span / double($dbu)}]
 }
 
+# Lane hops get LANE_LAYERS whatever their length. Their stations stand in
+# narrow bands where M6 is full of the lanes passing by, so they may also
+# leave on M4 along the channel.
+set lane_set {}
+foreach net $::lane_nets {
+  dict set lane_set $net 1
+}
+set ::bus_nets [lmap net [lsort -unique $::bus_nets] {
+  expr {[dict exists $lane_set $net] ? [continue] : $net}
+}]
+
+# The south strip has no macros, and M6 alone there cannot take the fill
+# distribution (636 bits to each side). Bus nets that stay inside the strip
+# keep M4 as well.
+set strip_top [expr {$layout::lower_y * $dbu}]
+set strip_nets {}
+set upper_nets {}
+foreach net $::bus_nets {
+  set inside 1
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found && $y > $strip_top} {
+      set inside 0
+      break
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[[$bterm getBBox] yMin] > $strip_top} {
+      set inside 0
+    }
+  }
+  if {$inside} {
+    lappend strip_nets $net
+  } else {
+    lappend upper_nets $net
+  }
+}
+set ::bus_layer_sets [list $::env(BUS_LAYERS) $upper_nets $::env(STRIP_BUS_LAYERS) $strip_nets \
+                       $::env(LANE_LAYERS) $::lane_nets]
+
 source $::env(BUS_LAYERS_TCL)
 
-puts [format "place_global: %d bus wires of %d nets on %s, %.0f um spanned" \
-        $trees [llength $::bus_nets] $::env(BUS_LAYERS) $span_total]
+puts [format "place_global: %d bus wires, %d nets on %s, %d in the south strip on %s, %d lane hops on %s" \
+        $trees [llength $upper_nets] $::env(BUS_LAYERS) [llength $strip_nets] $::env(STRIP_BUS_LAYERS) \
+        [llength $::lane_nets] $::env(LANE_LAYERS)]

@@ -33,17 +33,36 @@ proc group_span {column} {
 # Bands
 # -----------------------------------------------------------------------------
 # The south strip holds the mesh port registers below the fill stations, and
-# the return channel holds three bands of stations. The macro halos keep rows
-# out of the first microns of each band.
+# the return channel holds three bands of stations. A lane whose near group
+# stands under its engine launches and merges in two bands at the top of the
+# hub channel instead, so that half of the long lane hops cross the middle of
+# the die below the upper row, whose M6 then carries only the other half. The
+# macro halos keep rows out of the first microns of each band.
 set strip_middle [expr {$::env(SOUTH_STRIP) / 2.0}]
+set hub_launch_y [expr {$layout::upper_y - $::env(HUB_LANE_BAND)}]
+set hub_merge_y  [expr {($hub_launch_y + $layout::upper_y) / 2.0}]
 
-#                  Bottom (um)                           Top (um)
-set port_band    [list 4                                 $strip_middle]
-set fill_band    [list $strip_middle                     $layout::lower_y]
-set hub_band     [list $layout::hub_y                    $layout::upper_y]
-set launch_band  [list $layout::return_y                 [expr {$layout::return_y + 14}]]
-set station_band [list [expr {$layout::return_y + 14}]   [expr {$layout::return_y + 24}]]
-set merge_band   [list [expr {$layout::return_y + 24}]   $layout::engine_y]
+#                    Bottom (um)                           Top (um)
+set port_band      [list 4                                 $strip_middle]
+set fill_band      [list $strip_middle                     $layout::lower_y]
+set hub_band       [list $layout::hub_y                    $hub_launch_y]
+set hub_launch     [list $hub_launch_y                     $hub_merge_y]
+set hub_merge      [list $hub_merge_y                      $layout::upper_y]
+set launch_band    [list $layout::return_y                 [expr {$layout::return_y + 14}]]
+set station_band   [list [expr {$layout::return_y + 14}]   [expr {$layout::return_y + 24}]]
+set merge_band     [list [expr {$layout::return_y + 24}]   $layout::engine_y]
+
+proc in_hub {engine lane} {
+  return [expr {$lane == $engine % 2}]
+}
+
+proc lane_bands {engine lane} {
+  upvar 1 hub_launch hub_launch hub_merge hub_merge launch_band launch_band merge_band merge_band
+  if {[in_hub $engine $lane]} {
+    return [list hub $hub_launch $hub_merge]
+  }
+  return [list return $launch_band $merge_band]
+}
 
 # -----------------------------------------------------------------------------
 # Regions by column
@@ -95,28 +114,38 @@ proc side {from to} {
 for {set group 0} {$group < 4} {incr group} {
   lassign [group_span $group] x0 x1
   set middle [expr {($x0 + $x1) / 2.0}]
-  set west_half [make_region launch${group}_west $x0 [lindex $launch_band 0] $middle [lindex $launch_band 1]]
-  set east_half [make_region launch${group}_east $middle [lindex $launch_band 0] $x1 [lindex $launch_band 1]]
-  set facing own
-  for {set engine 0} {$engine < 4} {incr engine} {
-    set side [side $group [lane_column $engine [expr {$group % 2}]]]
-    if {$side ne "own"} {
-      set facing $side
+  set lane   [expr {$group % 2}]
+  foreach {engine} {0 1 2 3} {
+    lassign [lane_bands $engine $lane] name band
+    set side [side $group [lane_column $engine $lane]]
+    if {![info exists launch($group,$name,west)]} {
+      set launch($group,$name,west) [make_region launch${group}_${name}_west $x0 [lindex $band 0] \
+                                       $middle [lindex $band 1]]
+      set launch($group,$name,east) [make_region launch${group}_${name}_east $middle [lindex $band 0] \
+                                       $x1 [lindex $band 1]]
     }
-    set launch_side($group,$engine) $side
+    if {$side ne "own"} {
+      set facing($group,$name) $side
+    }
+    set launch_of($group,$engine) [list $name $side]
   }
-  set launch($group,west) $west_half
-  set launch($group,east) $east_half
-  set launch($group,own)  [expr {$facing eq "east" ? $west_half : $east_half}]
+  for {set engine 0} {$engine < 4} {incr engine} {
+    lassign $launch_of($group,$engine) name side
+    if {$side eq "own"} {
+      set side [expr {[info exists facing($group,$name)] && $facing($group,$name) eq "east" ? "west" : "east"}]
+    }
+    set launch_region($group,$engine) $launch($group,$name,$side)
+  }
 }
 
 for {set engine 0} {$engine < 4} {incr engine} {
   for {set lane 0} {$lane < 2} {incr lane} {
     set column [lane_column $engine $lane]
     set far    [expr {$column == $lane ? $lane + 2 : $column == $lane + 2 ? $lane : $column}]
+    set name   [lindex [lane_bands $engine $lane] 0]
     set merge_side($engine,$lane) [side $column $far]
     if {$merge_side($engine,$lane) ne "own"} {
-      set merge_facing($column) $merge_side($engine,$lane)
+      set merge_facing($column,$name) $merge_side($engine,$lane)
     }
   }
 }
@@ -124,19 +153,20 @@ for {set engine 0} {$engine < 4} {incr engine} {
 for {set engine 0} {$engine < 4} {incr engine} {
   for {set lane 0} {$lane < 2} {incr lane} {
     set column [lane_column $engine $lane]
-    set half   $merge_side($engine,$lane)
-    if {$half eq "own"} {
-      set half [expr {$merge_facing($column) eq "east" ? "west" : "east"}]
+    lassign [lane_bands $engine $lane] name unused band
+    set half $merge_side($engine,$lane)
+    if {$half eq "own" && [info exists merge_facing($column,$name)]} {
+      set half [expr {$merge_facing($column,$name) eq "east" ? "west" : "east"}]
     }
-    if {![info exists merge_at($column,$half)]} {
+    if {![info exists merge_at($column,$name,$half)]} {
       lassign [layout::engine_place $column] engine_x
       set middle [expr {$engine_x + $layout::engine_w / 2.0}]
-      set x0 [expr {$half eq "west" ? $engine_x + 32 : $middle}]
+      set x0 [expr {$half eq "east" ? $middle : $engine_x + 32}]
       set x1 [expr {$half eq "west" ? $middle : $engine_x + $layout::engine_w}]
-      set merge_at($column,$half) [make_region merge${column}_$half $x0 [lindex $merge_band 0] \
-                                     $x1 [lindex $merge_band 1]]
+      set merge_at($column,$name,$half) [make_region merge${column}_${name}_$half $x0 [lindex $band 0] \
+                                           $x1 [lindex $band 1]]
     }
-    set merge($engine,$lane) $merge_at($column,$half)
+    set merge($engine,$lane) $merge_at($column,$name,$half)
   }
 }
 
@@ -178,7 +208,7 @@ foreach inst [$block getInsts] {
   if {![string match {u_*$_*} $name]} continue
   if {[regexp {^u_group(\d)\.u_crossbar\.launch_(valid|data)\\?\[(\d+)\\?\]} $name -> group register bit]} {
     set engine [expr {$register eq "valid" ? $bit : $bit / $beat_bits}]
-    set region $launch($group,$launch_side($group,$engine))
+    set region $launch_region($group,$engine)
   } elseif {[regexp {^u_group(\d)\.g_bank\\?\[(\d+)\\?\]} $name -> group bank]} {
     set region $pins($group,[expr {$bank / 2}])
   } elseif {[regexp {^u_group(\d)\.} $name -> group]} {

@@ -7,13 +7,27 @@
 # target depends on an engine stage, so building the top never reruns the
 # engine's synthesis, floorplan or placement, and the engine can be rebuilt
 # beside a top run without changing what the top reads.
-ENGINE_VIEW_STAGE ?= 3_place
+# The views come from the engine's routed and repaired database (eco), with
+# its extracted parasitics, or from its placement (place) for an early start
+# of the top, whose clock tree must not be balanced to them.
+ENGINE_VIEW_SOURCE ?= eco
 
 engine_views      = $(BUILD)/warp_engine/views
 engine_view_files = $(engine_views)/warp_engine.lef \
                     $(foreach corner,slow fast typical,$(engine_views)/warp_engine_$(corner).lib)
-engine_view_odb   = $(call results,warp_engine)/$(ENGINE_VIEW_STAGE).odb
 engine_max_layer  = $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/warp_engine/config.mk)
+
+ifeq ($(ENGINE_VIEW_SOURCE),eco)
+engine_view_odb    = $(BUILD)/warp_engine/results/asap7/warp_engine/eco/6_final.odb
+engine_view_spef   = $(BUILD)/warp_engine/results/asap7/warp_engine/eco/6_final.spef
+engine_view_script = flow/common/views_write.tcl
+else ifeq ($(ENGINE_VIEW_SOURCE),place)
+engine_view_odb    = $(call results,warp_engine)/3_place.odb
+engine_view_spef   =
+engine_view_script = flow/wallowa/engine_views.tcl
+else
+$(error ENGINE_VIEW_SOURCE is eco or place, not $(ENGINE_VIEW_SOURCE))
+endif
 
 # -----------------------------------------------------------------------------
 # Publishing
@@ -28,11 +42,13 @@ corner_cell_libs = $(foreach vt,$(VT_ORDER),$(filter-out %_FAKE.lib %_250407.lib
 # clock to output, which hides hold misses at the top.
 engine_view = VIEW_CORNER=$2 VIEW_LEF=$4 VIEW_DIR=$1 \
               VIEW_LIB_FILES="$(call corner_cell_libs,$3) $(LIB_DIR)/fakeram_256x64.lib" \
-              ENGINE_ODB=$(engine_view_odb) \
-              ENGINE_SDC=constraints/warp_engine.func.sdc \
+              ENGINE_ODB=$(engine_view_odb) VIEW_ODB=$(engine_view_odb) \
+              VIEW_SPEF=$(engine_view_spef) \
+              ENGINE_SDC=constraints/warp_engine.func.sdc VIEW_SDC=constraints/warp_engine.func.sdc \
               ENGINE_MAX_LAYER=$(engine_max_layer) \
+              DESIGN_NAME=warp_engine \
               PLATFORM_DIR=$(PLATFORM_DIR) \
-              $(call layout_script,flow/wallowa/engine_views.tcl,$1/$2.log)
+              $(call layout_script,$(engine_view_script),$1/$2.log)
 
 # The views are written into a fresh folder that replaces the published one
 # only once all of them exist, so a failed or interrupted run leaves the old
@@ -40,14 +56,14 @@ engine_view = VIEW_CORNER=$2 VIEW_LEF=$4 VIEW_DIR=$1 \
 # engine stage.
 views-engine:
 	@test -s $(engine_view_odb) || \
-	  { echo "views-engine: no $(engine_view_odb), place the engine first"; exit 1; }
+	  { echo "views-engine: no $(engine_view_odb), build the engine first"; exit 1; }
 	rm -rf $(engine_views).new
 	mkdir -p $(engine_views).new
 	$(call engine_view,$(engine_views).new,slow,SS,1)
 	$(call engine_view,$(engine_views).new,fast,FF,0)
 	$(call engine_view,$(engine_views).new,typical,TT,0)
-	{ sha256sum $(engine_view_odb) constraints/warp_engine.func.sdc flow/wallowa/engine_views.tcl && \
-	  echo '$(PNR_VERSION) $(ENGINE_VIEW_STAGE)'; } > $(engine_views).new/source.txt
+	{ sha256sum $(engine_view_odb) $(engine_view_spef) constraints/warp_engine.func.sdc $(engine_view_script) && \
+	  echo '$(PNR_VERSION) $(ENGINE_VIEW_SOURCE)'; } > $(engine_views).new/source.txt
 	rm -rf $(engine_views)
 	mv $(engine_views).new $(engine_views)
 
