@@ -247,24 +247,32 @@ CI_CORES = 4
 ci: ci-function ci-layout
 
 ci-function:
-	$(SIGNOFF) run signoff/warp_engine.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/warp_engine.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(CI_OUT)/warp_engine.function
-	$(SIGNOFF) run signoff/wallowa.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/wallowa.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(CI_OUT)/wallowa.function
 
+# Both levels through detailed routing at full size, the engine with its hold
+# ECO and the top on the views written from it.
 ci-layout:
-	$(MAKE) --no-print-directory place-engine
+	$(MAKE) --no-print-directory eco-engine
 	$(MAKE) --no-print-directory views-engine
-	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory final-top
 	$(SIGNOFF) run signoff/warp_engine.toml --early $(BUILD)/warp_engine/placed.def \
 	  -j $(CI_CORES) --out $(CI_OUT)/warp_engine.early
 	$(SIGNOFF) run signoff/wallowa.toml --early $(BUILD)/wallowa/placed.def \
 	  -j $(CI_CORES) --out $(CI_OUT)/wallowa.early
+	$(MAKE) --no-print-directory layout-gate-engine
+	$(MAKE) --no-print-directory layout-gate-top
+	$(MAKE) --no-print-directory test-layout-gate
 	scripts/own_check.sh floorplan_engine $(MAKE) --no-print-directory check-floorplan-engine
 	scripts/own_check.sh floorplan_top $(MAKE) --no-print-directory check-floorplan-top
 	$(MAKE) --no-print-directory test-check-floorplan
 	scripts/own_check.sh bus_lengths $(MAKE) --no-print-directory check-buses
 	$(MAKE) --no-print-directory test-bus-lengths
+	scripts/own_check.sh layout_figures $(MAKE) --no-print-directory layout-figures
+	$(MAKE) --no-print-directory test-layout-figures
+	$(MAKE) --no-print-directory test-ir-total
 
 .PHONY: check-buses test-bus-lengths ci ci-function ci-layout
 
@@ -308,3 +316,422 @@ test-scan-shift:
 	done
 
 .PHONY: scan-shift-engine scan-shift-top test-scan-shift
+
+# -----------------------------------------------------------------------------
+# Layout figures and total IR drop
+# -----------------------------------------------------------------------------
+# Figures that sign-off does not measure, from the databases as they stand:
+# these targets build no stage. The top is read routed once final.def exists.
+FIGURES            = build/figures
+FIGURES_ENGINE_DEF ?= $(BUILD)/warp_engine/eco.def
+FIGURES_TOP_DEF    ?= $(firstword $(wildcard $(BUILD)/wallowa/final.def) $(BUILD)/wallowa/placed.def)
+
+figures_lefs = $(call synthesis_lefs,warp_engine) \
+               $(filter-out $(call synthesis_lefs,warp_engine),$(call synthesis_lefs,wallowa)) \
+               $(wallowa_LAYOUT_LEFS)
+figures_case = tests/cases/layout_figures
+
+# $(call layout_figures,ENGINE_DEF,TOP_DEF,LEFS,LOG)
+layout_figures = ENGINE_DEF=$1 TOP_DEF=$2 LEF_FILES="$3" \
+                 openroad -no_init -exit scripts/layout_figures.tcl > $4 2>&1
+
+layout-figures:
+	@mkdir -p $(FIGURES)
+	$(call layout_figures,$(FIGURES_ENGINE_DEF),$(FIGURES_TOP_DEF),$(figures_lefs),$(FIGURES)/layout_figures.log); \
+	  status=$$?; grep -E '^(PASS|FAIL|layout_figures|Error|\[ERROR)' $(FIGURES)/layout_figures.log; exit $$status
+
+# The case's engine is far too sparse and too SLVT-heavy, and one of its top's
+# channels is 20 um wide. Every line of the expected list must be reported.
+test-layout-figures:
+	@mkdir -p $(FIGURES)
+	! $(call layout_figures,$(figures_case)/engine.def,$(figures_case)/wide_channel.def,\
+	    $(call synthesis_lefs,warp_engine) $(LEF_DIR)/fakeram_32x46.lef $(figures_case)/engine_outline.lef,\
+	    $(FIGURES)/case.log)
+	while IFS= read -r line; do \
+	  grep -qF -- "$$line" $(FIGURES)/case.log || { echo "not reported: $$line"; exit 1; }; \
+	done < $(figures_case)/expected.txt
+
+# Each rail's drop inside the engine, from the engine's whole sign-off run,
+# plus the top's drop at the engine pins, from the top's run.
+IR_ENGINE_RUN ?= build/signoff/warp_engine
+IR_TOP_RUN    ?= build/signoff/wallowa
+ir_case        = tests/cases/ir_total
+
+ir-total:
+	@mkdir -p $(FIGURES)
+	python3 scripts/ir_total.py --engine $(IR_ENGINE_RUN) --top $(IR_TOP_RUN) > $(FIGURES)/ir_total.txt 2>&1; \
+	  status=$$?; cat $(FIGURES)/ir_total.txt; exit $$status
+
+# The case's VDD rail is over the limit, and a missing run must fail too.
+test-ir-total:
+	@mkdir -p $(FIGURES)
+	! python3 scripts/ir_total.py --engine $(ir_case)/engine --top $(ir_case)/top > $(FIGURES)/ir_case.log 2>&1
+	! python3 scripts/ir_total.py --engine $(ir_case)/engine --top $(ir_case)/missing >> $(FIGURES)/ir_case.log 2>&1
+	while IFS= read -r line; do \
+	  grep -qF -- "$$line" $(FIGURES)/ir_case.log || { echo "not reported: $$line"; exit 1; }; \
+	done < $(ir_case)/expected.txt
+
+.PHONY: layout-figures test-layout-figures ir-total test-ir-total
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+# Both levels timed as one design from their sign-off runs: the top's netlist
+# with the engine's netlist in its instances, the top's parasitics, and the
+# engine's parasitics read into each instance. Every corner and mode has a
+# session of its own, and the target fails on any negative slack.
+FLAT_DESIGN     ?= wallowa
+FLAT_SDC_STEM   ?= constraints/$(FLAT_DESIGN)
+FLAT_ENGINE_RUN ?= build/signoff/warp_engine
+FLAT_TOP_RUN    ?= build/signoff/wallowa
+FLAT_TRIAL_RUN  ?= $(CI_OUT)/wallowa.early
+FLAT_OUT        ?= build/flat
+FLAT_CORNERS    ?= SS FF TT
+FLAT_MODES      ?= func shift
+FLAT_CORES      ?= 4
+
+flat_sessions = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)_$(mode)))
+flat_corner   = $(word 1,$(subst _, ,$1))
+flat_mode     = $(word 2,$(subst _, ,$1))
+flat_libs     = $(call view_cell_libs,$1) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_2048x39.lib
+
+# $(call flat_inputs,RUN) lists the netlist and parasitics of a sign-off run.
+flat_inputs  = $1/layout/final.v $(foreach corner,$(FLAT_CORNERS),$1/parasitics/$(corner).spef)
+flat_require = for file in $1; do \
+                 test -s $$file || { echo "flat timing: $$file is missing"; exit 1; }; \
+               done
+
+# $(call flat_session,FOLDER,SESSION,DESIGN,SDC_STEM,NETLISTS,TOP_RUN,BLOCK_RUN,TRIAL)
+flat_session = @echo "flat timing: $3 at $(call flat_corner,$2), mode $(call flat_mode,$2)"; \
+               FLAT_DESIGN=$3 FLAT_CORNER=$(call flat_corner,$2) FLAT_MODE=$(call flat_mode,$2) \
+               FLAT_SDC=$4.$(call flat_mode,$2).sdc \
+               FLAT_NETLISTS="$5" \
+               FLAT_SPEF=$(if $6,$6/parasitics/$(call flat_corner,$2).spef) \
+               FLAT_BLOCK=$(if $7,warp_engine) \
+               FLAT_BLOCK_SPEF=$(if $7,$7/parasitics/$(call flat_corner,$2).spef) \
+               FLAT_TRIAL=$8 \
+               FLAT_LIB_FILES="$(call flat_libs,$(call flat_corner,$2))" \
+               FLAT_REPORT=$1/$2.rpt FLAT_PATHS=$1/$2.paths \
+               $(call layout_script,scripts/flat_timing.tcl,$1/$2.log) \
+               || { tail -25 $1/$2.log; exit 1; }
+
+define newline
+
+
+endef
+
+# $(call flat_run,FOLDER,DESIGN,SDC_STEM,NETLISTS,TOP_RUN,BLOCK_RUN,TRIAL) times
+# every session and gathers the reports.
+define flat_run
+rm -rf $1
+mkdir -p $1
+$(foreach session,$(flat_sessions),$(call flat_session,$1,$(session),$2,$3,$4,$5,$6,$7)$(newline))
+cat $(foreach session,$(flat_sessions),$1/$(session).rpt) > $1/flat_timing.rpt
+endef
+
+# Every session must give its two rows for all endpoints, and no row may fail.
+flat_gate = awk -v expected=$(words $(flat_sessions) $(flat_sessions)) ' \
+  $$1 ~ /^(setup|hold)$$/ && NF == 8 { \
+    if ($$4 == "all") { count++; next } \
+    if ($$7 > 0) { printf "flat gate: %s %s %s %s WNS %s ps, %d failing\n", $$1, $$2, $$3, $$4, $$5, $$7; bad = 1 } } \
+  END { \
+    if (count != expected) { printf "flat gate: %d of %d slack rows found\n", count, expected; exit 1 } \
+    if (!bad) print "flat gate: setup and hold met at every corner and mode"; \
+    exit bad }' $1/flat_timing.rpt
+
+flat-timing flat-timing-engine flat-timing-trial test-flat-timing: NUM_CORES = $(FLAT_CORES)
+
+flat-timing:
+	@$(call flat_require,$(call flat_inputs,$(FLAT_TOP_RUN)) $(call flat_inputs,$(FLAT_ENGINE_RUN)))
+	$(call flat_run,$(FLAT_OUT)/levels,$(FLAT_DESIGN),$(FLAT_SDC_STEM),\
+	  $(FLAT_ENGINE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v,$(FLAT_TOP_RUN),$(FLAT_ENGINE_RUN))
+	$(call flat_gate,$(FLAT_OUT)/levels)
+
+# The engine alone, timed as the top is, against its own sign-off figures
+flat-timing-engine:
+	@$(call flat_require,$(call flat_inputs,$(FLAT_ENGINE_RUN)))
+	$(call flat_run,$(FLAT_OUT)/engine,warp_engine,constraints/warp_engine,\
+	  $(FLAT_ENGINE_RUN)/layout/final.v,$(FLAT_ENGINE_RUN))
+	$(call flat_gate,$(FLAT_OUT)/engine)
+
+# A trial on a top run without parasitics, such as the early sign-off run of
+# the placed top. Its top nets have no wires, so its figures are not judged.
+flat-timing-trial:
+	@$(call flat_require,$(FLAT_TRIAL_RUN)/layout/final.v $(call flat_inputs,$(FLAT_ENGINE_RUN)))
+	$(call flat_run,$(FLAT_OUT)/trial,wallowa,constraints/wallowa,\
+	  $(FLAT_ENGINE_RUN)/layout/final.v $(FLAT_TRIAL_RUN)/layout/final.v,,$(FLAT_ENGINE_RUN),1)
+	cat $(FLAT_OUT)/trial/flat_timing.rpt
+
+# The target's bad inputs, each of which must fail with every line of its
+# expected list. One engine is wrapped in a top and its wire from one input
+# port overloaded (scaled), the top's parasitics lose one net (unjoined), or
+# the engine's parasitics are missing (no_spef).
+flat_case = tests/cases/flat_timing
+flat_test = $(FLAT_OUT)/test
+flat_case_make = $(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_MODES=func \
+                   FLAT_DESIGN=flat_case FLAT_SDC_STEM=constraints/warp_engine
+
+test-flat-timing:
+	rm -rf $(flat_test)
+	mkdir -p $(flat_test)/top/layout $(flat_test)/top/parasitics \
+	         $(flat_test)/unjoined/layout $(flat_test)/unjoined/parasitics \
+	         $(flat_test)/engine/layout $(flat_test)/engine/parasitics $(flat_test)/no_spef/layout
+	python3 $(flat_case)/make_case.py --netlist $(FLAT_ENGINE_RUN)/layout/final.v \
+	  --spef $(FLAT_ENGINE_RUN)/parasitics/SS.spef --net 'ret0_data[137]' --factor 100 \
+	  --wrapper $(flat_test)/top/layout/final.v --wrapper-spef $(flat_test)/top/parasitics/SS.spef \
+	  --scaled-spef $(flat_test)/engine/parasitics/SS.spef
+	ln -s $(abspath $(FLAT_ENGINE_RUN)/layout/final.v) $(flat_test)/engine/layout/final.v
+	ln -s $(abspath $(FLAT_ENGINE_RUN)/layout/final.v) $(flat_test)/no_spef/layout/final.v
+	ln -s $(abspath $(flat_test)/top/layout/final.v) $(flat_test)/unjoined/layout/final.v
+	sed '/^\*D_NET pix_ready /,/^\*END/d' $(flat_test)/top/parasitics/SS.spef \
+	  > $(flat_test)/unjoined/parasitics/SS.spef
+	! $(flat_case_make) FLAT_TOP_RUN=$(flat_test)/top FLAT_ENGINE_RUN=$(flat_test)/engine \
+	  FLAT_OUT=$(flat_test)/scaled > $(flat_test)/scaled.log 2>&1
+	! $(flat_case_make) FLAT_TOP_RUN=$(flat_test)/unjoined FLAT_ENGINE_RUN=$(FLAT_ENGINE_RUN) \
+	  FLAT_OUT=$(flat_test)/unjoined > $(flat_test)/unjoined.log 2>&1
+	! $(flat_case_make) FLAT_TOP_RUN=$(flat_test)/top FLAT_ENGINE_RUN=$(flat_test)/no_spef \
+	  FLAT_OUT=$(flat_test)/no_spef > $(flat_test)/no_spef.log 2>&1
+	for case in scaled unjoined no_spef; do \
+	  { cat $(flat_test)/$$case.log; cat $(flat_test)/$$case/levels/flat_timing.rpt 2>/dev/null; } \
+	    > $(flat_test)/$$case.txt; \
+	  while IFS= read -r line; do \
+	    grep -qF -- "$$line" $(flat_test)/$$case.txt || { echo "$$case: not reported: $$line"; exit 1; }; \
+	  done < $(flat_case)/$$case.txt || exit 1; \
+	done
+
+.PHONY: flat-timing flat-timing-engine flat-timing-trial test-flat-timing
+
+# -----------------------------------------------------------------------------
+# Idle power
+# -----------------------------------------------------------------------------
+# Standard-cell power at TT with every projector off, against full load, from
+# the bench's own activity. The specification limits the ratio to 15%. Each
+# window is a bench run with its first and last cycle. The reset_off run keeps
+# every projector off with no traffic until its first fill and mesh beats at
+# cycle 117, and the workload draws on all four engines from about cycle 1,000
+# to 5,130. Both levels are read routed, with their extracted parasitics. For
+# a trial on the placed top, IDLE_TOP_NETLIST and IDLE_TOP_SPEF name the files
+# that the rule below writes from its database.
+IDLE_OUT          = build/idle
+IDLE_LIMIT        = 0.15
+IDLE_PERIOD_PS    = 678
+IDLE_SCOPE        = wallowa_tb/dut
+IDLE_TOP_ODB     ?= $(call results,wallowa)/3_place.odb
+IDLE_TOP_NETLIST ?= $(call results,wallowa)/6_final.v
+IDLE_TOP_SPEF    ?= $(call results,wallowa)/6_final.spef
+IDLE_ENGINE      ?= $(call eco_results,warp_engine)/6_final
+
+idle_run    = reset_off
+idle_window = 40 115
+load_run    = workload
+load_window = 1500 4500
+
+idle_libs    = $(call view_cell_libs,TT) $(call view_macro_libs,wallowa) $(call view_macro_libs,warp_engine)
+idle_bench   = tb/files.f $(shell cat tb/files.f)
+idle_engines = u_engine0 u_engine1 u_engine2 u_engine3
+
+# $(call idle_annotate,CASE,SAIF,OUT) checks the window of CASE and carries its
+# activity over to the netlists.
+idle_annotate = python3 scripts/idle_power.py annotate --saif $2 --log $(2:.saif=.log) \
+                  --scope $(IDLE_SCOPE) --netlist $(IDLE_ENGINE).v $(IDLE_TOP_NETLIST) --top wallowa \
+                  --window $($1_window) --period-ps $(IDLE_PERIOD_PS) --expect $1 \
+                  --out $3.netlist.saif --coverage $3.coverage.json
+
+$(IDLE_OUT)/%.activity.saif: $(idle_bench)
+	mkdir -p $(@D)
+	$(call activity_simulate,+test=$($*_run) +activity_stop=$(word 2,$($*_window)),\
+	  $(shell expr $(word 1,$($*_window)) \* $(IDLE_PERIOD_PS)),$@,$(@:.saif=.log))
+
+$(IDLE_OUT)/wallowa.v $(IDLE_OUT)/wallowa.spef &: $(IDLE_TOP_ODB) scripts/idle_power.tcl
+	mkdir -p $(@D)
+	LIB_FILES="$(idle_libs)" ODB_FILE=$< TOP_NETLIST=$(IDLE_OUT)/wallowa.v \
+	TOP_SPEF=$(IDLE_OUT)/wallowa.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call layout_script,scripts/idle_power.tcl,$(IDLE_OUT)/wallowa.log)
+
+$(IDLE_OUT)/%.netlist.saif: $(IDLE_OUT)/%.activity.saif $(IDLE_TOP_NETLIST) $(IDLE_ENGINE).v \
+                            scripts/idle_power.py
+	$(call idle_annotate,$*,$<,$(IDLE_OUT)/$*)
+
+# The power session writes the instance report last.
+$(IDLE_OUT)/%.instances.json: $(IDLE_OUT)/%.netlist.saif $(IDLE_TOP_SPEF) $(IDLE_ENGINE).spef \
+                              scripts/idle_power.tcl
+	rm -f $(IDLE_OUT)/$*.annotation.rpt $(IDLE_OUT)/$*.power.rpt $(IDLE_OUT)/$*.power.json
+	LIB_FILES="$(idle_libs)" NETLIST_FILES="$(IDLE_ENGINE).v $(IDLE_TOP_NETLIST)" DESIGN=wallowa \
+	SDC_FILE=constraints/wallowa.func.sdc TOP_SPEF=$(IDLE_TOP_SPEF) \
+	BLOCK_SPEF=$(IDLE_ENGINE).spef BLOCK_INSTANCES="$(idle_engines)" \
+	SAIF_FILE=$< SAIF_SCOPE=$(IDLE_SCOPE) POWER_OUT=$(IDLE_OUT)/$* \
+	$(call layout_script,scripts/idle_power.tcl,$(IDLE_OUT)/$*.power.log)
+
+idle-power: $(IDLE_OUT)/idle.instances.json $(IDLE_OUT)/load.instances.json
+	python3 scripts/idle_power.py judge --idle $(IDLE_OUT)/idle --load $(IDLE_OUT)/load \
+	  --limit $(IDLE_LIMIT) --report $(IDLE_OUT)/idle_power.rpt
+
+# Two bad inputs must fail: the workload's window taken as idle, and the
+# workload's power taken as idle power.
+test-idle-power: $(IDLE_OUT)/load.activity.saif $(IDLE_OUT)/load.instances.json
+	! $(call idle_annotate,idle,$<,$(IDLE_OUT)/test_window) --window $(load_window) \
+	  > $(IDLE_OUT)/test_window.log 2>&1
+	grep -qF "IDLE POWER FAIL: fill_valid is not low throughout the idle window" \
+	  $(IDLE_OUT)/test_window.log
+	! python3 scripts/idle_power.py judge --idle $(IDLE_OUT)/load --load $(IDLE_OUT)/load \
+	  --limit $(IDLE_LIMIT) > $(IDLE_OUT)/test_ratio.log 2>&1
+	grep -qF "IDLE POWER FAIL: ratio 100.00% above the limit of 15%" $(IDLE_OUT)/test_ratio.log
+
+.PHONY: idle-power test-idle-power
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+# The last netlist of each level against its RTL in the functional mode. Kit
+# memories, and the engines at the top, are compared at their pins. The scan
+# chain ends, which the RTL ties low, are left unchecked. EQUIV_NETLIST names
+# another netlist of the level.
+EQUIV_THREADS           ?= 4
+EQUIV_BUDGET            ?= 600
+EQUIV_CLOCK              = clk
+EQUIV_HELD               = scan_en=0
+EQUIV_UNCHECKED_OUTPUTS  = scan_out
+EQUIV_PHYSICAL_CELLS     = TAPCELL_ASAP7_75t_R
+
+equiv_build      = build/equiv
+equivalence_libs = $(slow_cell_libs) $(foreach macro,$($1_MACROS),$(LIB_DIR)/$(macro).lib)
+
+warp_engine_EQUIV_NETLIST = $(call eco_results,warp_engine)/6_final.v
+wallowa_EQUIV_NETLIST     = $(call results,wallowa)/6_final.v
+
+equiv-%:
+	$(call prove_equivalence,$*,$(or $(EQUIV_NETLIST),$($*_EQUIV_NETLIST)),$(equiv_build)/$*)
+
+equiv-engine: equiv-warp_engine
+equiv-top:    equiv-wallowa
+
+# The placed netlist, written from the database without its tap cells, has
+# the scan chains and the repair buffers of placement.
+equiv-placed-%:
+	mkdir -p $(equiv_build)/placed
+	printf 'read_db %s\nwrite_verilog -remove_cells {%s} %s\n' \
+	  $(call results,$*)/3_place.odb '$(EQUIV_PHYSICAL_CELLS)' $(equiv_build)/placed/$*.v \
+	  > $(equiv_build)/placed/$*_write.tcl
+	$(call layout_script,$(equiv_build)/placed/$*_write.tcl,$(equiv_build)/placed/$*_write.log)
+	$(call prove_equivalence,$*,$(equiv_build)/placed/$*.v,$(equiv_build)/$*_placed)
+
+equiv-placed-engine: equiv-placed-warp_engine
+equiv-placed-top:    equiv-placed-wallowa
+
+# The engine's synthesized netlist must pass, and a copy with one gate
+# changed must be found to differ, not merely be left undecided.
+equiv_case    = tests/cases/equiv
+equiv_netlist = $(BUILD)/warp_engine/synth/warp_engine.v
+
+test-equiv: $(BUILD)/warp_engine/synth.done
+	mkdir -p $(equiv_build)/test
+	awk -f $(equiv_case)/one_gate.awk $(equiv_netlist) $(equiv_netlist) > $(equiv_build)/test/one_gate.v
+	! cmp -s $(equiv_netlist) $(equiv_build)/test/one_gate.v
+	$(call prove_equivalence,warp_engine,$(equiv_netlist),$(equiv_build)/test/synthesized)
+	status=0; \
+	$(call prove_equivalence,warp_engine,$(equiv_build)/test/one_gate.v,$(equiv_build)/test/one_gate) \
+	  || status=$$?; \
+	test $$status -eq 1 || { echo "test-equiv: the changed gate was not found (exit $$status)"; exit 1; }
+
+.PHONY: equiv-engine equiv-top equiv-placed-engine equiv-placed-top test-equiv
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# Every level from its RTL to GDS, the sign-off command on each, and the
+# project's own checks. A check that fails passes here only while
+# signoff/pending lists it. The top runs on two cores, because a whole run
+# of it takes most of the machine's memory.
+SIGNOFF_CORES_ENGINE ?= 4
+SIGNOFF_CORES_TOP    ?= 2
+
+signoff: signoff-engine signoff-top signoff-checks
+
+signoff-engine:
+	$(MAKE) --no-print-directory eco-engine
+	$(SIGNOFF) run signoff/warp_engine.toml -j $(SIGNOFF_CORES_ENGINE) --out build/signoff/warp_engine
+
+signoff-top:
+	$(MAKE) --no-print-directory views-engine
+	$(MAKE) --no-print-directory final-top
+	$(SIGNOFF) run signoff/wallowa.toml -j $(SIGNOFF_CORES_TOP) --out build/signoff/wallowa
+
+signoff-checks:
+	scripts/own_check.sh equiv $(MAKE) --no-print-directory equiv-engine equiv-top
+	scripts/own_check.sh flat_timing $(MAKE) --no-print-directory flat-timing
+	scripts/own_check.sh idle_power $(MAKE) --no-print-directory idle-power
+	scripts/own_check.sh layout_figures $(MAKE) --no-print-directory layout-figures
+	scripts/own_check.sh ir_drop $(MAKE) --no-print-directory ir-total
+	scripts/own_check.sh bus_lengths $(MAKE) --no-print-directory check-buses
+	scripts/own_check.sh scan_shift $(MAKE) --no-print-directory scan-shift-engine scan-shift-top
+
+.PHONY: signoff signoff-engine signoff-top signoff-checks
+
+# -----------------------------------------------------------------------------
+# Layout gate
+# -----------------------------------------------------------------------------
+# The routed database of a level against its constraints, router reports and
+# final slack. Every item with a count above zero fails unless signoff/pending
+# lists its key, the item's name and the level (drc_wallowa). A missing input
+# fails in any case. The engine is read after its hold ECO, whose router
+# report joins that of the first route.
+GATE_OUT     ?= build/gate
+GATE_PENDING ?= signoff/pending
+GATE_CORES   ?= 4
+
+warp_engine_GATE_ODB     ?= $(call eco_results,warp_engine)/6_final.odb
+warp_engine_GATE_DRC     ?= $(call reports,warp_engine)/5_route_drc.rpt \
+                            $(BUILD)/warp_engine/reports/asap7/warp_engine/eco/5_route_drc.rpt
+warp_engine_GATE_REPORTS ?= $(call eco_reports,warp_engine)/func/final_report.rpt \
+                            $(call eco_reports,warp_engine)/shift/final_report.rpt
+warp_engine_GATE_SDC     ?= constraints/warp_engine.func.sdc
+warp_engine_GATE_LIBS     =
+
+wallowa_GATE_ODB     ?= $(call results,wallowa)/6_final.odb
+wallowa_GATE_DRC     ?= $(call reports,wallowa)/5_route_drc.rpt
+wallowa_GATE_REPORTS ?= $(BUILD)/wallowa/final_report.rpt
+wallowa_GATE_SDC     ?= constraints/wallowa.func.sdc
+wallowa_GATE_LIBS     = $(engine_views)/warp_engine_slow.lib
+
+layout-gate-% test-layout-gate: NUM_CORES = $(GATE_CORES)
+
+layout-gate-%:
+	$(if $($*_GATE_ODB),,$(error no layout gate inputs for level $*))
+	@mkdir -p $(GATE_OUT)/$*
+	@test -s $($*_GATE_ODB) || { echo "layout gate: $($*_GATE_ODB) is missing"; exit 1; }
+	@GATE_LEVEL=$* GATE_ODB=$($*_GATE_ODB) GATE_SDC=$($*_GATE_SDC) \
+	GATE_LIB_FILES="$(call view_cell_libs,SS) $(call view_macro_libs,$*) $($*_GATE_LIBS)" \
+	GATE_DRC_REPORTS="$($*_GATE_DRC)" GATE_FINAL_REPORTS="$($*_GATE_REPORTS)" \
+	GATE_PENDING=$(GATE_PENDING) GATE_OUT=$(GATE_OUT)/$* \
+	$(call layout_script,scripts/layout_gate.tcl,$(GATE_OUT)/$*/layout_gate.log); \
+	  status=$$?; grep -E '^(GATE|layout gate:|Error)' $(GATE_OUT)/$*/layout_gate.log; \
+	  test $$status -eq 0 && grep -qx 'layout gate: $* PASS' $(GATE_OUT)/$*/layout_gate.log
+
+layout-gate-engine: layout-gate-warp_engine
+layout-gate-top:    layout-gate-wallowa
+
+# The case is the routed engine with one wire removed, one flop moved off its
+# wires, its SRAM moved off the M4 tracks, a second SRAM left unfixed and
+# unpowered over it, and a tap cell out of the grid's reach. Its constraints
+# add a query that matches nothing and hold the clock of the pix_sof register.
+# Its router report holds three violations, one final report a hold miss, and
+# the other lacks a figure. Its open items list the router violations. Every
+# line of the expected list must be reported.
+gate_case = tests/cases/layout_gate
+gate_test = $(GATE_OUT)/test
+
+test-layout-gate:
+	rm -rf $(gate_test)
+	mkdir -p $(gate_test)
+	SOURCE_ODB=$(warp_engine_GATE_ODB) BROKEN_ODB=$(gate_test)/broken.odb \
+	$(call layout_script,$(gate_case)/break_layout.tcl,$(gate_test)/break.log)
+	! $(MAKE) --no-print-directory layout-gate-warp_engine GATE_OUT=$(gate_test) \
+	  GATE_PENDING=$(gate_case)/pending warp_engine_GATE_ODB=$(gate_test)/broken.odb \
+	  warp_engine_GATE_SDC=$(gate_case)/constraints.sdc warp_engine_GATE_DRC=$(gate_case)/route_drc.rpt \
+	  warp_engine_GATE_REPORTS="$(gate_case)/final_report.rpt $(gate_case)/short_report.rpt" \
+	  > $(gate_test)/gate.log 2>&1
+	while IFS= read -r line; do \
+	  grep -qF -- "$$line" $(gate_test)/gate.log || { echo "not reported: $$line"; exit 1; }; \
+	done < $(gate_case)/expected.txt
+
+.PHONY: layout-gate-engine layout-gate-top test-layout-gate

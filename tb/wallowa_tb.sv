@@ -52,6 +52,7 @@ module wallowa_tb;
   logic   rst_n;
   longint cycle;
   longint cycle_limit;
+  longint activity_stop;
   string  test_name;
   int     errors;
 
@@ -459,6 +460,14 @@ module wallowa_tb;
 
   always @(posedge clk)
     clock_edge();
+
+  // A run given +activity_stop ends at the falling edge after that cycle, where the
+  // simulator's activity window closes. It then prints no verdict.
+  always @(negedge clk)
+    if (activity_stop > 0 && cycle >= activity_stop) begin
+      $display("ACTIVITY STOP cycle %0d, %0d errors", cycle, errors);
+      $finish;
+    end
 
   // ---------------------------------------------------------------------------
   // Test steps
@@ -1462,6 +1471,8 @@ module wallowa_tb;
       period_ns = 0.678;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("activity_stop=%d", activity_stop))
+      activity_stop = 0;
 
     if (self_check() != 0) begin
       fail("reference model self-check");
