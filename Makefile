@@ -273,6 +273,8 @@ ci-layout:
 	scripts/own_check.sh layout_figures $(MAKE) --no-print-directory layout-figures
 	$(MAKE) --no-print-directory test-layout-figures
 	$(MAKE) --no-print-directory test-ir-total
+	scripts/own_check.sh equiv $(MAKE) --no-print-directory equiv-engine equiv-top
+	$(MAKE) --no-print-directory test-equiv
 
 .PHONY: check-buses test-bus-lengths ci ci-function ci-layout
 

@@ -156,23 +156,28 @@ repeater. The Repeater column of section 5 gives the cell by its drive.
 
 The positions from which the plan is measured are listed below, in um from
 the south-west corner of the die. The die is four columns of 239.76 um, and
-column C holds group C and engine C.
+column C holds group C and engine C. The south strip and the hub channel are
+40 um tall (specification, section 9.1). The plan lengths of section 5 were
+taken when both were 30 um, so vertical hops across the hub or from the south
+strip are 10 to 20 um longer than listed, and the placed lengths are those of
+the run named in section 7.
 
 =================================== ============================ ============
 Position                            x (um)                       y (um)
 =================================== ============================ ============
-Die                                 0 to 959.04                  0 to 553.77
+Die                                 0 to 959.04                  0 to 573.21
 Centre of column C                  119.88 + 239.76 C
-Origin of engine E                  5.616 + 239.76 E             433.35
-Registers of the south strip                                     15.00
-Registers of the hub channel                                     211.64
-Registers of the return channel                                  413.30
-Engine south pins                                                433.35
-Engine north pins, north ports                                   547.29, 553.77
+Origin of engine E                  5.616 + 239.76 E             453.33
+Registers of the south strip                                     20.00
+Registers of the hub channel                                     218.62
+Hub lane stations                                                238.62
+Registers of the return channel                                  433.28
+Engine south pins                                                453.33
+Engine north pins, north ports                                   567.27, 573.21
 Pin channel of pair P of a group    Column start + 43.77 +
                                     50.716 P
-Write data pins, lower, upper row                                92.5, 330.8
-Address pins, lower, upper row                                   44.6, 378.7
+Write data pins, lower, upper row                                102.5, 350.8
+Address pins, lower, upper row                                   54.6, 398.7
 Last read data pin                                               67.5 from the
                                                                  hub channel
 =================================== ============================ ============
@@ -338,7 +343,9 @@ registers, so the access starts early, and that gain is not counted.
 ----------------
 
 Lane 0 of engine E carries windows from groups 0 and 2, and lane 1 from groups
-1 and 3. Each lane has one merge station above its near group, and the beat
+1 and 3. Lane E mod 2 of engine E launches and merges in the hub channel and
+its last hop rises over the upper macro row, on M7 (specification, section
+9.3); the other lane launches and merges in the return channel. Each lane has one merge station above its near group, and the beat
 from the far group crosses the longer wire into a data input of the merge
 multiplexer. Beat 0 of a window is in the launch register in cycle 8, in the
 merge station in cycle 9 and in the engine input register in cycle 10, and
@@ -349,7 +356,7 @@ rows of its far group. The lanes are listed below.
 Bus           Width Cycle From                             To                        Plan (um) Layers Repeater Placed (um)
 ============= ===== ===== ================================ ========================= ========= ====== ======== ===========
 lane e0 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return0_lane0.ret_*`` 330       M6     BUFx4    637
-lane e0 L0 g2       10    ``u_return0_lane0.ret_*``        ``u_engine0/ret0_*``      148       M4, M6 BUFx4    183
+lane e0 L0 g2       10    ``u_return0_lane0.ret_*``        ``u_engine0/ret0_*``      325       M6, M7 BUFx4    183
 lane e0 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return0_lane0.ret_*`` 128       M6     BUFx4    193
 lane e0 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return0_lane1.ret_*`` 330       M6     BUFx4    640
 lane e0 L1 g3       10    ``u_return0_lane1.ret_*``        ``u_engine0/ret1_*``      282       M4, M6 BUFx4    307
@@ -358,10 +365,10 @@ lane e1 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return1_lane0.ret
 lane e1 L0 g0       10    ``u_return1_lane0.ret_*``        ``u_engine1/ret0_*``      73        M4, M6 BUFx4    96
 lane e1 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return1_lane0.ret_*`` 165       M6     BUFx4    442
 lane e1 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return1_lane1.ret_*`` 330       M6     BUFx4    589
-lane e1 L1 g3       10    ``u_return1_lane1.ret_*``        ``u_engine1/ret1_*``      42        M4, M6 none     64
+lane e1 L1 g3       10    ``u_return1_lane1.ret_*``        ``u_engine1/ret1_*``      219       M6, M7 BUFx4    64
 lane e1 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return1_lane1.ret_*`` 22        M6     none     221
 lane e2 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return2_lane0.ret_*`` 330       M6     BUFx4    583
-lane e2 L0 g0       10    ``u_return2_lane0.ret_*``        ``u_engine2/ret0_*``      42        M4, M6 none     47
+lane e2 L0 g0       10    ``u_return2_lane0.ret_*``        ``u_engine2/ret0_*``      227       M6, M7 BUFx4    47
 lane e2 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return2_lane0.ret_*`` 22        M6     none     205
 lane e2 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return2_lane1.ret_*`` 165       M6     BUFx4    449
 lane e2 L1 g1       10    ``u_return2_lane1.ret_*``        ``u_engine2/ret1_*``      73        M4, M6 BUFx4    39
@@ -370,7 +377,7 @@ lane e3 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return3_lane0.ret
 lane e3 L0 g0       10    ``u_return3_lane0.ret_*``        ``u_engine3/ret0_*``      281       M4, M6 BUFx4    279
 lane e3 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return3_lane0.ret_*`` 150       M6     BUFx4    103
 lane e3 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return3_lane1.ret_*`` 330       M6     BUFx4    665
-lane e3 L1 g1       10    ``u_return3_lane1.ret_*``        ``u_engine3/ret1_*``      148       M4, M6 BUFx4    156
+lane e3 L1 g1       10    ``u_return3_lane1.ret_*``        ``u_engine3/ret1_*``      309       M6, M7 BUFx4    156
 lane e3 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return3_lane1.ret_*`` 128       M6     BUFx4    167
 ============= ===== ===== ================================ ========================= ========= ====== ======== ===========
 

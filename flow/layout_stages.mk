@@ -95,7 +95,7 @@ $(BUILD)/%/route.done: $(BUILD)/%/route.key
 # -----------------------------------------------------------------------------
 # The stock final report extracts the parasitics once, into 6_final.spef. The
 # report of this stage reads that file for each corner in a session of its own.
-final_inputs = flow/common/report_layout.tcl $(call stage_hooks,$1,final)
+final_inputs = flow/common/report_layout.tcl $(call stage_hooks,$1,final) $(final_inputs_$1)
 
 $(BUILD)/%/final.key: FORCE $(BUILD)/%/route.done
 	$(call stamp,$(BUILD)/$*/route.key $(call final_inputs,$*),$(PNR_VERSION))
@@ -103,7 +103,7 @@ $(BUILD)/%/final.key: FORCE $(BUILD)/%/route.done
 $(BUILD)/%/final.done: $(BUILD)/%/final.key
 	rm -f $(call results,$*)/6_* $(BUILD)/$*/final.def $(BUILD)/$*/final_report.rpt
 	$(call orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(call orfs,$*) do-gds
+	$(call orfs,$*) do-gds $(final_gds_$*)
 	test -s $(call results,$*)/6_final.gds
 	$(call stage_report,$*,final)
 	test -s $(BUILD)/$*/final_report.rpt

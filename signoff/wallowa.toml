@@ -8,7 +8,8 @@ patience = 3
 
 [files]
 synth = "build/flow/wallowa/synth/wallowa.v"
-def   = "build/flow/wallowa/placed.def"
+def   = "build/flow/wallowa/final.def"
+gds   = "build/flow/wallowa/results/asap7/wallowa/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_2048x39"
@@ -19,6 +20,7 @@ name = "fakeram_256x64"
 [[macro]]
 name  = "warp_engine"
 lef   = "build/flow/warp_engine/views/warp_engine.lef"
+gds   = "build/flow/warp_engine/results/asap7/warp_engine/eco/6_final.gds"
 lib   = { slow = "build/flow/warp_engine/views/warp_engine_slow.lib", fast = "build/flow/warp_engine/views/warp_engine_fast.lib", typical = "build/flow/warp_engine/views/warp_engine_typical.lib" }
 
 # Port budgets of this level

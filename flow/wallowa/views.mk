@@ -20,6 +20,7 @@ engine_max_layer  = $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/wa
 ifeq ($(ENGINE_VIEW_SOURCE),eco)
 engine_view_odb    = $(BUILD)/warp_engine/results/asap7/warp_engine/eco/6_final.odb
 engine_view_spef   = $(BUILD)/warp_engine/results/asap7/warp_engine/eco/6_final.spef
+engine_view_gds    = $(BUILD)/warp_engine/results/asap7/warp_engine/eco/6_final.gds
 engine_view_script = flow/common/views_write.tcl
 else ifeq ($(ENGINE_VIEW_SOURCE),place)
 engine_view_odb    = $(call results,warp_engine)/3_place.odb
@@ -62,7 +63,8 @@ views-engine:
 	$(call engine_view,$(engine_views).new,slow,SS,1)
 	$(call engine_view,$(engine_views).new,fast,FF,0)
 	$(call engine_view,$(engine_views).new,typical,TT,0)
-	{ sha256sum $(engine_view_odb) $(engine_view_spef) constraints/warp_engine.func.sdc $(engine_view_script) && \
+	$(if $(engine_view_gds),cp $(engine_view_gds) $(engine_views).new/warp_engine.gds)
+	{ sha256sum $(engine_view_odb) $(engine_view_spef) $(engine_view_gds) constraints/warp_engine.func.sdc $(engine_view_script) && \
 	  echo '$(PNR_VERSION) $(ENGINE_VIEW_SOURCE)'; } > $(engine_views).new/source.txt
 	rm -rf $(engine_views)
 	mv $(engine_views).new $(engine_views)
@@ -83,3 +85,8 @@ $(BUILD)/wallowa/floorplan.key: $(engine_view_files)
 floorplan_inputs += $(if $(filter wallowa,$1),$(engine_view_files))
 place_inputs     += $(if $(filter wallowa,$1),tools/bus_layers.tcl)
 wallowa_LAYOUT_LEFS = $(engine_views)/warp_engine.lef
+
+# The top's GDS takes in the engine's own, which the routed engine publishes
+# beside its views.
+final_inputs_wallowa = $(engine_views)/warp_engine.gds
+final_gds_wallowa    = ADDITIONAL_GDS=$(CURDIR)/$(engine_views)/warp_engine.gds
