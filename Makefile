@@ -176,13 +176,13 @@ picture-%: $(BUILD)/%/place.done
 	IMAGE_FILE=$(BUILD)/$*/placed.png \
 	openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
-# The README's picture, from the placed top at a small size
-readme-picture: $(BUILD)/wallowa/place.done
+# The README's picture, from the routed top at a small size
+readme-picture: $(BUILD)/wallowa/final.done
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 \
 	LEF_FILES="$(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)" \
-	DEF_FILE=$(BUILD)/wallowa/placed.def \
-	IMAGE_FILE=doc/images/wallowa_placed.png \
+	DEF_FILE=$(BUILD)/wallowa/final.def \
+	IMAGE_FILE=doc/images/wallowa_routed.png \
 	openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/wallowa/readme_picture.log 2>&1
 
 model:

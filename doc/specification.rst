@@ -36,6 +36,15 @@ filters per cycle. It is 2, which gives the peak rate of 0.5 pixel per cycle
 per engine. At 1 the peak rate would be 0.25 pixel per cycle, below the
 sustained target of 0.4, so 1 is not used.
 
+1.1 RTL freeze
+--------------
+
+The RTL of both levels is frozen at its state of commit cb16959. From then on
+an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit message. The open items that may call for such a
+change stand in ``signoff/pending`` (the clock gate enables of the top and
+the fill station hops, review finding R23).
+
 2 Data Formats
 ==============
 
@@ -377,8 +386,10 @@ Cycle Register                                     Place
 5     SRAM read (address sampled at its start)     Macro
 6     Read data register and parity check          Hub
 7     Rotated window, both beats                   Hub
-8     Lane launch, beat 0                          Return channel above the group
-9     Lane station and merge, beat 0               Return channel above the near group
+8     Lane launch, beat 0                          Hub or return channel, in the
+                                                   group's column (section 9.3)
+9     Lane station and merge, beat 0               Hub or return channel, above
+                                                   the near group
 10    Engine input register, beat 0                Engine
 11    Engine input register, beat 1                Engine
 ===== ============================================ ================================
@@ -570,22 +581,23 @@ each port stops and starts again is given in the interface document.
 9.1 Outline
 -----------
 
-The die is about 959 um wide and 553 um tall. Its bands are listed below from
+The die is 959.04 um wide and 573.21 um tall. Its bands are listed below from
 south to north.
 
 ================= =========== =================================================
 Band              Height (um) Content
 ================= =========== =================================================
-South strip       30          Fill port, a fill station under each group,
+South strip       40          Fill port, a fill station under each group,
                               mesh port registers, reset pipeline root, top
                               scan ports
 Lower macro row   166.6       Four groups of 8 macros, read pins facing north
-Hub channel       30          Request queues, arbiter, bank addresses, read
+Hub channel       40          Request queues, arbiter, bank addresses, read
                               data and window registers, rotate stage, mesh
-                              channel stations
+                              channel stations, and in its top 16 um the launch
+                              and merge stations of the hub lanes
 Upper macro row   166.6       Four groups of 8 macros, read pins facing south
-Return channel    40          Request and credit stations, lane launch and
-                              merge stations, mesh channel queues
+Return channel    40          Request and credit stations, launch and merge
+                              stations of the other lanes, mesh channel queues
 Engine row        113.4       Engines 0 to 3, west to east
 North strip       5.4         Pixel and engine scan ports
 ================= =========== =================================================
@@ -628,27 +640,39 @@ wires that pass over the macros.
 --------------------------
 
 The macros block M1 to M4. Over them, wires run on M5 and M7 vertically and on
-M6 horizontally. The lanes run east to west on M6 over the upper macro row and
-on M4 and M6 in the return channel. Vertical hops between the hub channel and
-the return channel use M7 over the upper macro row, and the fill and mesh wires
-from the south strip use M5 and M7.
+M6 horizontally, so M6 is the only horizontal layer across a macro row.
 
 Every engine has a lane source in a group on the other half of the die, so the
-cut at the die centre carries all 2,304 lane wires. The horizontal tracks
-across that cut are listed below.
+cut at the die centre carries all 2,304 lane wires. They are split between
+the two macro rows. The hub lane of engine E is lane E mod 2, whose near group
+stands in the engine's own column. Its launch and merge stations sit in the
+top 16 um of the hub channel, its long hop crosses the die over the lower
+macro row and the hub channel, and its last hop rises straight to the engine
+over the upper row on M7. The other lane of each engine launches and merges in
+the return channel, and its long hop crosses over the upper macro row and the
+return channel. Each long hop is driven by a BUFx12f beside its register and
+has a repeater about every 180 um in the pin channels and gaps of the row that
+it crosses, from the channel's edge down to 120 um into the row, so that the
+lanes spread over the row's M6. The horizontal tracks across the centre cut
+are listed below.
 
-================= ====== =========== ========== ========
-Region            Layer  Height (um) Pitch (um) Tracks
-================= ====== =========== ========== ========
+================= ====== =========== ========== ======== ===========
+Region            Layer  Height (um) Pitch (um) Tracks   Lane wires
+================= ====== =========== ========== ======== ===========
+Return channel    M4, M6 40          0.048,     1,458    1,152
+                                     0.064
 Upper macro row   M6     166.6       0.064      2,603
-Return channel    M6     40          0.064      625
-Return channel    M4     40          0.048      833
-Total                                           4,061
-================= ====== =========== ========== ========
+Hub channel       M4, M6 40          0.048,     1,458    1,152
+                                     0.064
+Lower macro row   M6     166.6       0.064      2,603
+Total                                           8,122    2,304
+================= ====== =========== ========== ======== ===========
 
-The lanes take 57% of these tracks before the M6 power straps of the top are
-taken out. The request buses, 18 bits from each engine, and the credit returns
-run in the return channel beside them.
+Each half takes 28% of its tracks before the M6 power straps (about 7% of
+M6) are taken out. The request buses, 18 bits from each engine, and the credit
+returns run in the return channel beside the upper lanes. The fill
+distribution runs along the south strip on M4 and M6, since M6 alone there
+holds fewer tracks than its 636 bits.
 
 The merge station of a lane sits above its nearer source group, so the beat
 from the farther group crosses the longer wire and then passes only a data

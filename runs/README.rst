@@ -32,6 +32,9 @@ R1  engine tree at 45facc4 final        -1.2     -1.8       -18.8     0        0
 R2  engine tree at fc45572 final        +3.2     0          +4.3      0        0   16,968     ``engine_route_1.rst``
 F1  engine R2 database     sign-off     +4.1     0          -25.7     0        0   16,190     ``engine_signoff_1.rst``
 F2  engine ECO database    sign-off     +4.1     0          +0.2      0        0   16,190     ``engine_signoff_2.rst``
+H3  top    before 3146c05  global route -251.1   -48,227    --        0.0%     --  --         ``top_route_1.rst``
+T11 top    before 3146c05  global route -84.9    -1,301     +0.9      0.0%     0   344,674    ``top_route_1.rst``
+T14 top    tree at e8ab14a final        -63.7    -5,963     -3.8      0.0%     24  344,677    ``top_route_1.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 "tree at" names the commit whose working tree the run was made from, and

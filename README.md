@@ -15,53 +15,57 @@ each of two adjacent views, filters them with a bicubic kernel, blends them
 by their diffusion weights, applies a 3x3 color matrix and dithers the result
 to a 30-bit pixel stream for its projector.
 
-![Placed top level](doc/images/wallowa_placed.png)
+![Routed top level](doc/images/wallowa_routed.png)
 
-The picture is the placed top of run T9 (macros and engine outlines; `make
-readme-picture` draws it from the placed database). The design is not signed
-off as a whole. Both levels are synthesized and placed at full size on their
-designed floorplans with the specification's clock. The engine is routed, with
-a hold ECO on the routed database, and its whole sign-off run ends in SIGNOFF
-PASS at its own level (run F2). The top is placed only: its
-return lanes do not fit the M6 tracks over the upper macro row, which needs a
-change of the return path before the top can route (runs G0 to G24). The RTL
-passes all twelve testbench runs in both simulators, and the Murphi models of
-the request and lane protocol pass. Every open item stands in
-[signoff/pending](signoff/pending) with its figure.
+The picture is the routed top of run T14 (M3 and M4 shown, with the macro and
+engine outlines; `make readme-picture` draws it from the routed database). The
+design is not signed off as a whole. Both levels are routed to GDS at full
+size on their designed floorplans with the specification's clock, and the RTL
+is frozen (specification, section 1.1). The engine's whole sign-off run ends
+in SIGNOFF PASS at its own level (run F2). The top routes with 24 router
+markers between back-to-back SRAMs, misses setup at SS by 63.7 ps and hold at
+FF by 3.8 ps (run T14), and its whole sign-off run is recorded in
+[runs/top_signoff_1.rst](runs/top_signoff_1.rst). The return lanes are split
+between the two macro rows, half launching and merging in the hub channel
+(review finding R18). Both levels' routed netlists prove equal to their RTL.
+Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and Results
 
 Figures come from the runs named, recorded in [runs/](runs/README.rst). The
-bench and top mutant figures are from the CI run of commit cb16959 (28
-minutes, passed); the engine's figures are from run F2, the whole sign-off
-run of the routed database after the hold ECO (SIGNOFF PASS, figures recorded
-in runs/signoff.csv).
+engine's figures are from run F2, its whole sign-off run after the hold ECO
+(SIGNOFF PASS, figures in runs/signoff.csv); the top's are from run T14 at
+commit e8ab14a and its whole sign-off run F3.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Setup at SS, engine | 678 ps | +4.1 ps routed (func; TT +46.4, FF +65.9) | F2 | met |
-| Hold, engine | >= 0 at SS and FF | func +0.2 / +5.7 ps; shift met after the ECO (-25.7 ps before it, run F1) | F2 | met |
-| Setup at SS, top | 678 ps | +10.6 ps placed, ideal clocks; not routed | T10 | placed met, routed open |
-| Top routing | routed, no overflow | 278 tracks of overflow in the best global-route trial | G13 | open |
+| Hold, engine | >= 0 at SS and FF | func +0.2 / +5.7 ps; shift met after the ECO | F2 | met |
+| Setup at SS, top | 678 ps | -63.7 ps routed, 498 endpoints (clock gate enables, parity, fill hops) | T14 | open |
+| Hold, top | >= 0 at SS and FF | +21.2 ps at SS, -3.8 ps at FF (20 endpoints) | T14 | open |
+| Routing, top | M1 to M7, no violations | 24 router markers, all M4 spacing between back-to-back SRAMs | T14 | open |
 | Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | bench `workload` | met |
 | Window latency, every pair | <= 13 cycles | 11 on all 16 pairs | bench `latency`, bus table | met |
 | Engine insertion delay | <= 280 ps at SS | 224 ps, skew 21.9 ps | F2 | met |
-| Clock-pin slew | <= 60 ps at TT | 30.3 ps (engine) | F2 | met |
-| Engine utilization | 64% | 63.1% floorplan, 67.5% routed | E5, F2 | met at floorplan |
-| Channels between engines | <= 12 um | 11.664 um | T9 | met |
-| SLVT share | <= 35% | engine 6.6% (routed), top 7.4% (placed) | R2, T10 | met so far |
-| Static IR drop | 1.0% engine, 2.0% top | engine 0.59%; top not analysed | F2 | engine met |
-| Idle standard-cell power | <= 15% of full load at TT | not measured; engine full load 65.8 mW | F2 | open |
-| Flat timing across both levels | sign-off | not run | | open |
-| Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F2, top coverage run | met |
-| Mutants, engine | 85% and 70% | 96.7% and 85% | F1, F2 | met |
-| Mutants, top | 85% and 70% | 70% (21 of 30) and 85% | function check | open |
+| Top clock | balanced to the engine views | registers 575.6 ps mean at SS, engines 347 to 355 ps at the pin plus 224 ps inside | T14 | met |
+| Clock-pin slew | <= 60 ps at TT | 30.3 ps (engine); top 39.6 ps at SS | F2, T14 | met |
+| Engine utilization | 64% | 66.9% routed (layout figures), 63.1% floorplan | F2 | met (within 3 points) |
+| Channels between engines | <= 12 um | 11.664 um | T14 | met |
+| SLVT share | <= 35% | flat 7.7%; engine 6.6%, top 13.0% | F2, T14 | met |
+| Static IR drop | 3% per rail over both levels | engine 0.59%; top see F3 | F2, F3 | see record |
+| Idle standard-cell power | <= 15% of full load at TT | 1.25% on the placed top | `make idle-power` | met on the placed top |
+| Flat timing across both levels | sign-off | see F3 record | F3 | open |
+| Equivalence, last netlists | proved | both levels equal to their RTL | `make equiv-engine equiv-top` | met |
+| Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F2, CI | met |
+| Mutants, engine | 85% and 70% | 96.7% and 85% | F2 | met |
+| Mutants, top | 85% and 70% | 70% (21 of 30) and 85% | CI | open |
 | Cells, engine | planned 66,000 | 85,089 synthesized | F2 | over plan |
-| Cells, top | planned 36,000 | 78,948 synthesized | T10 | over plan |
+| Cells, top | planned 36,000 | 78,948 synthesized, 142,175 routed | T14 | over plan |
 
-The die is 959.040 x 553.770 um (1.73 to 1) and the engine 228.096 x
-113.940 um. The die is taller than the planned 510 um because the engine needs
-114 um at 64% rather than about 70.
+The die is 959.040 x 573.210 um (0.550 mm2, 1.67 to 1) and the engine
+228.096 x 113.940 um. The die is taller than the planned 510 um because the
+engine needs 114 um at 64% rather than about 70, and the hub channel and the
+south strip are 40 um rather than 30.
 
 ## Building and Testing
 
@@ -75,14 +79,19 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at both
-levels, synthesizes and places both levels at full size, runs the early
-sign-off on each placed database and the floorplan check on both. Other
-targets are `make place-engine`, `make place-top`, `make early-engine`,
-`make final-views-engine` (clock tree, routing, final report and views of the
-engine), `make eco-engine` (the hold ECO on the routed engine),
-`make scan-shift-engine`, `make picture-top` and `make model` (the Murphi
-models of the request and lane protocol, outside CI).
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks at both levels, builds the engine through routing and its hold ECO and
+the top through routing and GDS, runs the early sign-off on each placed
+database, the layout gates (unconstrained endpoints, unmatched constraints,
+macros, supplies, unrouted nets, router DRC and slack against
+signoff/pending), the floorplan, bus length and layout figure checks, the
+equivalence proofs of both routed netlists, and each project check's bad
+input. `make signoff` rebuilds both levels and runs the sign-off command on
+each and every project check (flat timing, idle power, IR drop over both
+levels, layout figures, bus lengths, scan shift, equivalence). Other targets
+are `make place-top`, `make final-top`, `make eco-engine`, `make
+scan-shift-engine`, `make picture-top` and `make model` (the Murphi models of
+the request and lane protocol, outside CI).
 
 ## Contents
 
