@@ -227,6 +227,13 @@ check-buses: $(BUILD)/wallowa/place.done
 	LEF_FILES="$(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)" \
 	openroad -no_init -exit scripts/bus_lengths.tcl
 
+# The same check on the routed top, whose repair and hold buffers stand in the
+# hops as well.
+check-buses-routed: $(BUILD)/wallowa/final.done
+	DEF_FILE=$(BUILD)/wallowa/final.def TABLE_FILE=doc/bus_table.rst \
+	LEF_FILES="$(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)" \
+	openroad -no_init -exit scripts/bus_lengths.tcl
+
 test-bus-lengths:
 	! DEF_FILE=$(bus_case)/station_far.def TABLE_FILE=$(bus_case)/bus_table.rst \
 	  LEF_FILES="$(call synthesis_lefs,wallowa)" \
@@ -276,7 +283,7 @@ ci-layout:
 	scripts/own_check.sh equiv $(MAKE) --no-print-directory equiv-engine equiv-top
 	$(MAKE) --no-print-directory test-equiv
 
-.PHONY: check-buses test-bus-lengths ci ci-function ci-layout
+.PHONY: check-buses check-buses-routed test-bus-lengths ci ci-function ci-layout
 
 # -----------------------------------------------------------------------------
 # Scan shift

@@ -210,3 +210,15 @@ are listed below.
 |      | top clock tree the lane, group and mesh gate |          |                                          |                        |
 |      | enables missed setup by up to 170 ps.        |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R24  | Neighbouring SRAM pairs stand back to back   | Minor    | None yet. The SRAM abstracts have no     | Run T14, open items    |
+|      | 0.028 um apart over the full 166.6 um        |          | layout of their own, so the markers are  |                        |
+|      | height, below the M4 spacing between their   |          | listed; the pairs must abut or stand at  |                        |
+|      | obstructions. The router left 24 markers,    |          | the M4 spacing in the next floorplan.    |                        |
+|      | one at each such seam.                       |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R25  | In the shift mode the top's scan enable      | Serious  | None yet. The enable needs a planned     | Flat timing trial,     |
+|      | reaches the engines through the repair's     |          | tree with its own branch to each engine, | open items             |
+|      | fanout tree, about 50 buffers and 2.5 ns     |          | since the functional repair does not     |                        |
+|      | after the port, against the 1.0 ns that the  |          | time a constant net.                     |                        |
+|      | engine's budget leaves to the top.           |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+

@@ -45,16 +45,17 @@ commit e8ab14a and its whole sign-off run F3.
 | Hold, top | >= 0 at SS and FF | +21.2 ps at SS, -3.8 ps at FF (20 endpoints) | T14 | open |
 | Routing, top | M1 to M7, no violations | 24 router markers, all M4 spacing between back-to-back SRAMs | T14 | open |
 | Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | bench `workload` | met |
-| Window latency, every pair | <= 13 cycles | 11 on all 16 pairs | bench `latency`, bus table | met |
+| Window latency, every pair | <= 13 cycles | 11 on all 16 pairs; every lane hop within its limit on the routed top | bench `latency`, T14 | met |
 | Engine insertion delay | <= 280 ps at SS | 224 ps, skew 21.9 ps | F2 | met |
 | Top clock | balanced to the engine views | registers 575.6 ps mean at SS, engines 347 to 355 ps at the pin plus 224 ps inside | T14 | met |
 | Clock-pin slew | <= 60 ps at TT | 30.3 ps (engine); top 39.6 ps at SS | F2, T14 | met |
 | Engine utilization | 64% | 66.9% routed (layout figures), 63.1% floorplan | F2 | met (within 3 points) |
 | Channels between engines | <= 12 um | 11.664 um | T14 | met |
-| SLVT share | <= 35% | flat 7.7%; engine 6.6%, top 13.0% | F2, T14 | met |
+| SLVT share | <= 35% | flat 8.3% of 524,879 cells; engine 6.6%, top 13.0% | F2, T14 | met |
 | Static IR drop | 3% per rail over both levels | engine 0.59%; top see F3 | F2, F3 | see record |
-| Idle standard-cell power | <= 15% of full load at TT | 1.25% on the placed top | `make idle-power` | met on the placed top |
+| Idle standard-cell power | <= 15% of full load at TT | 1.91% (11.7 of 613.7 mW), routed netlists of both levels | T14, `make idle-power` | met |
 | Flat timing across both levels | sign-off | see F3 record | F3 | open |
+| Scan shift, every chain | all chains shift and read back | engine 8 chains (R2), top 12 chains of 2,160 to 2,161 flops on the routed netlist | T14, `make scan-shift-top` | met |
 | Equivalence, last netlists | proved | both levels equal to their RTL | `make equiv-engine equiv-top` | met |
 | Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F2, CI | met |
 | Mutants, engine | 85% and 70% | 96.7% and 85% | F2 | met |
