@@ -22,28 +22,30 @@ engine outlines; `make readme-picture` draws it from the routed database). The
 design is not signed off as a whole. Both levels are routed to GDS at full
 size on their designed floorplans with the specification's clock, and the RTL
 is frozen (specification, section 1.1). The engine's whole sign-off run ends
-in SIGNOFF PASS at its own level (run F2). The top routes with 24 router
-markers between back-to-back SRAMs, misses setup at SS by 63.7 ps and hold at
-FF by 3.8 ps (run T14), and its whole sign-off run is recorded in
-[runs/top_signoff_1.rst](runs/top_signoff_1.rst). The return lanes are split
+in SIGNOFF PASS at its own level (run F2). The top's sign-off run F3 left out
+drc, which would take about 28 hours on the top, and was stopped in its
+routing check after 101 minutes: it passes LVS, equivalence, gate-level
+simulation, coverage, grid, power and the constraint checks, and misses setup
+and hold, slew on the scan enable tree and IR drop
+([runs/top_signoff_1.rst](runs/top_signoff_1.rst)). The return lanes are split
 between the two macro rows, half launching and merging in the hub channel
-(review finding R18). Both levels' routed netlists prove equal to their RTL.
-Every open item stands in [signoff/pending](signoff/pending) with its figure.
+(review finding R18). Every open item stands in
+[signoff/pending](signoff/pending) with its figure.
 
 ## Targets and Results
 
 Figures come from the runs named, recorded in [runs/](runs/README.rst). The
 engine's figures are from run F2, its whole sign-off run after the hold ECO
 (SIGNOFF PASS, figures in runs/signoff.csv); the top's are from run T14 at
-commit e8ab14a and its whole sign-off run F3.
+commit e8ab14a and its sign-off run F3.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Setup at SS, engine | 678 ps | +4.1 ps routed (func; TT +46.4, FF +65.9) | F2 | met |
 | Hold, engine | >= 0 at SS and FF | func +0.2 / +5.7 ps; shift met after the ECO | F2 | met |
-| Setup at SS, top | 678 ps | -63.7 ps routed, 498 endpoints (clock gate enables, parity, fill hops) | T14 | open |
-| Hold, top | >= 0 at SS and FF | +21.2 ps at SS, -3.8 ps at FF (20 endpoints) | T14 | open |
-| Routing, top | M1 to M7, no violations | 24 router markers, all M4 spacing between back-to-back SRAMs | T14 | open |
+| Setup at SS, top | 678 ps | -63.7 ps routed, 498 endpoints (clock gate enables, parity, fill hops); sign-off -65.2 ps | T14, F3 | open |
+| Hold, top | >= 0 at SS and FF | func -3.8 ps at FF in the flow, -19.0 ps at FF in sign-off (SRAM write data); shift -47 ps (scan enable) | T14, F3 | open |
+| Routing, top | M1 to M7, no violations | 24 router markers, all M4 spacing between back-to-back SRAMs; sign-off routing check 504 markers in its first strip, not finished; LVS passes; deck DRC not run | T14, F3 | open |
 | Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | bench `workload` | met |
 | Window latency, every pair | <= 13 cycles | 11 on all 16 pairs; every lane hop within its limit on the routed top | bench `latency`, T14 | met |
 | Engine insertion delay | <= 280 ps at SS | 224 ps, skew 21.9 ps | F2 | met |
@@ -52,9 +54,9 @@ commit e8ab14a and its whole sign-off run F3.
 | Engine utilization | 64% | 66.9% routed (layout figures), 63.1% floorplan | F2 | met (within 3 points) |
 | Channels between engines | <= 12 um | 11.664 um | T14 | met |
 | SLVT share | <= 35% | flat 8.3% of 524,879 cells; engine 6.6%, top 13.0% | F2, T14 | met |
-| Static IR drop | 3% per rail over both levels | engine 0.59%; top see F3 | F2, F3 | see record |
+| Static IR drop | 3% per rail over both levels | engine 0.59%; top 21.35% at the engines' supply nodes | F2, F3 | open |
 | Idle standard-cell power | <= 15% of full load at TT | 1.91% (11.7 of 613.7 mW), routed netlists of both levels | T14, `make idle-power` | met |
-| Flat timing across both levels | sign-off | see F3 record | F3 | open |
+| Flat timing across both levels | sign-off | func setup -65.2 ps at SS, hold -18.8 ps at FF; shift setup -2,575.8 ps (scan enable) | F2 with F3, `make flat-timing` | open |
 | Scan shift, every chain | all chains shift and read back | engine 8 chains (R2), top 12 chains of 2,160 to 2,161 flops on the routed netlist | T14, `make scan-shift-top` | met |
 | Equivalence, last netlists | proved | both levels equal to their RTL | `make equiv-engine equiv-top` | met |
 | Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F2, CI | met |
