@@ -376,6 +376,20 @@ test-ir-total:
 	@mkdir -p $(FIGURES)
 	! python3 scripts/ir_total.py --engine $(ir_case)/engine --top $(ir_case)/top > $(FIGURES)/ir_case.log 2>&1
 	! python3 scripts/ir_total.py --engine $(ir_case)/engine --top $(ir_case)/missing >> $(FIGURES)/ir_case.log 2>&1
+	# The top's ir check as a run reports it under a pending row (open, read)
+	# and as one that crashed (error, refused).
+	for status in open error; do \
+	  rm -rf $(FIGURES)/ir_case_$$status && cp -r $(ir_case)/top $(FIGURES)/ir_case_$$status && \
+	  python3 -c 'import json, sys; f = sys.argv[1] + "/report.json"; r = json.load(open(f)); \
+	    r["checks"]["ir"]["status"] = sys.argv[2]; json.dump(r, open(f, "w"))' \
+	    $(FIGURES)/ir_case_$$status $$status || exit 1; \
+	done
+	! python3 scripts/ir_total.py --engine $(ir_case)/engine --top $(FIGURES)/ir_case_open > $(FIGURES)/ir_case_open.log 2>&1
+	grep -qF "FAIL VDD: 3.30% over both levels, over 3.0%" $(FIGURES)/ir_case_open.log || \
+	  { echo "not read: an open ir check"; cat $(FIGURES)/ir_case_open.log; exit 1; }
+	! python3 scripts/ir_total.py --engine $(ir_case)/engine --top $(FIGURES)/ir_case_error >> $(FIGURES)/ir_case.log 2>&1
+	grep -qF "the ir check of wallowa did not run (error)" $(FIGURES)/ir_case.log || \
+	  { echo "not refused: an ir check that ended in error"; exit 1; }
 	while IFS= read -r line; do \
 	  grep -qF -- "$$line" $(FIGURES)/ir_case.log || { echo "not reported: $$line"; exit 1; }; \
 	done < $(ir_case)/expected.txt

@@ -29,8 +29,9 @@ def read_run(folder, name):
 
     if report.get("top") != name:
         raise Unreadable(f"{report_file} is a run of {report.get('top')}, not {name}")
+    # A check that failed under a row of signoff/pending reads "open": it ran.
     check = report.get("checks", {}).get("ir")
-    if not check or check.get("status") not in ("pass", "fail"):
+    if not check or check.get("status") not in ("pass", "fail", "open"):
         status = check.get("status") if check else "absent"
         raise Unreadable(f"the ir check of {name} did not run ({status})")
 
