@@ -396,6 +396,51 @@ test-ir-total:
 
 .PHONY: layout-figures test-layout-figures ir-total test-ir-total
 
+# Grid trials for the top's drop: the routed top with its grid rebuilt at
+# other strap pitches, the cell powers of the top's sign-off run and each
+# engine at its own run's power. A trial, not a check: it prints the drops.
+IR_TRIAL_OUT      ?= build/ir_trial
+IR_TRIAL_ENGINE_MW ?= 65.8
+IR_TRIAL_VARIANTS ?= as_built m89_25 m7_10.8 m7_10.8_m89_25 m7_10.8_m89_20
+ir_trial_pitch_as_built       =
+ir_trial_pitch_m89_25         = M8 25 M9 25
+ir_trial_pitch_m7_10.8        = M7 10.8
+ir_trial_pitch_m7_10.8_m89_25 = M7 10.8 M8 25 M9 25
+ir_trial_pitch_m7_10.8_m89_20 = M7 10.8 M8 20 M9 20
+ir_trial_libs = $(call view_cell_libs,TT) $(call view_macro_libs,wallowa) \
+                $(engine_views)/warp_engine_typical.lib
+
+ir-grid-trial: $(foreach variant,$(IR_TRIAL_VARIANTS),$(IR_TRIAL_OUT)/$(variant).done)
+	python3 scripts/ir_grid_summary.py 0.7 $(addprefix $(IR_TRIAL_OUT)/,$(IR_TRIAL_VARIANTS)) \
+	  > $(IR_TRIAL_OUT)/summary.txt 2>&1; status=$$?; cat $(IR_TRIAL_OUT)/summary.txt; exit $$status
+
+ir-grid-trial $(IR_TRIAL_OUT)/%.done: NUM_CORES = 2
+
+$(IR_TRIAL_OUT)/%.done: FORCE
+	@test -s $(IR_TOP_RUN)/power/instances.tsv || \
+	  { echo "ir-grid-trial: no $(IR_TOP_RUN)/power/instances.tsv"; exit 1; }
+	rm -rf $(IR_TRIAL_OUT)/$* $@
+	mkdir -p $(IR_TRIAL_OUT)/$*
+	TRIAL_LIBS="$(ir_trial_libs)" TRIAL_ODB=$(call results,wallowa)/6_final.odb \
+	  TRIAL_POWERS=$(IR_TOP_RUN)/power/instances.tsv TRIAL_ENGINE_MW=$(IR_TRIAL_ENGINE_MW) \
+	  TRIAL_OUT=$(IR_TRIAL_OUT)/$* TRIAL_PITCH="$(ir_trial_pitch_$*)" \
+	  TRIAL_DEF=$(IR_TRIAL_OUT)/$*/final.def \
+	  $(call layout_script,scripts/ir_grid_trial.tcl,$(IR_TRIAL_OUT)/$*.log) || \
+	  { tail -5 $(IR_TRIAL_OUT)/$*.log; exit 1; }
+	touch $@
+
+# The sign-off command's power and ir checks on one trial's grid: the top's
+# configuration with the trial's DEF ('make ir-grid-signoff-m89_25'). The
+# trial's straps may cross signal wires, so no other check means anything
+# there.
+ir-grid-signoff-%: $(IR_TRIAL_OUT)/%.done
+	sed 's|^def *=.*|def   = "$(IR_TRIAL_OUT)/$*/final.def"|' signoff/wallowa.toml \
+	  > $(IR_TRIAL_OUT)/$*/wallowa.toml
+	grep -q '^def   = "$(IR_TRIAL_OUT)/$*/final.def"' $(IR_TRIAL_OUT)/$*/wallowa.toml
+	$(SIGNOFF) run $(IR_TRIAL_OUT)/$*/wallowa.toml --only power,ir -j 2 --out build/signoff/ir_trial_$*
+
+.PHONY: ir-grid-trial
+
 # -----------------------------------------------------------------------------
 # Flat timing
 # -----------------------------------------------------------------------------
