@@ -708,10 +708,12 @@ test-equiv: $(BUILD)/warp_engine/synth.done
 # -----------------------------------------------------------------------------
 # Every level from its RTL to GDS, the sign-off command on each, and the
 # project's own checks. A check that fails passes here only while
-# signoff/pending lists it. The top runs on two cores, because a whole run
-# of it takes most of the machine's memory.
-SIGNOFF_CORES_ENGINE ?= 4
-SIGNOFF_CORES_TOP    ?= 2
+# signoff/pending lists it. On a machine of 15 cores and 47 GB, the engine's
+# whole run took 34 minutes on 12 cores (run F4), and the top's 105 minutes on
+# 11 cores, 39 GB at its peak while its drc and timing checks overlapped
+# (run F5).
+SIGNOFF_CORES_ENGINE ?= 12
+SIGNOFF_CORES_TOP    ?= 11
 
 signoff: signoff-engine signoff-top signoff-checks
 
