@@ -37,7 +37,9 @@ T11 top    before 3146c05  global route -84.9    -1,301     +0.9      0.0%     0
 T14 top    tree at e8ab14a final        -63.7    -5,963     -3.8      0.0%     24  344,677    ``top_route_1.rst``
 F3  top    T14 database    sign-off     -65.2    -7,611     -19.0     --       --  --         ``top_signoff_1.rst``
 F4  engine tree at 9db35c3 sign-off     +4.1     0          +0.2      0        0   16,190     ``engine_signoff_3.rst``
+F6  engine tree at ec9d6e9 sign-off     +4.1     0          +0.2      0        0   16,190     ``engine_signoff_3.rst``
 F5  top    T14 database    sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
+F7  top    tree at ec9d6e9 sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 "tree at" names the commit whose working tree the run was made from, and

@@ -1,11 +1,11 @@
 .. ---------------------------------------------------------------------------
 .. engine_signoff_3.rst
-.. Whole sign-off run of the engine at commit 9db35c3
+.. Whole sign-off runs of the engine at commits 9db35c3 and ec9d6e9
 .. ---------------------------------------------------------------------------
 
-======================================================
-Run F4: Whole Sign-Off of the Engine at Commit 9db35c3
-======================================================
+=====================================================
+Runs F4 and F6: Whole Sign-Off of the Engine, Rebuilt
+=====================================================
 
 The engine's database was rebuilt from commit 9db35c3 through its hold ECO
 and GDS. The ECO's DEF (``eco.def``) and the synthesized netlist are byte for
@@ -81,5 +81,31 @@ counted and not judged. Four mutants survived, as the notes list (one in the
 color matrix's data path, three in the window requester's and the mesh
 interpolator's control), within the check's bar.
 
-The run stands in ``build/signoff/warp_engine``, where the top's sign-off
+The run stood in ``build/signoff/warp_engine``, where the top's sign-off
 finds it for the engine's drc and lvs and for its levels check.
+
+Run F6
+======
+
+The build folder of F4 was lost with its machine. The engine was rebuilt
+once more, by the CI command on a clean clone of commit ec9d6e9 (flow through
+the hold ECO, GDS and views, 42 minutes for the whole CI run), and make found
+every stage of that build up to date in the working checkout of the same
+commit. The sign-off command then ran every check on the engine again, on 12
+cores, in 26 minutes, for a run whose drc and lvs read the GDS that the top's
+run F7 merges (``top_signoff_2.rst``).
+
+F6 prints the same verdict lines as F4 above, check for check and item for
+item, with other end times (ir last, at 1,543 s), and ends in::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS warp_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every figure of its report equals the table above (setup +4.104 ps and hold
++0.215 ps at SS in the functional mode, 65.80 mW, 0.593% drop, 432,295 um of
+wire, no router or judged drc marker), except the RTL simulation's run time
+(8.96 s). The command reports the engine's utilization as 67.5%, where
+``make layout-figures`` reads 66.9%: the project's script divides the
+standard-cell area, taps included, by the core area less the SRAM macros and
+their halos (``scripts/layout_figures.tcl``), and the command's help does not
+give its own formula.

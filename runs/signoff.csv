@@ -1,4 +1,18 @@
 name,figure,value
+wallowa,bench_pixels_per_cycle,0.492
+wallowa,bench_window_latency_cycles,11
+wallowa,cell_area_um2,22583.4
+wallowa,core_area_um2,546426
+wallowa,die_area_um2,549731
+wallowa,excepted_endpoints,0
+wallowa,exceptions,1
+wallowa,hold_slack_ns,-0.04681
+wallowa,period_ns,0.678
+wallowa,power_mw,834.278
+wallowa,setup_slack_ns,-2.14892
+wallowa,synth_cells,78880
+wallowa,timed_endpoints,141946
+wallowa,wire_length_um,5.22381e+06
 warp_engine,bench_pixels_per_cycle,0.492
 warp_engine,bench_window_latency_cycles,11
 warp_engine,cell_area_um2,16189.6

@@ -3,9 +3,9 @@
 .. Whole sign-off runs of the routed top
 .. ---------------------------------------------------------------------------
 
-=============================================
-Runs F5 and F6: Whole Sign-Off of the Top
-=============================================
+=========================================
+Runs F5 and F7: Whole Sign-Off of the Top
+=========================================
 
 The sign-off command ran every check on the top of run T14, rebuilt from
 commit 9db35c3, with the engine as a hardened block whose views and GDS come
@@ -25,9 +25,12 @@ asks to remove once nothing fails under them (drc, routing and levels), and
 the record check ended in error, since ``signoff.csv`` beside this file held
 no row for the top yet.
 
-Run F6 repeated the whole run after those three rows were removed, with
-``--record``, so that the command wrote the top's figures into
-``signoff.csv`` (section 5).
+A repeat of F5 with those three rows removed, and with ``--record`` so
+that the command would write the top's figures into ``signoff.csv``, was cut
+off with its machine, and the build folder was lost. Run F7 is that repeat on
+the top rebuilt by the CI command from a clean clone of commit ec9d6e9 (the
+same RTL, constraints and flow as 9db35c3), after the engine's run F6 on the
+same build (``engine_signoff_3.rst``), on 11 cores (section 5).
 
 2 Verdict Lines of F5
 =====================
@@ -166,17 +169,101 @@ no output uses, since the design is too large.
 Power at TT: 834.3 mW on the bench's workload, 738.9 mW of it in macros
 (each engine counts with the 65.8 mW of its own run F4).
 
-5 Run F6
+5 Run F7
 ========
 
-Run F6 is described in section 1; its verdict lines follow here once the
-run has ended.
+Run F7 (section 1) took 93 minutes on 11 cores. It printed the verdict lines
+below, in that order, with the seconds after the start at which each check
+ended. The text that the command adds to each failing item from its row in
+``signoff/pending`` is left out here, and so is the path of the mutant
+table.
 
-6 Project Checks on F4 and F5
-=============================
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  structure    6 of 6 items passed, 69 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        15 of 15 items passed, 98 s
+   PASS  design       14 of 14 items passed, 143 s
+   PASS  coverage     3 of 3 items passed, 232 s
+   PASS  placement    4 of 4 items passed, 249 s
+   PASS  equiv        6 of 6 items passed, 252 s
+   PASS  crossings    4 of 4 items passed, 271 s
+   PASS  rtl          6 of 6 items passed, 280 s
+   PASS  gatesim      24 of 24 items passed, 528 s
+   OPEN  mutants      1 of 2 items passed, 816 s
+           fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
+   PASS  parasitics   3 of 3 items passed, 1182 s
+   OPEN  electrical   11 of 13 items passed, 1182 s
+           fail slew/func/SS: 30 pins over; worst u_group1.u_crossbar.launch_data[261]$_DFFE_PP_/SE 0.3832 ns (at most 0.32), load_slew120378/A 0.3831 ns (at most 0.32)
+           fail slew/shift/SS: 30 pins over; worst u_group1.u_crossbar.launch_data[261]$_DFFE_PP_/SE 0.3832 ns (at most 0.32), load_slew120378/A 0.3831 ns (at most 0.32)
+   OPEN  slack        29 of 36 items passed, 1191 s
+           fail setup/func/SS: -0.065184 ns (at least 0), u_group2.u_crossbar.launch_valid[1]$_DFF_P_/QN to u_return1_lane0.u_gate.u_icg/ENA; 619 of 57820 endpoints miss, by 7.611 ns in all
+           fail hold/func/FF: -0.01897 ns (at least 0), u_group2.g_bank[13].u_bank.fill_entry[1][31]$_DFFE_PP_/QN to u_group2.g_bank[13].u_bank.u_sram.u_macro/wd_in[31]; 190 of 57820 endpoints miss, by 0.9128 ns in all
+           fail setup/shift/SS: -2.1489 ns (at least 0), scan_en to u_mesh0.u_gate.u_icg/SE; 9422 of 83762 endpoints miss, by 8936 ns in all
+           fail hold/shift/SS: -0.04681 ns (at least 0), scan_en to u_reset.port_rst_n$_DFF_P_/SE; 1 of 83762 endpoints miss, by 0.04681 ns in all
+           fail setup/shift/TT: -0.50097 ns (at least 0), scan_en to u_mesh0.u_gate.u_icg/SE; 2813 of 83762 endpoints miss, by 491.7 ns in all
+           fail hold/shift/TT: -0.039962 ns (at least 0), scan_en to u_reset.port_rst_n$_DFF_P_/SE; 1 of 83762 endpoints miss, by 0.03996 ns in all
+           fail hold/shift/FF: -0.038961 ns (at least 0), scan_en to u_reset.port_rst_n$_DFF_P_/SE; 191 of 83762 endpoints miss, by 0.9518 ns in all
+   PASS  corners      11 of 11 items passed, 1191 s
+   PASS  grid         7 of 7 items passed, 1353 s
+   PASS  power        3 of 3 items passed, 1381 s
+   PASS  macros       11 of 11 items passed, 2561 s
+   PASS  exceptions   3 of 3 items passed, 2664 s
+   PASS  constrained  19 of 19 items passed, 2666 s
+   PASS  clocks       10 of 10 items passed, 2666 s
+   PASS  sdc          20 of 20 items passed, 2666 s
+   PASS  lvs          7 of 7 items passed, 3533 s
+   OPEN  ir           0 of 2 items passed, 3993 s
+           fail drop/VDD: 21.353 % (at most 2), 149 mV at u_engine0 (119.664, 510.794)
+           fail drop/VSS: 21.249 % (at most 2), 149 mV at u_engine3 (838.944, 510.41)
+   PASS  drc          3 of 3 items passed, 4468 s
+   PASS  routing      6 of 6 items passed, 5534 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_pixels_per_cycle=0.492 bench_window_latency_cycles=11 synth_cells=78880 die_area_um2=5.4973e+05 core_area_um2=5.4643e+05 cell_area_um2=22583 wire_length_um=5.2238e+06 power_mw=834.28 period_ns=0.678 setup_slack_ns=-2.1489 hold_slack_ns=-0.04681 timed_endpoints=1.4195e+05 exceptions=1 excepted_endpoints=0
+   SIGNOFF OPEN wallowa (not signed off): 25 passed; open: mutants, ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passes or fails as in F5, and every failing item reads as in F5,
+figure for figure: the three checks that F5 failed only on their pending
+rows pass now that the rows are gone. The verdict is SIGNOFF OPEN: all that
+fails is listed in ``signoff/pending``; the top is not signed off. The record
+check wrote the top's 14 figures into ``signoff.csv`` beside this file
+(committed with this record), against which later runs are compared.
+
+The figures of F7's report per mode and corner (ps):
+
+======= ====== ========== ========= ==========
+Mode    Corner Setup WNS  Hold WNS  Setup TNS
+======= ====== ========== ========= ==========
+func    SS     -65.2      +17.4     -7,611
+func    TT     +46.1      +1.3      0
+func    FF     +95.8      -19.0     0
+shift   SS     -2,148.9   -46.8     -8,936,000
+shift   TT     -501.0     -40.0     -491,700
+shift   FF     +385.0     -39.0     0
+======= ====== ========== ========= ==========
+
+Setup TNS is the sum over the failing endpoints that the verdict line gives;
+the report gives no TNS where no endpoint fails. Other figures: die 959.04 x
+573.21 um (549,731 um2), core 956.88 x 571.05 um (546,426 um2), 142,175
+placed cells, 5,223,810 um of wire, no router violation, no judged drc
+marker (435,099 in stock rules), 834.3 mW at TT (738.9 mW in macros), IR
+drop 21.353% (149.5 mV), clock latency 582.5 ps and skew 84.9 ps at SS,
+line coverage 99.17% and branch coverage 98.57%, mutants 70% and 85%.
+
+6 Project Checks
+================
 
 The project's own checks ran on the sign-off runs F4 and F5 and on the
-routed netlists of both levels:
+routed netlists of both levels, and ran again with ``make signoff-checks``
+on F6 and F7 and the netlists of their build, with the same result in every
+row:
 
 =============== =============================================================== ======
 Check           Result                                                          Status

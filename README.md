@@ -22,9 +22,10 @@ engine outlines; `make readme-picture` draws it from the routed database). The
 design is not signed off as a whole. Both levels are routed to GDS at full
 size on their designed floorplans with the specification's clock, and the RTL
 is frozen (specification, section 1.1). The engine's whole sign-off run ends
-in SIGNOFF PASS at its own level (runs F2 and F4). The top's whole sign-off
-runs F5 and F6, on the T14 layout rebuilt from commit 9db35c3, ran every
-check: the top passes drc (no marker in a judged rule), routing, LVS,
+in SIGNOFF PASS at its own level (runs F2, F4 and F6). The top's whole
+sign-off runs F5 and F7, on the T14 layout rebuilt from commits 9db35c3 and
+ec9d6e9, ran every check, and F7 ends in SIGNOFF OPEN: all that fails is
+listed in signoff/pending, and the top is not signed off. The top passes drc (no marker in a judged rule), routing, LVS,
 equivalence, gate-level simulation, coverage, the level check against the
 engine's run and the constraint checks, and misses setup and hold, slew on
 the scan enable tree, IR drop and the overall mutant score
@@ -37,18 +38,20 @@ channel (review finding R18). Every open item stands in
 
 Figures come from the runs named, recorded in [runs/](runs/README.rst). The
 engine's figures are from run F2, its whole sign-off run after the hold ECO
-(SIGNOFF PASS, figures in runs/signoff.csv), which run F4 repeats on the
-database rebuilt from commit 9db35c3; the top's are from run T14 (layout of
-commit e8ab14a, unchanged at 9db35c3) and its whole sign-off run F5 at
-commit 9db35c3. The project checks ran on F4 and F5.
+(SIGNOFF PASS, figures in runs/signoff.csv), which runs F4 and F6 repeat on
+the databases rebuilt from commits 9db35c3 and ec9d6e9; the top's are from
+run T14 (layout of commit e8ab14a, rebuilt unchanged at 9db35c3 and
+ec9d6e9) and its whole sign-off runs F5 and F7 at those commits, whose
+figures are equal (F7's in runs/signoff.csv). The project checks ran on F4
+with F5 and again on F6 with F7, with equal results.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Setup at SS, engine | 678 ps | +4.1 ps routed (func; TT +46.4, FF +65.9) | F2 | met |
 | Hold, engine | >= 0 at SS and FF | func +0.2 / +5.7 ps; shift met after the ECO | F2 | met |
-| Setup at SS, top | 678 ps | -63.7 ps routed, 498 endpoints; sign-off -65.2 ps, 619 endpoints, 401 of them fill port inputs clocked 85 ps ahead of the budgets' reference (R26), gate enables (R23), crossbar launch data | T14, F5 | open |
-| Hold, top | >= 0 at SS and FF | func -3.8 ps at FF in the flow, -19.0 ps at FF in sign-off (190 endpoints, 184 on the fill path into the SRAMs, R28); shift -47 ps (scan enable) | T14, F5 | open |
-| Routing, top | M1 to M7, no violations | sign-off: no routing violation, open or short, and no deck marker in a judged rule on the 1,114 sampled windows; LVS passes. The flow's router counts 24 M4 spacing markers between back-to-back SRAM abstracts | T14, F5 | met in sign-off; flow markers open |
+| Setup at SS, top | 678 ps | -63.7 ps routed, 498 endpoints; sign-off -65.2 ps, 619 endpoints, 401 of them fill port inputs clocked 85 ps ahead of the budgets' reference (R26), gate enables (R23), crossbar launch data | T14, F5, F7 | open |
+| Hold, top | >= 0 at SS and FF | func -3.8 ps at FF in the flow, -19.0 ps at FF in sign-off (190 endpoints, 184 on the fill path into the SRAMs, R28); shift -47 ps (scan enable) | T14, F5, F7 | open |
+| Routing, top | M1 to M7, no violations | sign-off: no routing violation, open or short, and no deck marker in a judged rule on the 1,114 sampled windows; LVS passes. The flow's router counts 24 M4 spacing markers between back-to-back SRAM abstracts | T14, F5, F7 | met in sign-off; flow markers open |
 | Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | bench `workload` | met |
 | Window latency, every pair | <= 13 cycles | 11 on all 16 pairs; every lane hop within its limit on the routed top | bench `latency`, T14 | met |
 | Engine insertion delay | <= 280 ps at SS | 224 ps, skew 21.9 ps | F2 | met |
@@ -57,16 +60,16 @@ commit 9db35c3. The project checks ran on F4 and F5.
 | Engine utilization | 64% | 66.9% routed (layout figures), 63.1% floorplan | F2 | met (within 3 points) |
 | Channels between engines | <= 12 um | 11.664 um | T14 | met |
 | SLVT share | <= 35% | flat 8.3% of 524,879 cells; engine 6.6%, top 13.0% | F2, T14 | met |
-| Static IR drop | 3% per rail over both levels | engine 0.59%; top 21.35% at the engines' supply nodes; 21.95% (VDD) and 21.81% (VSS) over both levels | F4, F5, `make ir-total` | open |
+| Static IR drop | 3% per rail over both levels | engine 0.59%; top 21.35% at the engines' supply nodes; 21.95% (VDD) and 21.81% (VSS) over both levels | F4 to F7, `make ir-total` | open |
 | Idle standard-cell power | <= 15% of full load at TT | 1.91% (11.7 of 613.7 mW), routed netlists of both levels | T14, `make idle-power` | met |
-| Flat timing across both levels | sign-off | func setup -65.2 ps at SS, hold -18.8 ps at FF; shift setup -2,575.8 ps (scan enable) | F4 with F5, `make flat-timing` | open |
+| Flat timing across both levels | sign-off | func setup -65.2 ps at SS, hold -18.8 ps at FF; shift setup -2,575.8 ps (scan enable) | F4 with F5, F6 with F7, `make flat-timing` | open |
 | Scan shift, every chain | all chains shift and read back | engine 8 chains (R2), top 12 chains of 2,160 to 2,161 flops on the routed netlist | T14, `make scan-shift-top` | met |
 | Equivalence, last netlists | proved | both levels equal to their RTL | `make equiv-engine equiv-top` | met |
 | Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F2, CI | met |
 | Mutants, engine | 85% and 70% | 96.7% and 85% | F2 | met |
-| Mutants, top | 85% and 70% | 70% (21 of 30) and 85% | CI, F5 | open |
+| Mutants, top | 85% and 70% | 70% (21 of 30) and 85% | CI, F5, F7 | open |
 | Cells, engine | planned 66,000 | 85,089 synthesized | F2 | over plan |
-| Cells, top | planned 36,000 | 78,948 synthesized, 142,175 routed | T14 | over plan |
+| Cells, top | planned 36,000 | 78,948 synthesized (sign-off's count 78,880), 142,175 routed | T10, T14, F7 | over plan |
 
 The die is 959.040 x 573.210 um (0.550 mm2, 1.67 to 1) and the engine
 228.096 x 113.940 um. The die is taller than the planned 510 um because the
