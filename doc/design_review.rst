@@ -226,31 +226,33 @@ are listed below.
 5 Findings from the Top's Sign-Off
 ==================================
 
-The whole sign-off run F5 of the top (runs/top_signoff_2.rst) passes drc,
-routing, LVS and the level check, and the findings below come from its
-timing and drop reports. The path lists were read from the run's reports and
-from those of run F3, whose figures F5 repeats exactly.
+The whole sign-off runs F5 and F7 of the top (runs/top_signoff_2.rst) pass
+drc, routing, LVS and the level check, and the findings below come from
+their timing and drop reports. The path lists were read from the reports of
+F5 and of run F3, whose figures F5 and F7 repeat exactly.
 
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by             |
 +======+==============================================+==========+==========================================+========================+
-| R26  | 401 of the 619 functional setup misses at SS | Serious  | None yet. The port registers need the    | Runs F3 and F5, open   |
-|      | (TNS -4.68 of -7.61 ns, worst -63.4 ps) are  |          | latency that the budgets count from (a   | items                  |
+| R26  | 401 of the 619 functional setup misses at SS | Serious  | None yet. The port registers need the    | Runs F3, F5 and F7,    |
+|      | (TNS -4.68 of -7.61 ns, worst -63.4 ps) are  |          | latency that the budgets count from (a   | open items             |
 |      | fill port inputs. The budgets count from the |          | later leaf, or a smaller spread of the   |                        |
 |      | mean clock arrival, taken at a register      |          | tree, whose late end is group 2), and    |                        |
 |      | clocked at 623 ps, while the fill input      |          | hold repair must see the budgets that    |                        |
 |      | register is clocked at 538 ps; hold repair   |          | sign-off gives.                          |                        |
 |      | also left two buffers (57 ps) before its D.  |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
-| R27  | The static drop is 149 mV (21%) at each      | Serious  | None yet. The grid needs denser M7 to M9 | Runs F3 and F5, open   |
-|      | engine's supply node and 108 mV at the top's |          | over the engine row, more M6 to M7 vias  | items                  |
-|      | worst cell, in the north strip; the median   |          | onto the engines' straps, and the real   |                        |
-|      | cell drops 19 mV (2.7%), against 2% for the  |          | bump positions as sources.               |                        |
-|      | top. Each engine draws about 94 mA through   |          |                                          |                        |
-|      | M7 straps every 21.6 um.                     |          |                                          |                        |
+| R27  | The static drop is 149 mV (21%) at each      | Serious  | None yet. Denser straps alone fall short | Runs F3, F5 and F7,    |
+|      | engine's supply node and 108 mV at the top's |          | in sign-off: M8 and M9 every 25 um give  | grid trials I1 to I4,  |
+|      | worst cell, in the north strip; the median   |          | 13.1% and 14.7% (I3), with M7 every      | open items             |
+|      | cell drops 19 mV (2.7%), against 2% for the  |          | 10.8 um too 10.0% and 8.8% (I4), the     |                        |
+|      | top. Each engine draws about 94 mA through   |          | worst node still at an engine. The path  |                        |
+|      | M7 straps every 21.6 um.                     |          | from the top's M7 into each engine's     |                        |
+|      |                                              |          | grid and the real bump positions as      |                        |
+|      |                                              |          | sources need their own study.            |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
-| R28  | 184 of the 190 functional hold misses at FF  | Serious  | None yet. The tree should tap the SRAM   | Runs F3 and F5, open   |
-|      | lie on the fill path into the SRAMs (fill    |          | clock a level earlier, and a scripted    | items                  |
+| R28  | 184 of the 190 functional hold misses at FF  | Serious  | None yet. The tree should tap the SRAM   | Runs F3, F5 and F7,    |
+|      | lie on the fill path into the SRAMs (fill    |          | clock a level earlier, and a scripted    | open items             |
 |      | station to fill entry, and fill entry to     |          | hold repair must run after routing at    |                        |
 |      | write data), worst -19.0 ps, mostly in group |          | the top, as it does at the engine.       |                        |
 |      | 2, whose registers are clocked latest        |          |                                          |                        |

@@ -42,6 +42,12 @@ F5  top    T14 database    sign-off     -65.2    -7,611     -19.0     --       0
 F7  top    tree at ec9d6e9 sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
+Runs I1 to I4 are grid trials for the top's static drop, with no timing:
+the project's trial on five grids (I1, on F5's powers, and I2, two of them on
+F7's) and the sign-off command's power and ir checks on two trial grids (I3
+and I4, from the tree at 82a49d3). Their drops stand in ``top_signoff_2.rst``,
+section 7.
+
 "tree at" names the commit whose working tree the run was made from, and
 "before" the commit that first held the run's scripts, which were then still
 uncommitted. A database name means that the run read that database.

@@ -284,3 +284,57 @@ The IR check over both levels first refused F5: it took only a passed or
 failed ir check as one that had run, and F5 reports the top's ir check as
 open, since ``signoff/pending`` lists it. The check now reads an open ir
 check too, and its test has a case of each status.
+
+7 Grid Trials for the Drop
+==========================
+
+``make ir-grid-trial`` reads the routed top, removes its supply wires,
+builds the grid again with ``flow/wallowa/pdn.tcl`` at other strap pitches,
+and solves the static drop with the cell powers of the top's sign-off run
+and 65.8 mW for each engine (``scripts/ir_grid_trial.tcl``). The trial's
+absolute drops are not sign-off's: the as-built grid reads 8.94% there,
+where sign-off reads 21.35%. They rank the grids. Trial I1 ran the five
+variants on F5's powers, and trial I2 repeated m89_25 and m7_10.8_m89_25 on
+F7's, which are the same, with the same drops:
+
+================ ================================== ============ ============
+Variant          Straps changed                     VDD worst    VSS worst
+================ ================================== ============ ============
+as built         none (M7 21.6 um, M8 and M9 50 um) 8.94%        8.71%
+m89_25           M8 and M9 every 25 um              2.09%        3.34%
+m7_10.8          M7 every 10.8 um                   4.94%        4.60%
+m7_10.8_m89_25   both of the above                  1.58%        1.57%
+m7_10.8_m89_20   M7 10.8 um, M8 and M9 20 um        1.52%        1.57%
+================ ================================== ============ ============
+
+Sign-off's own figure for a trial grid comes from ``make
+ir-grid-signoff-VARIANT``: the command's power and ir checks alone
+(``--only power,ir``, SIGNOFF PARTIAL) on the trial's DEF, with the top's
+configuration otherwise unchanged. Run I3 did this for m89_25 and run I4 for
+m7_10.8_m89_25, each in about 30 minutes on two cores. I3:
+
+::
+
+   PASS  power        3 of 3 items passed, 592 s
+   OPEN  ir           0 of 2 items passed, 1824 s
+           fail drop/VDD: 13.138 % (at most 2), 92 mV at u_engine0 (119.664, 510.794)
+           fail drop/VSS: 14.674 % (at most 2), 103 mV at u_engine3 (838.944, 510.41)
+           note: static, with ideal supplies: VDD over its 57 pin shapes on M9; VSS over its 58 pin shapes on M9
+
+I4::
+
+   PASS  power        3 of 3 items passed, 581 s
+   OPEN  ir           0 of 2 items passed, 1756 s
+           fail drop/VDD: 10.029 % (at most 2), 70.2 mV at u_engine1 (359.424, 510.794)
+           fail drop/VSS: 8.816 % (at most 2), 61.7 mV at u_engine3 (838.944, 510.41)
+           note: static, with ideal supplies: VDD over its 57 pin shapes on M9; VSS over its 58 pin shapes on M9
+
+Doubling the M8 and M9 straps brings sign-off's drop from 21.35% to 13.14%
+(VDD) and from 21.25% to 14.67% (VSS), with three times as many M9 sources,
+and doubling the M7 straps as well brings it to 10.03% and 8.82%. Both stay
+far from the 2% of the top, and the worst node stays at an engine: the
+straps are not the main resistance in sign-off's model, and the path from
+the top's M7 into each engine's own grid, with the supply sources, needs
+its own study (review finding R27). M8 and M9 carry no signal wires, so a
+change there alone could be made on the routed top; an M7 change cannot,
+since the top routes signals on M7.
