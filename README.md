@@ -25,10 +25,11 @@ is frozen (specification, section 1.1). The engine's whole sign-off run ends
 in SIGNOFF PASS at its own level (runs F2, F4 and F6). The top's whole
 sign-off runs F5 and F7, on the T14 layout rebuilt from commits 9db35c3 and
 ec9d6e9, ran every check, and F7 ends in SIGNOFF OPEN: all that fails is
-listed in signoff/pending, and the top is not signed off. The top passes drc (no marker in a judged rule), routing, LVS,
-equivalence, gate-level simulation, coverage, the level check against the
-engine's run and the constraint checks, and misses setup and hold, slew on
-the scan enable tree, IR drop and the overall mutant score
+listed in signoff/pending, and the top is not signed off. The top passes drc
+(no marker in a judged rule), routing, LVS, equivalence, gate-level
+simulation, coverage, the level check against the engine's run and the
+constraint checks, and misses setup and hold, slew on the scan enable tree,
+IR drop and the overall mutant score
 ([runs/top_signoff_2.rst](runs/top_signoff_2.rst)). The return lanes are
 split between the two macro rows, half launching and merging in the hub
 channel (review finding R18). Every open item stands in
@@ -40,9 +41,10 @@ Figures come from the runs named, recorded in [runs/](runs/README.rst). The
 engine's figures are from run F2, its whole sign-off run after the hold ECO
 (SIGNOFF PASS, figures in runs/signoff.csv), which runs F4 and F6 repeat on
 the databases rebuilt from commits 9db35c3 and ec9d6e9; the top's are from
-run T14 (layout of commit e8ab14a, rebuilt unchanged at 9db35c3 and
-ec9d6e9) and its whole sign-off runs F5 and F7 at those commits, whose
-figures are equal (F7's in runs/signoff.csv). The project checks ran on F4
+run T14 (layout of commit e8ab14a, rebuilt by the same flow scripts at
+9db35c3 and ec9d6e9) and its whole sign-off runs F5 and F7 at those
+commits, whose verdicts and failing items are equal (F7's figures in
+runs/signoff.csv). The project checks ran on F4
 with F5 and again on F6 with F7, with equal results.
 
 | Target | Specification | Measured | Run | Status |
