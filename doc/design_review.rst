@@ -246,10 +246,12 @@ F5 and of run F3, whose figures F5 and F7 repeat exactly.
 |      | engine's supply node and 108 mV at the top's |          | in sign-off: M8 and M9 every 25 um give  | grid trials I1 to I4,  |
 |      | worst cell, in the north strip; the median   |          | 13.1% and 14.7% (I3), with M7 every      | open items             |
 |      | cell drops 19 mV (2.7%), against 2% for the  |          | 10.8 um too 10.0% and 8.8% (I4), the     |                        |
-|      | top. Each engine draws about 94 mA through   |          | worst node still at an engine. The path  |                        |
-|      | M7 straps every 21.6 um.                     |          | from the top's M7 into each engine's     |                        |
-|      |                                              |          | grid and the real bump positions as      |                        |
-|      |                                              |          | sources need their own study.            |                        |
+|      | top. Each engine draws about 94 mA through   |          | worst node still at an engine, while the |                        |
+|      | M7 straps every 21.6 um.                     |          | top's cells drop at most 2.3% (VDD) and  |                        |
+|      |                                              |          | 4.9% (VSS) in I4. The path from the      |                        |
+|      |                                              |          | top's grid into each engine's pins and   |                        |
+|      |                                              |          | grid, and the real bump positions as     |                        |
+|      |                                              |          | sources, need their own study.           |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | R28  | 184 of the 190 functional hold misses at FF  | Serious  | None yet. The tree should tap the SRAM   | Runs F3, F5 and F7,    |
 |      | lie on the fill path into the SRAMs (fill    |          | clock a level earlier, and a scripted    | open items             |

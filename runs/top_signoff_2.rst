@@ -329,12 +329,32 @@ I4::
            fail drop/VSS: 8.816 % (at most 2), 61.7 mV at u_engine3 (838.944, 510.41)
            note: static, with ideal supplies: VDD over its 57 pin shapes on M9; VSS over its 58 pin shapes on M9
 
+``scripts/ir_grid_summary.py`` reads the voltage files of F7, I3 and I4
+(``build/signoff/NAME/ir``) and splits the drop between the engines' supply
+nodes and the top's own cells, with the median over all pins:
+
+======================== ==== ======= ======= ====== ======
+Run                      Rail Worst   Engines Cells  Median
+======================== ==== ======= ======= ====== ======
+F7, as built             VDD  21.35%  21.35%  15.38% 2.69%
+F7, as built             VSS  21.25%  21.25%  6.62%  2.50%
+I3, m89_25               VDD  13.14%  13.14%  3.32%  0.80%
+I3, m89_25               VSS  14.67%  14.67%  7.20%  0.84%
+I4, m7_10.8_m89_25       VDD  10.03%  10.03%  2.28%  0.40%
+I4, m7_10.8_m89_25       VSS  8.82%   8.82%   4.89%  0.43%
+======================== ==== ======= ======= ====== ======
+
 Doubling the M8 and M9 straps brings sign-off's drop from 21.35% to 13.14%
 (VDD) and from 21.25% to 14.67% (VSS), with three times as many M9 sources,
 and doubling the M7 straps as well brings it to 10.03% and 8.82%. Both stay
-far from the 2% of the top, and the worst node stays at an engine: the
-straps are not the main resistance in sign-off's model, and the path from
-the top's M7 into each engine's own grid, with the supply sources, needs
-its own study (review finding R27). M8 and M9 carry no signal wires, so a
+far from the 2% of the top, and the worst node stays at an engine. On I4's
+grid the top's own cells drop at most 2.28% on VDD, while each engine's
+supply node still drops 10%: most of the remaining drop lies between the
+top's grid and the node at which sign-off draws each engine's current, that
+is in the engine's pin shapes and the vias onto them. The top's worst cells
+on I4's grid are a clock buffer at the south edge (VDD, 2.28%) and a filler
+at the north edge above engine 0 (VSS, 4.89%). The straps are not the main resistance in
+sign-off's model; the path into each engine's grid, with the supply
+sources, needs its own study (review finding R27). M8 and M9 carry no signal wires, so a
 change there alone could be made on the routed top; an M7 change cannot,
 since the top routes signals on M7.
