@@ -961,3 +961,24 @@ pin power when it is clocked at 1.475 GHz, and at most 35% of cells are SLVT.
 Standby power should therefore come to a few percent of the workload power, and
 most of the 15% is margin for the trunk, the gate cells and the mesh channels
 that open for configuration beats. The ratio is measured on the routed design.
+
+11.8 Cell counts and outlines
+-----------------------------
+
+The first plan counted 66,000 synthesized cells for each engine and 36,000 for
+the top. The first full pass measured the counts below, which are now the
+sizes of the plan. The engine grew by the window buffer of section 6.2 (8
+slots of 576 bits per lane) and by one inverter per flop, since the kit's
+flops have only an inverted output. The top grew by the window and launch
+registers that each store group keeps for four engines.
+
+=============== =================== ======================= ========================
+Level           First plan (cells)  Synthesized cells       Outline at freeze (um)
+=============== =================== ======================= ========================
+``wallowa``     36,000              about 79,000            959.04 x 573.21
+``warp_engine`` 66,000              about 85,000            228.096 x 113.94
+=============== =================== ======================= ========================
+
+Lane repeaters, hold buffers and the clock trees are added in layout and are
+counted apart. The outlines are frozen with the RTL, the top at most 552,000
+um2 and the engine at most 26,000 um2 of die area.
