@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # bus_layers.tcl
-# Router layer range for the top's bus nets
+# Router layer range for chosen nets
 # -----------------------------------------------------------------------------
 # laypnr keeps a net's range in the database, prices the net's estimate on
 # those layers, routes it there and hands the range on to buffers added later.

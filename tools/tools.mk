@@ -17,6 +17,10 @@ PNR_VERSION   := $(shell $(PNR_EXE) --version 2>/dev/null)
 # The stock flow runs every OpenROAD step on the router.
 export OPENROAD_EXE := $(shell command -v $(PNR_EXE))
 
+# The router's own tree option, which copies a clock gate for each cluster of
+# its registers. A level's CTS_ARGS take it by this name.
+export CTS_TOOL_ARGS = -clone_clock_gates
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
