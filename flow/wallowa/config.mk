@@ -98,7 +98,7 @@ export CTS_DETACHED_MACROS    = fakeram7_*
 # Clock gates may be copied, one for each cluster of their registers. A gate
 # that drives a whole unit is clocked a subtree ahead of its registers, which
 # takes that much from the path to its enable.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clone_clock_gates \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(CTS_TOOL_ARGS) \
                   -buf_list {$(CTS_BUF_LIST)}
 export CTS_TRUNK_SPAN         = 100
 

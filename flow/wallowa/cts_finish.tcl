@@ -50,9 +50,8 @@ foreach net [sta::find_all_clk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   lappend trunk $net
 }
-if {[llength $trunk]} {
-  set_net_routing -layers M6-M7 $trunk
-}
+set ::bus_layer_sets [list M6-M7 $trunk]
+source $::env(BUS_LAYERS_TCL)
 puts "cts_finish: [llength $trunk] trunk nets on M6 and M7 at double width and spacing"
 
 source $::env(DESIGN_DIR)/../common/cts_repair.tcl
