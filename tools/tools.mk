@@ -58,6 +58,12 @@ activity_simulate = $(SIM_EXE) sim --threads 4 --timescale 1ns/1ps --top wallowa
                       -f tb/files.f $1 +vcd_arrays \
                       --activity $3 --activity-from $2 --activity-scope wallowa_tb.dut > $4 2>&1
 
+# A unit testbench, four-state, or from random two-state values in MODULE.
+# A failed assertion ends the run with exit 1.
+# $(call unit_simulate,TOP,FILELIST,PLUSARGS,LOG[,MODULE])
+unit_simulate = $(SIM_EXE) sim --timescale 1ns/1ps --seed 1 --top $1 -f $2 \
+                  $(if $5,--two-state=random:1 --two-state-module $5) $3 > $4 2>&1
+
 # -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
