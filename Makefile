@@ -258,6 +258,7 @@ ci-function:
 	  -j $(CI_CORES) --out $(CI_OUT)/warp_engine.function
 	$(SIGNOFF) run signoff/wallowa.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(CI_OUT)/wallowa.function
+	$(MAKE) --no-print-directory test-merge-exclusive
 
 # Both levels through detailed routing at full size, the engine with its hold
 # ECO and the top on the views written from it.
@@ -284,6 +285,26 @@ ci-layout:
 	$(MAKE) --no-print-directory test-equiv
 
 .PHONY: check-buses check-buses-routed test-bus-lengths ci ci-function ci-layout
+
+# -----------------------------------------------------------------------------
+# Lane merge check
+# -----------------------------------------------------------------------------
+# The merge assertion of the return lane must stay quiet from an unknown and
+# from a random start, and must fire on a double launch after the reset.
+merge_case  = tests/cases/merge_exclusive
+merge_build = $(BUILD)/merge_exclusive
+
+test-merge-exclusive:
+	mkdir -p $(merge_build)
+	$(call unit_simulate,merge_tb,$(merge_case)/files.f,,$(merge_build)/unknown.log)
+	$(call unit_simulate,merge_tb,$(merge_case)/files.f,,$(merge_build)/random.log,return_lane)
+	status=0; \
+	$(call unit_simulate,merge_tb,$(merge_case)/files.f,+double,$(merge_build)/double.log) \
+	  || status=$$?; \
+	test $$status -eq 1 && grep -q merge_exclusive $(merge_build)/double.log \
+	  || { echo "test-merge-exclusive: the double launch was not found (exit $$status)"; exit 1; }
+
+.PHONY: test-merge-exclusive
 
 # -----------------------------------------------------------------------------
 # Scan shift

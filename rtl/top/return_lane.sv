@@ -65,4 +65,25 @@ module return_lane
     ret_data <= launch_valid[NEAR] ? launch_data[NEAR] : launch_data[FAR];
   end
 
+  // ---------------------------------------------------------------------------
+  // Merge check
+  // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // The lane reset is a register of the reset pipeline, so it can power up
+  // high beside two full launch registers. The check therefore waits until
+  // the lane has seen its reset once.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Engines drain a lane before switching its group
+  merge_exclusive : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    !(launch_valid[0] && launch_valid[1]));
+`endif
+
 endmodule
