@@ -259,6 +259,8 @@ ci-function:
 	$(SIGNOFF) run signoff/wallowa.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(CI_OUT)/wallowa.function
 	$(MAKE) --no-print-directory test-merge-exclusive
+	$(MAKE) --no-print-directory prove-survivors
+	$(MAKE) --no-print-directory test-prove-survivors
 
 # Both levels through detailed routing at full size, the engine with its hold
 # ECO and the top on the views written from it.
@@ -305,6 +307,41 @@ test-merge-exclusive:
 	  || { echo "test-merge-exclusive: the double launch was not found (exit $$status)"; exit 1; }
 
 .PHONY: test-merge-exclusive
+
+# -----------------------------------------------------------------------------
+# Mutant survivors
+# -----------------------------------------------------------------------------
+# Survivors of the top's mutant draw that are shown equivalent by proof. Each
+# proof has a bad input that must fail: an edit that does change the outputs.
+survivor_dir   = tb/survivors
+survivor_case  = tests/cases/survivors
+survivor_build = $(BUILD)/survivors
+
+prove-survivors:
+	mkdir -p $(survivor_build)
+	$(survivor_dir)/prove_edit.sh horizontal_filter rtl/engine/horizontal_filter.sv \
+	  $(survivor_dir)/03_low_byte_bit2.sed $(survivor_build)/low_byte $(warp_engine_RTL)
+	cd $(survivor_dir) && sby -f -d ../../$(survivor_build)/filter_step filter_step.sby design
+	for task in requester queue row_filter; do \
+	  (cd $(survivor_dir) && sby -f -d ../../$(survivor_build)/fold_$$task fold_codes.sby $$task) || exit 1; \
+	done
+
+test-prove-survivors:
+	mkdir -p $(survivor_build)
+	status=0; \
+	$(survivor_dir)/prove_edit.sh horizontal_filter rtl/engine/horizontal_filter.sv \
+	  $(survivor_case)/low_byte_bit8.sed $(survivor_build)/low_byte_bad $(warp_engine_RTL) || status=$$?; \
+	test $$status -eq 1 || { echo "test-prove-survivors: bit 8 of the low byte was not found (exit $$status)"; exit 1; }
+	sed -f $(survivor_case)/last_step_three.sed rtl/engine/pixel_queue.sv > $(survivor_build)/pixel_queue_bad.sv
+	status=0; \
+	(cd $(survivor_dir) && sby -f -d ../../$(survivor_build)/filter_step_bad filter_step.sby bad_input) || status=$$?; \
+	test $$status -eq 2 || { echo "test-prove-survivors: the four-step sequencer was not found (exit $$status)"; exit 1; }
+	sed -f $(survivor_case)/fold_low_two.sed rtl/engine/window_requester.sv > $(survivor_build)/window_requester_bad.sv
+	status=0; \
+	(cd $(survivor_dir) && sby -f -d ../../$(survivor_build)/fold_bad fold_codes.sby bad_input) || status=$$?; \
+	test $$status -eq 2 || { echo "test-prove-survivors: the low-two fold was not found (exit $$status)"; exit 1; }
+
+.PHONY: prove-survivors test-prove-survivors
 
 # -----------------------------------------------------------------------------
 # Scan shift
