@@ -69,7 +69,7 @@ with F5 and again on F6 with F7, with equal results.
 | Equivalence, last netlists | proved | both levels equal to their RTL | `make equiv-engine equiv-top` | met |
 | Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F2, CI | met |
 | Mutants, engine | 85% and 70% | 96.7% and 85% | F2 | met |
-| Mutants, top | 85% and 70% | 70% (21 of 30) and 85% | CI, F5, F7 | open |
+| Mutants, top | 85% and 70% | 70% (21 of 30) and 85%; no survivor changes a port, 3 of the 12 are proved equivalent (`make prove-survivors`) | CI, F5, F7, M2 | open |
 | Cells, engine | about 85,000 (specification, section 11.8) | 85,089 synthesized | F2 | met |
 | Cells, top | about 79,000 (specification, section 11.8) | 78,948 synthesized (sign-off's count 78,880), 142,175 routed | T10, T14, F7 | met |
 
@@ -91,7 +91,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, builds the engine through routing and its hold ECO and
+checks at both levels, the return lane's merge check on its unit testbench and
+the proofs of the top's mutant survivors, each with its bad input, builds the engine through routing and its hold ECO and
 the top through routing and GDS, runs the early sign-off on each placed
 database, the layout gates (unconstrained endpoints, unmatched constraints,
 macros, supplies, unrouted nets, router DRC and slack against
