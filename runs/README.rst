@@ -40,7 +40,15 @@ F4  engine tree at 9db35c3 sign-off     +4.1     0          +0.2      0        0
 F6  engine tree at ec9d6e9 sign-off     +4.1     0          +0.2      0        0   16,190     ``engine_signoff_3.rst``
 F5  top    T14 database    sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
 F7  top    tree at ec9d6e9 sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
+M1  top    tree at 235d018 function     --       --         --        --       --  --         ``top_mutants.rst``
+M2  top    tree at 1f52afc function     --       --         --        --       --  --         ``top_mutants.rst``
+M3  engine tree at 1f52afc gate sim     --       --         --        --       --  --         ``top_mutants.rst``
+M4  engine tree at 1f52afc function     --       --         --        --       --  --         ``top_mutants.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
+
+Runs M1 to M4 ran the sign-off command's function checks alone, so they
+give no layout figure. Their mutant scores and times stand in
+``top_mutants.rst``.
 
 Runs I1 to I4 are grid trials for the top's static drop, with no timing:
 the project's trial on five grids (I1, on F5's powers, and I2, two of them on
