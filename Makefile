@@ -332,6 +332,7 @@ test-scan-shift:
 # Figures that sign-off does not measure, from the databases as they stand:
 # these targets build no stage. The top is read routed once final.def exists.
 FIGURES            = build/figures
+FIGURES_ENGINE_FLOORPLAN_DEF ?= $(BUILD)/warp_engine/floorplan.def
 FIGURES_ENGINE_DEF ?= $(BUILD)/warp_engine/eco.def
 FIGURES_TOP_DEF    ?= $(firstword $(wildcard $(BUILD)/wallowa/final.def) $(BUILD)/wallowa/placed.def)
 
@@ -340,14 +341,14 @@ figures_lefs = $(call synthesis_lefs,warp_engine) \
                $(wallowa_LAYOUT_LEFS)
 figures_case = tests/cases/layout_figures
 
-# $(call layout_figures,ENGINE_DEF,TOP_DEF,LEFS,LOG)
-layout_figures = ENGINE_DEF=$1 TOP_DEF=$2 LEF_FILES="$3" \
+# $(call layout_figures,ENGINE_DEF,TOP_DEF,LEFS,LOG,ENGINE_FLOORPLAN_DEF)
+layout_figures = ENGINE_FLOORPLAN_DEF=$(or $5,$1) ENGINE_DEF=$1 TOP_DEF=$2 LEF_FILES="$3" \
                  openroad -no_init -exit scripts/layout_figures.tcl > $4 2>&1
 
 layout-figures:
 	@mkdir -p $(FIGURES)
-	$(call layout_figures,$(FIGURES_ENGINE_DEF),$(FIGURES_TOP_DEF),$(figures_lefs),$(FIGURES)/layout_figures.log); \
-	  status=$$?; grep -E '^(PASS|FAIL|layout_figures|Error|\[ERROR)' $(FIGURES)/layout_figures.log; exit $$status
+	$(call layout_figures,$(FIGURES_ENGINE_DEF),$(FIGURES_TOP_DEF),$(figures_lefs),$(FIGURES)/layout_figures.log,$(FIGURES_ENGINE_FLOORPLAN_DEF)); \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO|layout_figures|Error|\[ERROR)' $(FIGURES)/layout_figures.log; exit $$status
 
 # The case's engine is far too sparse and too SLVT-heavy, and one of its top's
 # channels is 20 um wide. Every line of the expected list must be reported.

@@ -686,12 +686,30 @@ channel, two hops of about 200 um.
 --------------
 
 The four engines stand in a row along the north edge, engine N above group N.
-An engine is 228.1 um wide, its column less a channel of 11.7 um, and 113.4 um
-tall, which gives its cells about 64% of the core. The channels between engines
-stay under 12 um. No bus passes through an engine, because the four instances
-must stay identical. The mesh macro, a ``fakeram_256x64`` of 16.7 um by 42 um,
-sits in the north-west corner of the engine in MY, so its pins face the
-configuration decoder and the mesh pins.
+An engine is 228.096 um wide, its column less a channel of 11.664 um, and
+113.4 um tall. The channels between engines stay under 12 um. No bus passes
+through an engine, because the four instances must stay identical. The mesh
+macro, a ``fakeram_256x64`` of 16.7 um by 42 um, sits in the north-west corner
+of the engine in MY, so its pins face the configuration decoder and the mesh
+pins.
+
+The engine's utilization is the area of its standard cells at the floorplan
+(the synthesized netlist with every flop counted as its scan twin, and the
+tap cells) plus the area of its SRAM, over the core area. The outline is
+derived from 64% at this definition. The width is fixed by the column, so the
+core height follows from the area and is rounded up to whole double rows of
+0.54 um, which can lower the figure by at most 0.5 point. The core is then
+225.936 um by 111.24 um inside a margin of 1.08 um. Clock tree, repair and
+hold buffers are added later and are not part of the figure. The figures of
+the engine are listed below.
+
+=============================================== ====== =========================
+Figure                                          Value  Source
+=============================================== ====== =========================
+Utilization at the floorplan, the target        63.7%  ``make layout-figures``
+Routed cells over the core less SRAM and halo   66.9%  ``make layout-figures``
+Sign-off's own utilization after routing        67.5%  run F6
+=============================================== ====== =========================
 
 9.5 Pins
 --------
@@ -962,6 +980,35 @@ Standby power should therefore come to a few percent of the workload power, and
 most of the 15% is margin for the trunk, the gate cells and the mesh channels
 that open for configuration beats. The ratio is measured on the routed design.
 
+The ratio divides standard-cell power by standard-cell power, both at TT, on
+the routed netlists of both levels with their extracted parasitics, from the
+top bench's own activity. The idle power is taken over cycles 40 to 115 of
+the run ``reset_off``, with every projector off and no traffic. The full load
+is taken over cycles 1,500 to 4,500 of the run ``workload``, while all four
+engines draw at their full rate. The SRAM macros are left out of both,
+because their views give only a typical power that no gate changes. Clock
+tree and leakage power count in both. The sign-off command's power figure is
+another quantity, as listed below, so the two are not compared.
+
+========================= ================================= ==============================
+Item                      Idle ratio, ``make idle-power``   Sign-off power check
+========================= ================================= ==============================
+Cells counted             Standard cells of both levels     Everything at the top level
+Macros                    Left out                          SRAMs by their views, each
+                                                            engine as one block
+Engines                   Flat, with the top's activity     At the power of the engine's
+                                                            own run (65.8 mW, run F6)
+Activity window           Cycles 1,500 to 4,500 of          The whole workload run
+                          ``workload``                      (3,536 ns)
+Full load, run F7 build   613.7 mW                          834.3 mW, of which 738.9 mW
+                                                            in macros and engines
+========================= ================================= ==============================
+
+An engine draws about 124 mW of standard-cell power in the top's workload,
+where all four take 0.49 pixel per cycle, against 65.8 mW in its own bench
+run, whose activity is lower. The idle ratio therefore rests on the higher,
+flat figure.
+
 11.8 Cell counts and outlines
 -----------------------------
 
@@ -976,7 +1023,7 @@ registers that each store group keeps for four engines.
 Level           First plan (cells)  Synthesized cells       Outline at freeze (um)
 =============== =================== ======================= ========================
 ``wallowa``     36,000              about 79,000            959.04 x 573.21
-``warp_engine`` 66,000              about 85,000            228.096 x 113.94
+``warp_engine`` 66,000              about 85,000            228.096 x 113.4
 =============== =================== ======================= ========================
 
 Lane repeaters, hold buffers and the clock trees are added in layout and are

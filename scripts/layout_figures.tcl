@@ -2,13 +2,15 @@
 # layout_figures.tcl
 # SLVT share, engine utilization and engine channels
 # -----------------------------------------------------------------------------
-# Run in OpenROAD with ENGINE_DEF, TOP_DEF and LEF_FILES set. The engine's
-# macro halo is read from flow/warp_engine/config.mk.
+# Run in OpenROAD with ENGINE_FLOORPLAN_DEF, ENGINE_DEF, TOP_DEF and LEF_FILES
+# set. The engine's macro halo is read from flow/warp_engine/config.mk.
 
-# Targets
+# Targets. Utilization is judged at the floorplan, where the outline is
+# derived from it, and rounding the core up to whole double rows (0.54 of
+# 111.24 um) lowers it by at most half a point.
 set slvt_limit         35.0
 set utilization_target 64.0
-set utilization_band   3.0
+set utilization_band   0.5
 set channel_limit      12.0
 
 set misses {}
@@ -27,13 +29,13 @@ proc um {value} {
 }
 
 # Inputs
-foreach name {ENGINE_DEF TOP_DEF LEF_FILES} {
+foreach name {ENGINE_FLOORPLAN_DEF ENGINE_DEF TOP_DEF LEF_FILES} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "layout_figures: $name is not set"
     exit 1
   }
 }
-foreach file [concat $::env(LEF_FILES) $::env(ENGINE_DEF) $::env(TOP_DEF)] {
+foreach file [concat $::env(LEF_FILES) $::env(ENGINE_FLOORPLAN_DEF) $::env(ENGINE_DEF) $::env(TOP_DEF)] {
   if {![file readable $file]} {
     puts "layout_figures: cannot read $file"
     exit 1
@@ -77,6 +79,28 @@ proc count_cells {block} {
 proc share {slvt cells} {
   return [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 }
+
+# -----------------------------------------------------------------------------
+# Engine at the floorplan
+# -----------------------------------------------------------------------------
+# Every standard cell, taps included, and the macro count over the whole core.
+read_def $::env(ENGINE_FLOORPLAN_DEF)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set floorplan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
+  set floorplan_area [expr {$floorplan_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set floorplan_core [expr {[um [$core dx]] * [um [$core dy]]}]
+if {$floorplan_core <= 0} {
+  puts "layout_figures: [$block getName] has no core at the floorplan"
+  exit 1
+}
+set floorplan_utilization [expr {100.0 * $floorplan_area / $floorplan_core}]
+odb::dbChip_destroy [[ord::get_db] getChip]
 
 # -----------------------------------------------------------------------------
 # Engine
@@ -159,15 +183,19 @@ if {$copies != 4} {
 # -----------------------------------------------------------------------------
 # Engine utilization
 # -----------------------------------------------------------------------------
-set detail [format "%.1f um2 of cells in %.1f um2 of core less %.1f um2 of macros and halos" \
-              $cell_area $core_area $blocked_area]
-if {abs($utilization - $utilization_target) > $utilization_band} {
-  fail utilization [format "%s %.1f%%, more than %.0f points from the %.0f%% target (%s)" \
-                      $engine $utilization $utilization_band $utilization_target $detail]
+set detail [format "%.1f um2 of cells and macro in %.1f um2 of core" $floorplan_area $floorplan_core]
+if {$floorplan_utilization > $utilization_target
+    || $floorplan_utilization < $utilization_target - $utilization_band} {
+  fail utilization [format "%s %.1f%% at the floorplan, outside %.1f%% to %.0f%% (%s)" \
+                      $engine $floorplan_utilization [expr {$utilization_target - $utilization_band}] \
+                      $utilization_target $detail]
 } else {
-  pass utilization [format "%s %.1f%%, target %.0f%% within %.0f points (%s)" \
-                      $engine $utilization $utilization_target $utilization_band $detail]
+  pass utilization [format "%s %.1f%% at the floorplan, %.1f%% to %.0f%% (%s)" \
+                      $engine $floorplan_utilization [expr {$utilization_target - $utilization_band}] \
+                      $utilization_target $detail]
 }
+puts [format "INFO routed utilization %s %.1f%%, not limited (%.1f um2 of cells in %.1f um2 of core less %.1f um2 of macros and halos)" \
+        $engine $utilization $cell_area $core_area $blocked_area]
 
 # -----------------------------------------------------------------------------
 # Engine channels

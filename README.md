@@ -59,7 +59,7 @@ with F5 and again on F6 with F7, with equal results.
 | Engine insertion delay | <= 280 ps at SS | 224 ps, skew 21.9 ps | F2 | met |
 | Top clock | balanced to the engine views | registers 575.6 ps mean at SS, engines 347 to 355 ps at the pin plus 224 ps inside | T14 | met |
 | Clock-pin slew | <= 60 ps at TT | 30.3 ps (engine); top 39.6 ps at SS | F2, T14 | met |
-| Engine utilization | 64% | 66.9% routed (layout figures), 63.1% floorplan | F2 | met (within 3 points) |
+| Engine utilization | 64% at the floorplan (specification, section 9.4) | 63.7% at the floorplan; 66.9% routed, reported only | F6, `make layout-figures` | met |
 | Channels between engines | <= 12 um | 11.664 um | T14 | met |
 | SLVT share | <= 35% | flat 8.3% of 524,879 cells; engine 6.6%, top 13.0% | F2, T14 | met |
 | Static IR drop | 3% per rail over both levels | engine 0.59%; top 21.35% at the engines' supply nodes; 21.95% (VDD) and 21.81% (VSS) over both levels; the top at 10.03% with M7 to M9 straps doubled, a trial grid (R27) | F4 to F7, `make ir-total`, I4 | open |
@@ -74,7 +74,7 @@ with F5 and again on F6 with F7, with equal results.
 | Cells, top | about 79,000 (specification, section 11.8) | 78,948 synthesized (sign-off's count 78,880), 142,175 routed | T10, T14, F7 | met |
 
 The die is 959.040 x 573.210 um (0.550 mm2, 1.67 to 1) and the engine
-228.096 x 113.940 um. The die is taller than the planned 510 um because the
+228.096 x 113.400 um. The die is taller than the planned 510 um because the
 engine needs 114 um at 64% rather than about 70, and the hub channel and the
 south strip are 40 um rather than 30.
 
