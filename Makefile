@@ -249,41 +249,52 @@ test-bus-lengths:
 # PARTIAL while every miss stands in signoff/pending, and a
 # project check fails unless signoff/pending lists its key.
 CI_OUT   = build/ci
-CI_CORES = 4
+CI_CORES = 3
 
-ci: ci-function ci-layout
+# The function checks of both levels and the layout run side by side, on
+# 3 + 3 + 8 of the machine's 15 cores. Each layout step runs alone in its
+# own make, so that the stock flow's stages keep their order.
+CI_MAKE = $(MAKE) --no-print-directory -j1
 
-ci-function:
+ci:
+	$(MAKE) --no-print-directory -j3 ci-function-engine ci-function-top ci-layout
+
+ci-function: ci-function-engine ci-function-top
+
+ci-function-engine:
 	$(SIGNOFF) run signoff/warp_engine.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(CI_OUT)/warp_engine.function
+
+ci-function-top:
 	$(SIGNOFF) run signoff/wallowa.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(CI_OUT)/wallowa.function
 
 # Both levels through detailed routing at full size, the engine with its hold
 # ECO and the top on the views written from it.
 ci-layout:
-	$(MAKE) --no-print-directory eco-engine
-	$(MAKE) --no-print-directory views-engine
-	$(MAKE) --no-print-directory final-top
+	$(CI_MAKE) eco-engine
+	$(CI_MAKE) views-engine
+	$(CI_MAKE) final-top
 	$(SIGNOFF) run signoff/warp_engine.toml --early $(BUILD)/warp_engine/placed.def \
 	  -j $(CI_CORES) --out $(CI_OUT)/warp_engine.early
 	$(SIGNOFF) run signoff/wallowa.toml --early $(BUILD)/wallowa/placed.def \
 	  -j $(CI_CORES) --out $(CI_OUT)/wallowa.early
-	$(MAKE) --no-print-directory layout-gate-engine
-	$(MAKE) --no-print-directory layout-gate-top
-	$(MAKE) --no-print-directory test-layout-gate
-	scripts/own_check.sh floorplan_engine $(MAKE) --no-print-directory check-floorplan-engine
-	scripts/own_check.sh floorplan_top $(MAKE) --no-print-directory check-floorplan-top
-	$(MAKE) --no-print-directory test-check-floorplan
-	scripts/own_check.sh bus_lengths $(MAKE) --no-print-directory check-buses
-	$(MAKE) --no-print-directory test-bus-lengths
-	scripts/own_check.sh layout_figures $(MAKE) --no-print-directory layout-figures
-	$(MAKE) --no-print-directory test-layout-figures
-	$(MAKE) --no-print-directory test-ir-total
-	scripts/own_check.sh equiv $(MAKE) --no-print-directory equiv-engine equiv-top
-	$(MAKE) --no-print-directory test-equiv
+	$(CI_MAKE) layout-gate-engine
+	$(CI_MAKE) layout-gate-top
+	$(CI_MAKE) test-layout-gate
+	scripts/own_check.sh floorplan_engine $(CI_MAKE) check-floorplan-engine
+	scripts/own_check.sh floorplan_top $(CI_MAKE) check-floorplan-top
+	$(CI_MAKE) test-check-floorplan
+	scripts/own_check.sh bus_lengths $(CI_MAKE) check-buses
+	$(CI_MAKE) test-bus-lengths
+	scripts/own_check.sh layout_figures $(CI_MAKE) layout-figures
+	$(CI_MAKE) test-layout-figures
+	$(CI_MAKE) test-ir-total
+	scripts/own_check.sh equiv $(CI_MAKE) equiv-engine equiv-top
+	$(CI_MAKE) test-equiv
 
-.PHONY: check-buses check-buses-routed test-bus-lengths ci ci-function ci-layout
+.PHONY: check-buses check-buses-routed test-bus-lengths ci ci-function ci-function-engine \
+        ci-function-top ci-layout
 
 # -----------------------------------------------------------------------------
 # Scan shift
