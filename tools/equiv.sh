@@ -5,6 +5,9 @@
 # -----------------------------------------------------------------------------
 set -euo pipefail
 
+# Exit 1 means a difference found, so any other failing command exits 2.
+trap 'exit 2' ERR
+
 netlist=$1
 work=$2
 top=$SYNTH_TOP
