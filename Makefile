@@ -146,11 +146,34 @@ include flow/layout_stages.mk
 # -----------------------------------------------------------------------------
 # Checks and pictures
 # -----------------------------------------------------------------------------
-# The floorplan check and its bad input. The broken copy must fail with each
-# line of the expected list, and the placed design must pass.
+# Every project check exits 0 when it passes, 1 when it ran and missed its
+# target, and 2 when it could not run (a missing or unreadable input, a crash,
+# a time-out, an undecided proof). Its recipe ends in scripts/verdict.sh,
+# which records that verdict for scripts/own_check.sh, because make itself
+# exits 2 for either failure. Tcl checks run through check_session.tcl, which
+# turns every error into exit 2.
+verdict       = scripts/verdict.sh $@
+check_session = CHECK_SCRIPT=$1 openroad -no_init -exit scripts/check_session.tcl
+
+# $(call expect_check,OUTCOME,KEY,LOG,EXPECTED,COMMAND) runs a check's bad
+# input under the test cases' open items (tests/expect_check.sh), and
+# $(call expect_exit,STATUS,COMMAND) a gate's, which must exit with STATUS.
+# $(call expect_lines,EXPECTED,LOG) finds every line of EXPECTED in LOG.
+expect_check = tests/expect_check.sh $1 $2 $3 $4 -- $5
+expect_exit  = status=0; $2 || status=$$?; \
+               test $$status -eq $1 || { echo "expected exit $1, not $$status"; exit 1; }
+expect_lines = while IFS= read -r line; do \
+                 grep -qF -- "$$line" $2 || { echo "not reported in $2: $$line"; exit 1; }; \
+               done < $1
+
+# The floorplan check and its bad inputs. The broken copy must miss with each
+# line of the expected list, which its row in the cases' open items excuses, a
+# missing DEF must fail as a check that could not run, and the placed design
+# must pass. FLOORPLAN_DEF names another DEF of the level.
 check-floorplan-%: $(BUILD)/%/place.done
-	LEVEL=$* DEF_FILE=$(BUILD)/$*/placed.def LEF_FILES="$(call synthesis_lefs,$*) $($*_LAYOUT_LEFS)" \
-	openroad -no_init -exit scripts/check_floorplan.tcl
+	LEVEL=$* DEF_FILE=$(or $(FLOORPLAN_DEF),$(BUILD)/$*/placed.def) \
+	LEF_FILES="$(call synthesis_lefs,$*) $($*_LAYOUT_LEFS)" \
+	$(call check_session,scripts/check_floorplan.tcl); $(verdict) $$?
 
 floorplan_case = tests/cases/check_floorplan
 
@@ -158,12 +181,10 @@ test-check-floorplan: $(BUILD)/wallowa/place.done
 	LEF_FILES="$(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)" \
 	DEF_FILE=$(BUILD)/wallowa/placed.def BAD_DEF_FILE=$(BUILD)/wallowa/broken.def \
 	openroad -no_init -exit $(floorplan_case)/break_floorplan.tcl > $(BUILD)/wallowa/broken.log 2>&1
-	! LEVEL=wallowa DEF_FILE=$(BUILD)/wallowa/broken.def \
-	  LEF_FILES="$(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)" \
-	  openroad -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/wallowa/check_broken.log 2>&1
-	while IFS= read -r line; do \
-	  grep -qF -- "$$line" $(BUILD)/wallowa/check_broken.log || { echo "not reported: $$line"; exit 1; }; \
-	done < $(floorplan_case)/expected.txt
+	$(call expect_check,open,floorplan_top,$(BUILD)/wallowa/check_broken.log,$(floorplan_case)/expected.txt,\
+	  $(MAKE) --no-print-directory check-floorplan-wallowa FLOORPLAN_DEF=$(BUILD)/wallowa/broken.def)
+	$(call expect_check,error,floorplan_top,$(BUILD)/wallowa/check_missing.log,-,\
+	  $(MAKE) --no-print-directory check-floorplan-wallowa FLOORPLAN_DEF=$(floorplan_case)/missing.def)
 	$(MAKE) --no-print-directory check-floorplan-wallowa
 
 early-%: $(BUILD)/%/place.done
@@ -218,36 +239,44 @@ clean-%:
 # -----------------------------------------------------------------------------
 # Bus lengths
 # -----------------------------------------------------------------------------
-# The placed top against the bus table, and the check's own bad input, which
-# must fail with every line of its expected list.
+# The placed top against the bus table, and the check's own bad inputs. The
+# case's buses must miss with every line of its expected list, which its row
+# in the cases' open items excuses, and a missing DEF must fail as a check
+# that could not run. The target bus-lengths builds nothing and reads BUS_DEF.
 bus_case = tests/cases/bus_lengths
 
+BUS_DEF   ?= $(BUILD)/wallowa/placed.def
+BUS_TABLE ?= doc/bus_table.rst
+BUS_LEFS  ?= $(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)
+
+bus-lengths:
+	DEF_FILE=$(BUS_DEF) TABLE_FILE=$(BUS_TABLE) LEF_FILES="$(BUS_LEFS)" \
+	$(call check_session,scripts/bus_lengths.tcl); $(verdict) $$?
+
 check-buses: $(BUILD)/wallowa/place.done
-	DEF_FILE=$(BUILD)/wallowa/placed.def TABLE_FILE=doc/bus_table.rst \
-	LEF_FILES="$(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)" \
-	openroad -no_init -exit scripts/bus_lengths.tcl
+	@$(MAKE) --no-print-directory bus-lengths
 
 # The same check on the routed top, whose repair and hold buffers stand in the
 # hops as well.
 check-buses-routed: $(BUILD)/wallowa/final.done
-	DEF_FILE=$(BUILD)/wallowa/final.def TABLE_FILE=doc/bus_table.rst \
-	LEF_FILES="$(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)" \
-	openroad -no_init -exit scripts/bus_lengths.tcl
+	@$(MAKE) --no-print-directory bus-lengths BUS_DEF=$(BUILD)/wallowa/final.def
+
+bus_case_make = $(MAKE) --no-print-directory bus-lengths BUS_TABLE=$(bus_case)/bus_table.rst \
+                  BUS_LEFS="$(call synthesis_lefs,wallowa)"
 
 test-bus-lengths:
-	! DEF_FILE=$(bus_case)/station_far.def TABLE_FILE=$(bus_case)/bus_table.rst \
-	  LEF_FILES="$(call synthesis_lefs,wallowa)" \
-	  openroad -no_init -exit scripts/bus_lengths.tcl > $(BUILD)/bus_lengths_case.log 2>&1
-	while IFS= read -r line; do \
-	  grep -qF -- "$$line" $(BUILD)/bus_lengths_case.log || { echo "not reported: $$line"; exit 1; }; \
-	done < $(bus_case)/expected.txt
+	$(call expect_check,open,bus_lengths,$(BUILD)/bus_lengths_case.log,$(bus_case)/expected.txt,\
+	  $(bus_case_make) BUS_DEF=$(bus_case)/station_far.def)
+	$(call expect_check,error,bus_lengths,$(BUILD)/bus_lengths_missing.log,-,\
+	  $(bus_case_make) BUS_DEF=$(bus_case)/missing.def)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 # Each sign-off run has a folder of its own. A run ends in SIGNOFF OPEN or
-# PARTIAL while every miss stands in signoff/pending, and a
-# project check fails unless signoff/pending lists its key.
+# PARTIAL while every miss stands in signoff/pending. A project check passes
+# CI with a miss only while signoff/pending lists its key, and never when it
+# could not run.
 CI_OUT   = build/ci
 CI_CORES = 4
 
@@ -260,8 +289,10 @@ ci-function:
 	  -j $(CI_CORES) --out $(CI_OUT)/wallowa.function
 
 # Both levels through detailed routing at full size, the engine with its hold
-# ECO and the top on the views written from it.
+# ECO and the top on the views written from it. Each project check runs under
+# scripts/own_check.sh alone, so that a miss cannot hide a check after it.
 ci-layout:
+	$(MAKE) --no-print-directory test-own-check
 	$(MAKE) --no-print-directory eco-engine
 	$(MAKE) --no-print-directory views-engine
 	$(MAKE) --no-print-directory final-top
@@ -280,16 +311,32 @@ ci-layout:
 	scripts/own_check.sh layout_figures $(MAKE) --no-print-directory layout-figures
 	$(MAKE) --no-print-directory test-layout-figures
 	$(MAKE) --no-print-directory test-ir-total
-	scripts/own_check.sh equiv $(MAKE) --no-print-directory equiv-engine equiv-top
+	$(MAKE) --no-print-directory test-scan-shift
+	scripts/own_check.sh equiv $(MAKE) --no-print-directory equiv-engine
+	scripts/own_check.sh equiv $(MAKE) --no-print-directory equiv-top
 	$(MAKE) --no-print-directory test-equiv
 
-.PHONY: check-buses check-buses-routed test-bus-lengths ci ci-function ci-layout
+# The open-item runner on checks that pass, miss, cannot run, give no verdict
+# or fail after their verdict
+own_check_test = build/own_check
+
+test-own-check:
+	$(call expect_check,pass,own_check,$(own_check_test)/pass.log,-,scripts/verdict.sh case 0)
+	$(call expect_check,open,own_check,$(own_check_test)/open.log,-,scripts/verdict.sh case 1)
+	$(call expect_check,missed,own_check_unlisted,$(own_check_test)/missed.log,-,scripts/verdict.sh case 1)
+	$(call expect_check,error,own_check,$(own_check_test)/error.log,-,scripts/verdict.sh case 2)
+	$(call expect_check,error,own_check,$(own_check_test)/crash.log,-,scripts/verdict.sh case 139)
+	$(call expect_check,error,own_check,$(own_check_test)/silent.log,-,false)
+	$(call expect_check,error,own_check,$(own_check_test)/after.log,-,sh -c 'scripts/verdict.sh case 0 && exit 2')
+
+.PHONY: bus-lengths check-buses check-buses-routed test-bus-lengths ci ci-function ci-layout test-own-check
 
 # -----------------------------------------------------------------------------
 # Scan shift
 # -----------------------------------------------------------------------------
 # Every chain of a level's final netlist traced and shifted in simulation.
-# SCAN_NETLIST names another netlist of the level.
+# SCAN_NETLIST names another netlist of the level, SCAN_CHAINS another number
+# of chains and SCAN_WORK another folder.
 scan_case   = tests/cases/scan_shift
 scan_models = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
               sim/models/fakeram_256x64.sv sim/models/fakeram7_2048x39.sv
@@ -301,28 +348,30 @@ scan_shift = python3 scripts/scan_shift.py --netlist $1 --work $3 \
                --models $(scan_models) --simulate "$(SCAN_SIMULATE)"
 
 scan-shift-%:
-	$(call scan_shift,$(or $(SCAN_NETLIST),$(call results,$*)/6_final.v),$*,build/scan/$*) \
-	  --chains $(call scan_chains,$*)
+	$(call scan_shift,$(or $(SCAN_NETLIST),$(call results,$*)/6_final.v),$*,$(or $(SCAN_WORK),build/scan/$*)) \
+	  --chains $(or $(SCAN_CHAINS),$(call scan_chains,$*)); $(verdict) $$?
 
 scan-shift-engine: scan-shift-warp_engine
 scan-shift-top:    scan-shift-wallowa
 
-# The two-chain case must pass, and each of its broken copies must fail with
-# every line of its expected list.
-scan_variants = swapped cut gate_off
+# The two-chain case must pass. Each of its broken copies must miss with every
+# line of its expected list, which its row in the cases' open items excuses,
+# and a missing netlist must fail as a check that could not run.
+scan_variants  = swapped cut gate_off
+scan_test      = build/scan/test
+scan_case_make = $(MAKE) --no-print-directory scan-shift-warp_engine SCAN_CHAINS=2
 
 test-scan-shift:
-	@mkdir -p build/scan/test
-	$(call scan_shift,$(scan_case)/chains.v,warp_engine,build/scan/test/chains) \
-	  > build/scan/test/chains.log 2>&1 || { cat build/scan/test/chains.log; exit 1; }
+	@mkdir -p $(scan_test)
+	$(call expect_check,pass,scan_shift,$(scan_test)/chains.log,-,\
+	  $(scan_case_make) SCAN_NETLIST=$(scan_case)/chains.v SCAN_WORK=$(scan_test)/chains)
 	for variant in $(scan_variants); do \
-	  sed -f $(scan_case)/$$variant.sed $(scan_case)/chains.v > build/scan/test/$$variant.v || exit 1; \
-	  ! $(call scan_shift,build/scan/test/$$variant.v,warp_engine,build/scan/test/$$variant) \
-	    > build/scan/test/$$variant.log 2>&1 || { echo "$$variant: passed"; exit 1; }; \
-	  while IFS= read -r line; do \
-	    grep -qF -- "$$line" build/scan/test/$$variant.log || { echo "$$variant: not reported: $$line"; exit 1; }; \
-	  done < $(scan_case)/$$variant.txt || exit 1; \
+	  sed -f $(scan_case)/$$variant.sed $(scan_case)/chains.v > $(scan_test)/$$variant.v || exit 1; \
+	  $(call expect_check,open,scan_shift,$(scan_test)/$$variant.log,$(scan_case)/$$variant.txt,\
+	    $(scan_case_make) SCAN_NETLIST=$(scan_test)/$$variant.v SCAN_WORK=$(scan_test)/$$variant) || exit 1; \
 	done
+	$(call expect_check,error,scan_shift,$(scan_test)/missing.log,-,\
+	  $(scan_case_make) SCAN_NETLIST=$(scan_case)/missing.v SCAN_WORK=$(scan_test)/missing)
 
 .PHONY: scan-shift-engine scan-shift-top test-scan-shift
 
@@ -334,65 +383,69 @@ test-scan-shift:
 FIGURES            = build/figures
 FIGURES_ENGINE_DEF ?= $(BUILD)/warp_engine/eco.def
 FIGURES_TOP_DEF    ?= $(firstword $(wildcard $(BUILD)/wallowa/final.def) $(BUILD)/wallowa/placed.def)
+FIGURES_LEFS       ?= $(call synthesis_lefs,warp_engine) \
+                      $(filter-out $(call synthesis_lefs,warp_engine),$(call synthesis_lefs,wallowa)) \
+                      $(wallowa_LAYOUT_LEFS)
+FIGURES_LOG        ?= $(FIGURES)/layout_figures.log
 
-figures_lefs = $(call synthesis_lefs,warp_engine) \
-               $(filter-out $(call synthesis_lefs,warp_engine),$(call synthesis_lefs,wallowa)) \
-               $(wallowa_LAYOUT_LEFS)
 figures_case = tests/cases/layout_figures
 
-# $(call layout_figures,ENGINE_DEF,TOP_DEF,LEFS,LOG)
-layout_figures = ENGINE_DEF=$1 TOP_DEF=$2 LEF_FILES="$3" \
-                 openroad -no_init -exit scripts/layout_figures.tcl > $4 2>&1
-
 layout-figures:
-	@mkdir -p $(FIGURES)
-	$(call layout_figures,$(FIGURES_ENGINE_DEF),$(FIGURES_TOP_DEF),$(figures_lefs),$(FIGURES)/layout_figures.log); \
-	  status=$$?; grep -E '^(PASS|FAIL|layout_figures|Error|\[ERROR)' $(FIGURES)/layout_figures.log; exit $$status
+	@mkdir -p $(dir $(FIGURES_LOG))
+	ENGINE_DEF=$(FIGURES_ENGINE_DEF) TOP_DEF=$(FIGURES_TOP_DEF) LEF_FILES="$(FIGURES_LEFS)" \
+	$(call check_session,scripts/layout_figures.tcl) > $(FIGURES_LOG) 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|layout_figures|Error|\[ERROR|scripts/)' $(FIGURES_LOG); $(verdict) $$status
 
 # The case's engine is far too sparse and too SLVT-heavy, and one of its top's
-# channels is 20 um wide. Every line of the expected list must be reported.
+# channels is 20 um wide. It must miss with every line of the expected list,
+# which its row in the cases' open items excuses. A missing top DEF must fail
+# as a check that could not run.
+figures_case_make = $(MAKE) --no-print-directory layout-figures \
+                      FIGURES_ENGINE_DEF=$(figures_case)/engine.def \
+                      FIGURES_LEFS="$(call synthesis_lefs,warp_engine) $(LEF_DIR)/fakeram_32x46.lef \
+                                    $(figures_case)/engine_outline.lef"
+
 test-layout-figures:
-	@mkdir -p $(FIGURES)
-	! $(call layout_figures,$(figures_case)/engine.def,$(figures_case)/wide_channel.def,\
-	    $(call synthesis_lefs,warp_engine) $(LEF_DIR)/fakeram_32x46.lef $(figures_case)/engine_outline.lef,\
-	    $(FIGURES)/case.log)
-	while IFS= read -r line; do \
-	  grep -qF -- "$$line" $(FIGURES)/case.log || { echo "not reported: $$line"; exit 1; }; \
-	done < $(figures_case)/expected.txt
+	$(call expect_check,open,layout_figures,$(FIGURES)/case.log,$(figures_case)/expected.txt,\
+	  $(figures_case_make) FIGURES_TOP_DEF=$(figures_case)/wide_channel.def FIGURES_LOG=$(FIGURES)/case/figures.log)
+	$(call expect_check,error,layout_figures,$(FIGURES)/case_missing.log,-,\
+	  $(figures_case_make) FIGURES_TOP_DEF=$(figures_case)/missing.def FIGURES_LOG=$(FIGURES)/case/missing.log)
 
 # Each rail's drop inside the engine, from the engine's whole sign-off run,
-# plus the top's drop at the engine pins, from the top's run.
+# plus the top's drop at the engine pins, from the top's run. The script
+# exits 1 for a rail over the limit and 2 for a run that it cannot read.
 IR_ENGINE_RUN ?= build/signoff/warp_engine
 IR_TOP_RUN    ?= build/signoff/wallowa
+IR_LOG        ?= $(FIGURES)/ir_total.txt
 ir_case        = tests/cases/ir_total
 
 ir-total:
-	@mkdir -p $(FIGURES)
-	python3 scripts/ir_total.py --engine $(IR_ENGINE_RUN) --top $(IR_TOP_RUN) > $(FIGURES)/ir_total.txt 2>&1; \
-	  status=$$?; cat $(FIGURES)/ir_total.txt; exit $$status
+	@mkdir -p $(dir $(IR_LOG))
+	python3 scripts/ir_total.py --engine $(IR_ENGINE_RUN) --top $(IR_TOP_RUN) > $(IR_LOG) 2>&1; \
+	  status=$$?; cat $(IR_LOG); $(verdict) $$status
 
-# The case's VDD rail is over the limit, and a missing run must fail too.
+# The case's VDD rail is over the limit, which its row in the cases' open
+# items excuses, and a missing run must fail as one that could not run. The
+# top's ir check is read as a run reports it under a pending row (open, read)
+# and refused as one that crashed (error).
+ir_case_make = $(MAKE) --no-print-directory ir-total IR_ENGINE_RUN=$(ir_case)/engine
+
 test-ir-total:
 	@mkdir -p $(FIGURES)
-	! python3 scripts/ir_total.py --engine $(ir_case)/engine --top $(ir_case)/top > $(FIGURES)/ir_case.log 2>&1
-	! python3 scripts/ir_total.py --engine $(ir_case)/engine --top $(ir_case)/missing >> $(FIGURES)/ir_case.log 2>&1
-	# The top's ir check as a run reports it under a pending row (open, read)
-	# and as one that crashed (error, refused).
+	$(call expect_check,open,ir_drop,$(FIGURES)/ir_case.log,$(ir_case)/expected.txt,\
+	  $(ir_case_make) IR_TOP_RUN=$(ir_case)/top IR_LOG=$(FIGURES)/ir_case/top.txt)
+	$(call expect_check,error,ir_drop,$(FIGURES)/ir_case_missing.log,$(ir_case)/missing.txt,\
+	  $(ir_case_make) IR_TOP_RUN=$(ir_case)/missing IR_LOG=$(FIGURES)/ir_case/missing.txt)
 	for status in open error; do \
 	  rm -rf $(FIGURES)/ir_case_$$status && cp -r $(ir_case)/top $(FIGURES)/ir_case_$$status && \
 	  python3 -c 'import json, sys; f = sys.argv[1] + "/report.json"; r = json.load(open(f)); \
 	    r["checks"]["ir"]["status"] = sys.argv[2]; json.dump(r, open(f, "w"))' \
 	    $(FIGURES)/ir_case_$$status $$status || exit 1; \
 	done
-	! python3 scripts/ir_total.py --engine $(ir_case)/engine --top $(FIGURES)/ir_case_open > $(FIGURES)/ir_case_open.log 2>&1
-	grep -qF "FAIL VDD: 3.30% over both levels, over 3.0%" $(FIGURES)/ir_case_open.log || \
-	  { echo "not read: an open ir check"; cat $(FIGURES)/ir_case_open.log; exit 1; }
-	! python3 scripts/ir_total.py --engine $(ir_case)/engine --top $(FIGURES)/ir_case_error >> $(FIGURES)/ir_case.log 2>&1
-	grep -qF "the ir check of wallowa did not run (error)" $(FIGURES)/ir_case.log || \
-	  { echo "not refused: an ir check that ended in error"; exit 1; }
-	while IFS= read -r line; do \
-	  grep -qF -- "$$line" $(FIGURES)/ir_case.log || { echo "not reported: $$line"; exit 1; }; \
-	done < $(ir_case)/expected.txt
+	$(call expect_check,open,ir_drop,$(FIGURES)/ir_case_open.log,$(ir_case)/open.txt,\
+	  $(ir_case_make) IR_TOP_RUN=$(FIGURES)/ir_case_open IR_LOG=$(FIGURES)/ir_case/open.txt)
+	$(call expect_check,error,ir_drop,$(FIGURES)/ir_case_error.log,$(ir_case)/error.txt,\
+	  $(ir_case_make) IR_TOP_RUN=$(FIGURES)/ir_case_error IR_LOG=$(FIGURES)/ir_case/error.txt)
 
 .PHONY: layout-figures test-layout-figures ir-total test-ir-total
 
@@ -503,7 +556,7 @@ flat_gate = awk -v expected=$(words $(flat_sessions) $(flat_sessions)) ' \
     if ($$4 == "all") { count++; next } \
     if ($$7 > 0) { printf "flat gate: %s %s %s %s WNS %s ps, %d failing\n", $$1, $$2, $$3, $$4, $$5, $$7; bad = 1 } } \
   END { \
-    if (count != expected) { printf "flat gate: %d of %d slack rows found\n", count, expected; exit 1 } \
+    if (count != expected) { printf "flat gate: %d of %d slack rows found\n", count, expected; exit 2 } \
     if (!bad) print "flat gate: setup and hold met at every corner and mode"; \
     exit bad }' $1/flat_timing.rpt
 
@@ -513,14 +566,14 @@ flat-timing:
 	@$(call flat_require,$(call flat_inputs,$(FLAT_TOP_RUN)) $(call flat_inputs,$(FLAT_ENGINE_RUN)))
 	$(call flat_run,$(FLAT_OUT)/levels,$(FLAT_DESIGN),$(FLAT_SDC_STEM),\
 	  $(FLAT_ENGINE_RUN)/layout/final.v $(FLAT_TOP_RUN)/layout/final.v,$(FLAT_TOP_RUN),$(FLAT_ENGINE_RUN))
-	$(call flat_gate,$(FLAT_OUT)/levels)
+	$(call flat_gate,$(FLAT_OUT)/levels); $(verdict) $$?
 
 # The engine alone, timed as the top is, against its own sign-off figures
 flat-timing-engine:
 	@$(call flat_require,$(call flat_inputs,$(FLAT_ENGINE_RUN)))
 	$(call flat_run,$(FLAT_OUT)/engine,warp_engine,constraints/warp_engine,\
 	  $(FLAT_ENGINE_RUN)/layout/final.v,$(FLAT_ENGINE_RUN))
-	$(call flat_gate,$(FLAT_OUT)/engine)
+	$(call flat_gate,$(FLAT_OUT)/engine); $(verdict) $$?
 
 # A trial on a top run without parasitics, such as the early sign-off run of
 # the placed top. Its top nets have no wires, so its figures are not judged.
@@ -532,8 +585,10 @@ flat-timing-trial:
 
 # The target's bad inputs, each of which must fail with every line of its
 # expected list. One engine is wrapped in a top and its wire from one input
-# port overloaded (scaled), the top's parasitics lose one net (unjoined), or
-# the engine's parasitics are missing (no_spef).
+# port overloaded (scaled), which misses and which its row in the cases' open
+# items excuses. The top's parasitics lose one net (unjoined), or the engine's
+# parasitics are missing (no_spef), and either must fail as a check that could
+# not run.
 flat_case = tests/cases/flat_timing
 flat_test = $(FLAT_OUT)/test
 flat_case_make = $(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_MODES=func \
@@ -553,12 +608,15 @@ test-flat-timing:
 	ln -s $(abspath $(flat_test)/top/layout/final.v) $(flat_test)/unjoined/layout/final.v
 	sed '/^\*D_NET pix_ready /,/^\*END/d' $(flat_test)/top/parasitics/SS.spef \
 	  > $(flat_test)/unjoined/parasitics/SS.spef
-	! $(flat_case_make) FLAT_TOP_RUN=$(flat_test)/top FLAT_ENGINE_RUN=$(flat_test)/engine \
-	  FLAT_OUT=$(flat_test)/scaled > $(flat_test)/scaled.log 2>&1
-	! $(flat_case_make) FLAT_TOP_RUN=$(flat_test)/unjoined FLAT_ENGINE_RUN=$(FLAT_ENGINE_RUN) \
-	  FLAT_OUT=$(flat_test)/unjoined > $(flat_test)/unjoined.log 2>&1
-	! $(flat_case_make) FLAT_TOP_RUN=$(flat_test)/top FLAT_ENGINE_RUN=$(flat_test)/no_spef \
-	  FLAT_OUT=$(flat_test)/no_spef > $(flat_test)/no_spef.log 2>&1
+	$(call expect_check,open,flat_timing,$(flat_test)/scaled.log,-,\
+	  $(flat_case_make) FLAT_TOP_RUN=$(flat_test)/top FLAT_ENGINE_RUN=$(flat_test)/engine \
+	  FLAT_OUT=$(flat_test)/scaled)
+	$(call expect_check,error,flat_timing,$(flat_test)/unjoined.log,-,\
+	  $(flat_case_make) FLAT_TOP_RUN=$(flat_test)/unjoined FLAT_ENGINE_RUN=$(FLAT_ENGINE_RUN) \
+	  FLAT_OUT=$(flat_test)/unjoined)
+	$(call expect_check,error,flat_timing,$(flat_test)/no_spef.log,-,\
+	  $(flat_case_make) FLAT_TOP_RUN=$(flat_test)/top FLAT_ENGINE_RUN=$(flat_test)/no_spef \
+	  FLAT_OUT=$(flat_test)/no_spef)
 	for case in scaled unjoined no_spef; do \
 	  { cat $(flat_test)/$$case.log; cat $(flat_test)/$$case/levels/flat_timing.rpt 2>/dev/null; } \
 	    > $(flat_test)/$$case.txt; \
@@ -631,21 +689,34 @@ $(IDLE_OUT)/%.instances.json: $(IDLE_OUT)/%.netlist.saif $(IDLE_TOP_SPEF) $(IDLE
 	$(call layout_script,scripts/idle_power.tcl,$(IDLE_OUT)/$*.power.log)
 
 idle-power: $(IDLE_OUT)/idle.instances.json $(IDLE_OUT)/load.instances.json
-	python3 scripts/idle_power.py judge --idle $(IDLE_OUT)/idle --load $(IDLE_OUT)/load \
-	  --limit $(IDLE_LIMIT) --report $(IDLE_OUT)/idle_power.rpt
+	@$(MAKE) --no-print-directory idle-power-judge
 
-# Two bad inputs must fail: the workload's window taken as idle, and the
-# workload's power taken as idle power.
+# The judgement alone builds nothing. IDLE_JUDGED names the case taken as idle.
+IDLE_JUDGED ?= idle
+IDLE_REPORT ?= $(IDLE_OUT)/idle_power.rpt
+
+idle-power-judge:
+	python3 scripts/idle_power.py judge --idle $(IDLE_OUT)/$(IDLE_JUDGED) --load $(IDLE_OUT)/load \
+	  --limit $(IDLE_LIMIT) --report $(IDLE_REPORT); $(verdict) $$?
+
+# Three bad inputs must fail. The workload's window taken as idle cannot be
+# measured (exit 2). The workload's power taken as idle power misses the
+# limit, which its row in the cases' open items excuses, and a case without
+# power reports must fail as a check that could not run.
+idle_case       = tests/cases/idle_power
+idle_judge_make = $(MAKE) --no-print-directory idle-power-judge
+
 test-idle-power: $(IDLE_OUT)/load.activity.saif $(IDLE_OUT)/load.instances.json
-	! $(call idle_annotate,idle,$<,$(IDLE_OUT)/test_window) --window $(load_window) \
-	  > $(IDLE_OUT)/test_window.log 2>&1
-	grep -qF "IDLE POWER FAIL: fill_valid is not low throughout the idle window" \
+	$(call expect_exit,2,$(call idle_annotate,idle,$<,$(IDLE_OUT)/test_window) --window $(load_window) \
+	  > $(IDLE_OUT)/test_window.log 2>&1)
+	grep -qF "IDLE POWER ERROR: fill_valid is not low throughout the idle window" \
 	  $(IDLE_OUT)/test_window.log
-	! python3 scripts/idle_power.py judge --idle $(IDLE_OUT)/load --load $(IDLE_OUT)/load \
-	  --limit $(IDLE_LIMIT) > $(IDLE_OUT)/test_ratio.log 2>&1
-	grep -qF "IDLE POWER FAIL: ratio 100.00% above the limit of 15%" $(IDLE_OUT)/test_ratio.log
+	$(call expect_check,open,idle_power,$(IDLE_OUT)/test_ratio.log,$(idle_case)/ratio.txt,\
+	  $(idle_judge_make) IDLE_JUDGED=load IDLE_REPORT=$(IDLE_OUT)/test_ratio.rpt)
+	$(call expect_check,error,idle_power,$(IDLE_OUT)/test_missing.log,$(idle_case)/missing.txt,\
+	  $(idle_judge_make) IDLE_JUDGED=missing IDLE_REPORT=$(IDLE_OUT)/test_missing.rpt)
 
-.PHONY: idle-power test-idle-power
+.PHONY: idle-power idle-power-judge test-idle-power
 
 # -----------------------------------------------------------------------------
 # Equivalence
@@ -653,7 +724,8 @@ test-idle-power: $(IDLE_OUT)/load.activity.saif $(IDLE_OUT)/load.instances.json
 # The last netlist of each level against its RTL in the functional mode. Kit
 # memories, and the engines at the top, are compared at their pins. The scan
 # chain ends, which the RTL ties low, are left unchecked. EQUIV_NETLIST names
-# another netlist of the level.
+# another netlist of the level and EQUIV_WORK another folder. The proof exits
+# 1 where it finds a difference and 2 where it is undecided or cannot run.
 EQUIV_THREADS           ?= 4
 EQUIV_BUDGET            ?= 600
 EQUIV_CLOCK              = clk
@@ -668,7 +740,8 @@ warp_engine_EQUIV_NETLIST = $(call eco_results,warp_engine)/6_final.v
 wallowa_EQUIV_NETLIST     = $(call results,wallowa)/6_final.v
 
 equiv-%:
-	$(call prove_equivalence,$*,$(or $(EQUIV_NETLIST),$($*_EQUIV_NETLIST)),$(equiv_build)/$*)
+	$(call prove_equivalence,$*,$(or $(EQUIV_NETLIST),$($*_EQUIV_NETLIST)),$(or $(EQUIV_WORK),$(equiv_build)/$*)); \
+	  $(verdict) $$?
 
 equiv-engine: equiv-warp_engine
 equiv-top:    equiv-wallowa
@@ -686,20 +759,24 @@ equiv-placed-%:
 equiv-placed-engine: equiv-placed-warp_engine
 equiv-placed-top:    equiv-placed-wallowa
 
-# The engine's synthesized netlist must pass, and a copy with one gate
-# changed must be found to differ, not merely be left undecided.
-equiv_case    = tests/cases/equiv
-equiv_netlist = $(BUILD)/warp_engine/synth/warp_engine.v
+# The engine's synthesized netlist must pass. A copy with one gate changed
+# must be found to differ, not merely be left undecided, which its row in the
+# cases' open items excuses, and a missing netlist must fail as a check that
+# could not run.
+equiv_case      = tests/cases/equiv
+equiv_netlist   = $(BUILD)/warp_engine/synth/warp_engine.v
+equiv_case_make = $(MAKE) --no-print-directory equiv-warp_engine
 
 test-equiv: $(BUILD)/warp_engine/synth.done
 	mkdir -p $(equiv_build)/test
 	awk -f $(equiv_case)/one_gate.awk $(equiv_netlist) $(equiv_netlist) > $(equiv_build)/test/one_gate.v
 	! cmp -s $(equiv_netlist) $(equiv_build)/test/one_gate.v
-	$(call prove_equivalence,warp_engine,$(equiv_netlist),$(equiv_build)/test/synthesized)
-	status=0; \
-	$(call prove_equivalence,warp_engine,$(equiv_build)/test/one_gate.v,$(equiv_build)/test/one_gate) \
-	  || status=$$?; \
-	test $$status -eq 1 || { echo "test-equiv: the changed gate was not found (exit $$status)"; exit 1; }
+	$(call expect_check,pass,equiv,$(equiv_build)/test/synthesized.log,-,\
+	  $(equiv_case_make) EQUIV_NETLIST=$(equiv_netlist) EQUIV_WORK=$(equiv_build)/test/synthesized)
+	$(call expect_check,open,equiv,$(equiv_build)/test/one_gate.log,$(equiv_case)/one_gate.txt,\
+	  $(equiv_case_make) EQUIV_NETLIST=$(equiv_build)/test/one_gate.v EQUIV_WORK=$(equiv_build)/test/one_gate)
+	$(call expect_check,error,equiv,$(equiv_build)/test/missing.log,$(equiv_case)/missing.txt,\
+	  $(equiv_case_make) EQUIV_NETLIST=$(equiv_case)/missing.v EQUIV_WORK=$(equiv_build)/test/missing)
 
 .PHONY: equiv-engine equiv-top equiv-placed-engine equiv-placed-top test-equiv
 
@@ -727,13 +804,17 @@ signoff-top:
 	$(SIGNOFF) run signoff/wallowa.toml -j $(SIGNOFF_CORES_TOP) --out build/signoff/wallowa
 
 signoff-checks:
-	scripts/own_check.sh equiv $(MAKE) --no-print-directory equiv-engine equiv-top
+	scripts/own_check.sh equiv $(MAKE) --no-print-directory equiv-engine
+	scripts/own_check.sh equiv $(MAKE) --no-print-directory equiv-top
 	scripts/own_check.sh flat_timing $(MAKE) --no-print-directory flat-timing
 	scripts/own_check.sh idle_power $(MAKE) --no-print-directory idle-power
 	scripts/own_check.sh layout_figures $(MAKE) --no-print-directory layout-figures
 	scripts/own_check.sh ir_drop $(MAKE) --no-print-directory ir-total
 	scripts/own_check.sh bus_lengths $(MAKE) --no-print-directory check-buses
-	scripts/own_check.sh scan_shift $(MAKE) --no-print-directory scan-shift-engine scan-shift-top
+	scripts/own_check.sh scan_shift $(MAKE) --no-print-directory scan-shift-engine
+	scripts/own_check.sh scan_shift $(MAKE) --no-print-directory scan-shift-top
+	$(MAKE) --no-print-directory test-flat-timing
+	$(MAKE) --no-print-directory test-idle-power
 
 .PHONY: signoff signoff-engine signoff-top signoff-checks
 

@@ -5,7 +5,8 @@
 # Run in OpenROAD with DEF_FILE and LEF_FILES set. TABLE_FILE names the bus
 # table when it is not doc/bus_table.rst.
 set table_file [expr {[info exists ::env(TABLE_FILE)] ? $::env(TABLE_FILE) : "doc/bus_table.rst"}]
-set failures 0
+set failures  0
+set unmatched 0
 
 proc fail {bus message} {
   incr ::failures
@@ -398,6 +399,7 @@ dict for {bus entry} $buses {
   }
   if {[llength $missing]} {
     fail $bus "no register or pin matches [join $missing {, }]"
+    incr unmatched
     continue
   }
 
@@ -494,6 +496,10 @@ dict for {bus entry} $buses {
 # -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
+# A table none of whose buses is found was read against the wrong design.
+if {$unmatched == [dict size $buses]} {
+  error "bus_lengths: no bus of $table_file is found in $::env(DEF_FILE)"
+}
 if {$failures} {
   puts "bus_lengths: $failures of [dict size $buses] buses fail in $::env(DEF_FILE)"
   exit 1

@@ -8,6 +8,7 @@ import argparse
 import json
 import re
 import sys
+import traceback
 from collections import defaultdict
 
 ENGINES = 4
@@ -458,8 +459,8 @@ def main():
         else:
             status = judge(arguments, lines)
     except (Failure, OSError, KeyError, ValueError) as failure:
-        lines.append(f"IDLE POWER FAIL: {failure}")
-        status = 1
+        lines.append(f"IDLE POWER ERROR: {failure}")
+        status = 2
     text = "".join(line + "\n" for line in lines)
     print(text, end="")
     if getattr(arguments, "report", None):
@@ -468,5 +469,11 @@ def main():
     return status
 
 
+# Only a ratio over the limit exits 1. A window that is not idle, an input
+# that cannot be read and a crash exit 2, as a check that could not run.
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        sys.exit(2)

@@ -9,6 +9,7 @@ import fnmatch
 import json
 import re
 import sys
+import traceback
 from pathlib import Path
 
 
@@ -116,7 +117,7 @@ def main():
         pins = {rail: drop_at_pins(top, rail, options.instances) for rail in top["rails"]}
     except Unreadable as error:
         print(f"ir_total: {error}")
-        return 1
+        return 2
 
     print(f"Engine run {options.engine} ({engine['verdict']})")
     print(f"Top run    {options.top} ({top['verdict']})")
@@ -150,5 +151,11 @@ def main():
     return 0
 
 
+# Python exits 1 on an uncaught exception, which here means a rail over the
+# limit. A crash exits 2 instead, as a check that could not run.
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        sys.exit(2)

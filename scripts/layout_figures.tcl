@@ -30,13 +30,13 @@ proc um {value} {
 foreach name {ENGINE_DEF TOP_DEF LEF_FILES} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "layout_figures: $name is not set"
-    exit 1
+    exit 2
   }
 }
 foreach file [concat $::env(LEF_FILES) $::env(ENGINE_DEF) $::env(TOP_DEF)] {
   if {![file readable $file]} {
     puts "layout_figures: cannot read $file"
-    exit 1
+    exit 2
   }
 }
 
@@ -47,7 +47,7 @@ foreach line [split [read $stream] \n] {
 close $stream
 if {![info exists halo_x]} {
   puts "layout_figures: no MACRO_PLACE_HALO in flow/warp_engine/config.mk"
-  exit 1
+  exit 2
 }
 
 foreach lef $::env(LEF_FILES) {
@@ -88,7 +88,7 @@ set engine [$block getName]
 set core   [$block getCoreArea]
 if {[llength [$block getRows]] == 0} {
   puts "layout_figures: $engine has no rows, so no core"
-  exit 1
+  exit 2
 }
 lassign [count_cells $block] engine_cells engine_slvt
 
@@ -144,10 +144,11 @@ set flat_share [share $flat_slvt $flat_cells]
 set levels [format "%s %.1f%% of %d, %s %.1f%% of %d" \
               $engine [share $engine_slvt $engine_cells] $engine_cells \
               $top [share $top_slvt $top_cells] $top_cells]
+if {$flat_cells == 0} {
+  error "layout_figures: no cells counted in $engine and $top"
+}
 if {$copies != 4} {
   fail slvt "$copies instances of $engine in $top, not 4"
-} elseif {$flat_cells == 0} {
-  fail slvt "no cells counted"
 } elseif {$flat_share > $slvt_limit} {
   fail slvt [format "flat share %.1f%% of %d cells, over %.0f%% (%s)" \
                $flat_share $flat_cells $slvt_limit $levels]

@@ -10,6 +10,7 @@ import re
 import shlex
 import subprocess
 import sys
+import traceback
 from collections import defaultdict
 
 TESTBENCH = "scan_shift_tb"
@@ -740,9 +741,13 @@ def main():
     return 0 if failures == 0 else 1
 
 
+# A crash exits 2, as a check that could not run, and not 1 as Python would.
 if __name__ == "__main__":
     try:
         sys.exit(main())
     except Failure as error:
-        print("scan_shift: FAIL %s" % error)
+        print("scan_shift: could not run: %s" % error)
+        sys.exit(2)
+    except Exception:
+        traceback.print_exc()
         sys.exit(2)
