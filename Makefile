@@ -276,7 +276,10 @@ test-bus-lengths:
 # Each sign-off run has a folder of its own. A run ends in SIGNOFF OPEN or
 # PARTIAL while every miss stands in signoff/pending. A project check passes
 # CI with a miss only while signoff/pending lists its key, and never when it
-# could not run.
+# could not run. The route gate and the layout gate excuse a listed miss only
+# within its rows of signoff/gates, each a recorded figure and a small margin.
+# Those rows are the one place where the gates of listed misses are set, so
+# they are tightened there as closure moves.
 CI_OUT   = build/ci
 CI_CORES = 4
 
@@ -293,6 +296,7 @@ ci-function:
 # scripts/own_check.sh alone, so that a miss cannot hide a check after it.
 ci-layout:
 	$(MAKE) --no-print-directory test-own-check
+	$(MAKE) --no-print-directory test-route-gate
 	$(MAKE) --no-print-directory eco-engine
 	$(MAKE) --no-print-directory views-engine
 	$(MAKE) --no-print-directory final-top
@@ -823,11 +827,15 @@ signoff-checks:
 # -----------------------------------------------------------------------------
 # The routed database of a level against its constraints, router reports and
 # final slack. Every item with a count above zero fails unless signoff/pending
-# lists its key, the item's name and the level (drc_wallowa). A missing input
-# fails in any case. The engine is read after its hold ECO, whose router
-# report joins that of the first route.
+# lists its key, the item's name and the level (drc_wallowa), and a listed
+# item fails beyond its rows of signoff/gates (GATE_FIGURES). A slack item is
+# held to each negative worst slack and the total beside it, any other item
+# to its count. The gate exits 1 for a miss, and 2 for a missing or unreadable
+# input. The engine is read after its hold ECO, whose router report joins that
+# of the first route.
 GATE_OUT     ?= build/gate
 GATE_PENDING ?= signoff/pending
+GATE_FIGURES ?= $(GATES_FILE)
 GATE_CORES   ?= 4
 
 warp_engine_GATE_ODB     ?= $(call eco_results,warp_engine)/6_final.odb
@@ -849,14 +857,16 @@ layout-gate-% test-layout-gate: NUM_CORES = $(GATE_CORES)
 layout-gate-%:
 	$(if $($*_GATE_ODB),,$(error no layout gate inputs for level $*))
 	@mkdir -p $(GATE_OUT)/$*
-	@test -s $($*_GATE_ODB) || { echo "layout gate: $($*_GATE_ODB) is missing"; exit 1; }
+	@test -s $($*_GATE_ODB) || { echo "layout gate: $($*_GATE_ODB) is missing"; exit 2; }
 	@GATE_LEVEL=$* GATE_ODB=$($*_GATE_ODB) GATE_SDC=$($*_GATE_SDC) \
 	GATE_LIB_FILES="$(call view_cell_libs,SS) $(call view_macro_libs,$*) $($*_GATE_LIBS)" \
 	GATE_DRC_REPORTS="$($*_GATE_DRC)" GATE_FINAL_REPORTS="$($*_GATE_REPORTS)" \
-	GATE_PENDING=$(GATE_PENDING) GATE_OUT=$(GATE_OUT)/$* \
-	$(call layout_script,scripts/layout_gate.tcl,$(GATE_OUT)/$*/layout_gate.log); \
-	  status=$$?; grep -E '^(GATE|layout gate:|Error)' $(GATE_OUT)/$*/layout_gate.log; \
-	  test $$status -eq 0 && grep -qx 'layout gate: $* PASS' $(GATE_OUT)/$*/layout_gate.log
+	GATE_PENDING=$(GATE_PENDING) GATE_FIGURES=$(GATE_FIGURES) GATE_OUT=$(GATE_OUT)/$* \
+	CHECK_SCRIPT=scripts/layout_gate.tcl \
+	$(call layout_script,scripts/check_session.tcl,$(GATE_OUT)/$*/layout_gate.log); \
+	  status=$$?; grep -E '^(GATE|layout gate:|layout_gate:|Error|scripts/)' $(GATE_OUT)/$*/layout_gate.log; \
+	  test $$status -ne 0 || grep -qx 'layout gate: $* PASS' $(GATE_OUT)/$*/layout_gate.log || status=2; \
+	  $(verdict) $$status
 
 layout-gate-engine: layout-gate-warp_engine
 layout-gate-top:    layout-gate-wallowa
@@ -865,24 +875,29 @@ layout-gate-top:    layout-gate-wallowa
 # wires, its SRAM moved off the M4 tracks, a second SRAM left unfixed and
 # unpowered over it, and a tap cell out of the grid's reach. Its constraints
 # add a query that matches nothing and hold the clock of the pix_sof register.
-# Its router report holds three violations, one final report a hold miss, and
-# the other lacks a figure. Its open items list the router violations. Every
-# line of the expected list must be reported.
+# Its router report holds three violations, and its final report misses setup
+# at the slow corner and hold at the fast one. Its open items list the router
+# violations, within their gate, and the slack, whose hold is beyond its gate.
+# It must miss with every line of the expected list. The same case with a
+# final report that lacks a figure must fail as a gate that could not run.
 gate_case = tests/cases/layout_gate
 gate_test = $(GATE_OUT)/test
+
+gate_case_make = $(MAKE) --no-print-directory layout-gate-warp_engine GATE_OUT=$(gate_test) \
+                   GATE_PENDING=$(gate_case)/pending GATE_FIGURES=$(gate_case)/gates \
+                   warp_engine_GATE_ODB=$(gate_test)/broken.odb \
+                   warp_engine_GATE_SDC=$(gate_case)/constraints.sdc \
+                   warp_engine_GATE_DRC=$(gate_case)/route_drc.rpt
 
 test-layout-gate:
 	rm -rf $(gate_test)
 	mkdir -p $(gate_test)
 	SOURCE_ODB=$(warp_engine_GATE_ODB) BROKEN_ODB=$(gate_test)/broken.odb \
 	$(call layout_script,$(gate_case)/break_layout.tcl,$(gate_test)/break.log)
-	! $(MAKE) --no-print-directory layout-gate-warp_engine GATE_OUT=$(gate_test) \
-	  GATE_PENDING=$(gate_case)/pending warp_engine_GATE_ODB=$(gate_test)/broken.odb \
-	  warp_engine_GATE_SDC=$(gate_case)/constraints.sdc warp_engine_GATE_DRC=$(gate_case)/route_drc.rpt \
-	  warp_engine_GATE_REPORTS="$(gate_case)/final_report.rpt $(gate_case)/short_report.rpt" \
-	  > $(gate_test)/gate.log 2>&1
-	while IFS= read -r line; do \
-	  grep -qF -- "$$line" $(gate_test)/gate.log || { echo "not reported: $$line"; exit 1; }; \
-	done < $(gate_case)/expected.txt
+	! $(gate_case_make) warp_engine_GATE_REPORTS=$(gate_case)/final_report.rpt > $(gate_test)/gate.log 2>&1
+	$(call expect_lines,$(gate_case)/expected.txt,$(gate_test)/gate.log)
+	! $(gate_case_make) warp_engine_GATE_REPORTS="$(gate_case)/final_report.rpt $(gate_case)/short_report.rpt" \
+	  > $(gate_test)/short.log 2>&1
+	$(call expect_lines,$(gate_case)/short.txt,$(gate_test)/short.log)
 
 .PHONY: layout-gate-engine layout-gate-top test-layout-gate

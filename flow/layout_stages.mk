@@ -56,31 +56,39 @@ $(BUILD)/%/grt.done: $(BUILD)/%/grt.key
 # Detailed routing starts only from a global route whose overflow is at most
 # ROUTE_OVERFLOW_MAX tracks and whose setup slack at the slow corner is at
 # least ROUTE_SETUP_FLOOR (ps). Both figures are read from the stage's own
-# files. A level may set its own limits (ROUTE_OVERFLOW_MAX_wallowa), and
-# signoff/pending must then say why.
+# files. A level whose global route is a listed miss takes its overflow and
+# setup gates from its rows route_LEVEL in signoff/gates (GATES_FILE) instead,
+# each the recorded figure and a small margin, and signoff/pending must then
+# say why. The gate exits 1 for a figure beyond its gate and 2 where a figure
+# or gate cannot be read.
 ROUTE_SETUP_FLOOR  ?= -15
 ROUTE_OVERFLOW_MAX ?= 0
+GATES_FILE         ?= signoff/gates
 
-# The top's global route ends over the router's adjusted capacity on M6,
-# though every gcell edge keeps free tracks, and its clock gate enables miss
-# setup (signoff/pending, routability_top).
-ROUTE_SETUP_FLOOR_wallowa  ?= -150
-ROUTE_OVERFLOW_MAX_wallowa ?= 10000
+# $(call route_gate_check,LEVEL,GRT_LOG,GRT_REPORT,GATES)
+route_gate_check = awk -v level=$1 -v floor=$(ROUTE_SETUP_FLOOR) -v most=$(ROUTE_OVERFLOW_MAX) \
+                       -f scripts/route_gate.awk $4 $2 $3
 
-route_limit = $(or $($1_$2),$($1))
+route_gate = $(call route_gate_check,$1,$(grt_log),$(BUILD)/$1/grt_report.rpt,$(GATES_FILE))
 
-route_gate = awk -v floor=$(call route_limit,ROUTE_SETUP_FLOOR,$1) \
-                 -v most=$(call route_limit,ROUTE_OVERFLOW_MAX,$1) ' \
-  $$1 == "Total" && $$4 ~ /%$$/ { overflow = $$NF } \
-  $$1 == "setup_wns_slow" { wns = $$2 } \
-  END { \
-    if (overflow == "" || wns == "") { print "route gate: overflow or setup slack not found"; exit 1 } \
-    printf "route gate: overflow %d (at most %d), setup WNS %.1f ps (at least %.1f)\n", overflow, most, wns, floor; \
-    if (overflow > most || wns < floor) exit 1 }' $(grt_log) $(BUILD)/$1/grt_report.rpt
+# The case's congestion table is 106 tracks over. Its level over is gated at
+# 100 tracks and 5% and must miss, its level within at 102 tracks and 5% must
+# pass, and a log without the table must fail as a gate that could not run.
+route_case = tests/cases/route_gate
 
+test-route-gate:
+	$(call route_gate_check,within,$(route_case)/congestion.log,$(route_case)/grt_report.rpt,$(route_case)/gates)
+	$(call expect_exit,1,$(call route_gate_check,over,$(route_case)/congestion.log,\
+	  $(route_case)/grt_report.rpt,$(route_case)/gates))
+	$(call expect_exit,2,$(call route_gate_check,within,$(route_case)/grt_report.rpt,\
+	  $(route_case)/grt_report.rpt,$(route_case)/gates))
+
+# The key holds the default limits but not the rows of signoff/gates, so that
+# tightening a gate does not route the level again. CI builds from scratch and
+# so judges every route, and route-gate-LEVEL judges a built one again without
+# building anything.
 $(BUILD)/%/route.key: FORCE $(BUILD)/%/grt.done
-	$(call stamp,$(BUILD)/$*/grt.key,$(PNR_VERSION) $(call route_limit,ROUTE_SETUP_FLOOR,$*) \
-	  $(call route_limit,ROUTE_OVERFLOW_MAX,$*))
+	$(call stamp,$(BUILD)/$*/grt.key,$(PNR_VERSION) $(ROUTE_SETUP_FLOOR) $(ROUTE_OVERFLOW_MAX))
 
 $(BUILD)/%/route.done: $(BUILD)/%/route.key
 	$(call route_gate,$*)
@@ -207,6 +215,7 @@ $(BUILD)/%/eco.done: $(BUILD)/%/eco.key
 # -----------------------------------------------------------------------------
 cts-%:         $(BUILD)/%/cts.done ;
 grt-%:         $(BUILD)/%/grt.done ;
+route-gate-%:  ; @$(call route_gate,$*)
 route-%:       $(BUILD)/%/route.done ;
 final-%:       $(BUILD)/%/final.done ;
 final-views-%: $(BUILD)/%/final_views.done ;
@@ -214,6 +223,7 @@ eco-%:         $(BUILD)/%/eco.done ;
 
 cts-engine:         cts-warp_engine
 grt-engine:         grt-warp_engine
+route-gate-engine:  route-gate-warp_engine
 route-engine:       route-warp_engine
 final-engine:       final-warp_engine
 final-views-engine: final-views-warp_engine
@@ -221,8 +231,9 @@ eco-engine:         eco-warp_engine
 
 cts-top:            cts-wallowa
 grt-top:            grt-wallowa
+route-gate-top:     route-gate-wallowa
 route-top:          route-wallowa
 final-top:          final-wallowa
 
-.PHONY: cts-engine grt-engine route-engine final-engine final-views-engine eco-engine
-.PHONY: cts-top grt-top route-top final-top
+.PHONY: cts-engine grt-engine route-gate-engine route-engine final-engine final-views-engine eco-engine
+.PHONY: cts-top grt-top route-gate-top route-top final-top test-route-gate

@@ -30,6 +30,88 @@ proc read_lines {path} {
 }
 
 # -----------------------------------------------------------------------------
+# Open items and gates
+# -----------------------------------------------------------------------------
+# A listed miss passes only within its rows of the gates file: a floor (min)
+# or a ceiling (max) at the recorded figure and its margin, which is in the
+# figure's unit or, with %, a share of the recorded figure.
+set pending {}
+foreach line [read_lines $::env(GATE_PENDING)] {
+  set key [lindex [regexp -inline {^\S+} $line] 0]
+  if {$key ne "" && ![string match #* $key]} {
+    dict set pending $key 1
+  }
+}
+
+set gates {}
+foreach line [read_lines $::env(GATE_FIGURES)] {
+  if {[regexp {^\s*(#|$)} $line]} continue
+  if {![regexp {^(\S+)\s+(\S+)\s+(min|max)\s+(-?[\d.]+)\s+([\d.]+)(%?)(\s|$)} $line -> \
+          key figure bound recorded margin percent]} {
+    error "layout_gate: unreadable row of $::env(GATE_FIGURES): $line"
+  }
+  if {$percent ne ""} {
+    set margin [expr {abs($recorded) * $margin / 100.0}]
+  }
+  set limit [expr {$bound eq "min" ? $recorded - $margin : $recorded + $margin}]
+  dict set gates $key $figure [list $bound $recorded $limit]
+}
+
+# -----------------------------------------------------------------------------
+# Router and final reports
+# -----------------------------------------------------------------------------
+# Both are read before the database, so that a missing or unreadable report
+# ends the gate at once as one that could not run.
+set kinds {}
+foreach drc_file $::env(GATE_DRC_REPORTS) {
+  if {![file exists $drc_file]} {
+    error "layout_gate: router report $drc_file is missing"
+  }
+  foreach line [read_lines $drc_file] {
+    if {[regexp {^violation type:\s*(.*\S)} $line -> kind]} {
+      dict incr kinds $kind
+    } elseif {![regexp {^\s*(srcs:|bbox|$)} $line]} {
+      error "layout_gate: unparsed line of $drc_file: $line"
+    }
+  }
+}
+
+# Each negative worst slack comes with the total of its row in the table.
+set required {setup_wns_slow setup_wns_fast hold_wns_slow hold_wns_fast}
+set slacks   {}
+foreach report $::env(GATE_FINAL_REPORTS) {
+  if {![file exists $report]} {
+    error "layout_gate: final report $report is missing"
+  }
+  set totals {}
+  set worst  {}
+  foreach line [read_lines $report] {
+    if {[regexp {^\s+(setup|hold)\s+(\w+)\s+\S+\s+(\S+)\s+\d+\s+\d+\s*$} $line -> check corner tns]} {
+      dict set totals ${check}_tns_$corner $tns
+    }
+    if {![regexp {^((?:setup|hold)_wns_\w+)\s+(\S+)\s*$} $line -> name value]} continue
+    if {![string is double -strict $value]} {
+      error "layout_gate: unparsed line of $report: $line"
+    }
+    dict set worst $name $value
+  }
+  foreach name $required {
+    if {![dict exists $worst $name]} {
+      error "layout_gate: $name is missing from $report"
+    }
+  }
+  dict for {name value} $worst {
+    lappend slacks [list $name $value $report]
+    if {$value >= 0} continue
+    set total [string map {_wns_ _tns_} $name]
+    if {![dict exists $totals $total] || ![string is double -strict [dict get $totals $total]]} {
+      error "layout_gate: no total slack beside $name in $report"
+    }
+    lappend slacks [list $total [dict get $totals $total] $report]
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Session
 # -----------------------------------------------------------------------------
 define_corners slow
@@ -284,95 +366,79 @@ gate_line unrouted [dict size $unrouted] \
 # -----------------------------------------------------------------------------
 # Router violations
 # -----------------------------------------------------------------------------
-set kinds   {}
-set missing 0
-foreach drc_file $::env(GATE_DRC_REPORTS) {
-  if {![file exists $drc_file]} {
-    lappend faults "router report $drc_file is missing"
-    incr missing
-    continue
-  }
-  foreach line [read_lines $drc_file] {
-    if {[regexp {^violation type:\s*(.*\S)} $line -> kind]} {
-      dict incr kinds $kind
-    } elseif {![regexp {^\s*(srcs:|bbox|$)} $line]} {
-      error "layout_gate: unparsed line of $drc_file: $line"
-    }
-  }
-}
 set total 0
 set shown {}
 foreach {kind count} $kinds {
   incr total $count
   lappend shown "$kind $count"
 }
-if {$missing} {
-  gate_line drc - "$missing of [llength $::env(GATE_DRC_REPORTS)] router reports missing"
-} else {
-  gate_line drc $total [expr {$total ? [join $shown ", "] : "no violation in [llength $::env(GATE_DRC_REPORTS)] router reports"}]
-}
+gate_line drc $total [expr {$total ? [join $shown ", "] : "no violation in [llength $::env(GATE_DRC_REPORTS)] router reports"}]
 
 # -----------------------------------------------------------------------------
 # Slack
 # -----------------------------------------------------------------------------
-set required {setup_wns_slow setup_wns_fast hold_wns_slow hold_wns_fast}
 set negative {}
-set absent   {}
 set figures  0
-set missing  0
-foreach report $::env(GATE_FINAL_REPORTS) {
-  if {![file exists $report]} {
-    lappend faults "final report $report is missing"
-    incr missing
-    continue
-  }
-  set found {}
-  foreach line [read_lines $report] {
-    if {![regexp {^((?:setup|hold)_wns_\w+)\s+(\S+)\s*$} $line -> name value]} continue
-    if {![string is double -strict $value]} {
-      error "layout_gate: unparsed line of $report: $line"
-    }
-    lappend found $name
-    incr figures
-    if {$value < 0} {
-      lappend negative "$name $value in [file tail [file dirname $report]]/[file tail $report]"
-    }
-  }
-  foreach name $required {
-    if {$name ni $found} {
-      lappend faults "$name is missing from $report"
-      lappend absent "$name missing from [file tail $report]"
-    }
+foreach row $slacks {
+  lassign $row name value report
+  if {[string match *_tns_* $name]} continue
+  incr figures
+  if {$value < 0} {
+    lappend negative "$name $value in [file tail [file dirname $report]]/[file tail $report]"
   }
 }
-if {$missing} {
-  gate_line slack - "$missing of [llength $::env(GATE_FINAL_REPORTS)] final reports missing"
-} elseif {[llength $negative] || [llength $absent]} {
-  gate_line slack [llength $negative] [some_of [concat $negative $absent]]
-} else {
-  gate_line slack 0 "$figures setup and hold figures at least 0 ps"
-}
+gate_line slack [llength $negative] \
+  [expr {[llength $negative] ? [some_of $negative] : "$figures setup and hold figures at least 0 ps"}]
 
 # -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
-set pending {}
-foreach line [read_lines $::env(GATE_PENDING)] {
-  set key [lindex [regexp -inline {^\S+} $line] 0]
-  if {$key ne "" && ![string match #* $key]} {
-    dict set pending $key 1
-  }
-}
-
+# Exit 1 for a miss that is not listed or is beyond its gate. Any error above
+# exits 2 through check_session.tcl.
 dict for {item count} $counts {
   set key ${item}_$level
-  if {$count eq "-"} continue
-  if {$count > 0 && [dict exists $pending $key]} {
-    puts "layout gate: $key open, listed in signoff/pending"
-  } elseif {$count > 0} {
+  if {$count > 0 && ![dict exists $pending $key]} {
     lappend faults "$key is not listed in signoff/pending"
-  } elseif {[dict exists $pending $key]} {
-    puts "layout gate: $key passes, its row in signoff/pending can go"
+    continue
+  }
+  if {$count == 0} {
+    if {[dict exists $pending $key]} {
+      puts "layout gate: $key passes, its row in signoff/pending can go"
+    }
+    continue
+  }
+  # A slack item is held to every negative slack and its total, any other
+  # item to its count.
+  set held [list [list count $count]]
+  if {$item eq "slack"} {
+    set held {}
+    foreach row $slacks {
+      lassign $row figure value
+      if {$value < 0} {
+        lappend held [list $figure $value]
+      }
+    }
+  }
+  set within {}
+  foreach row $held {
+    lassign $row figure value
+    if {![dict exists $gates $key $figure]} {
+      lappend faults "$key $figure $value has no gate in $::env(GATE_FIGURES)"
+      continue
+    }
+    lassign [dict get $gates $key $figure] bound recorded limit
+    set shown [expr {$figure eq "count" ? int($limit) : [format %.1f $limit]}]
+    if {($bound eq "min" && $value < $limit) || ($bound eq "max" && $value > $limit)} {
+      lappend faults "$key $figure $value is beyond its gate ([expr {$bound eq "min" ? "at least" : "at most"}] $shown)"
+      continue
+    }
+    lappend within "$figure $value within $shown"
+    if {($bound eq "min" && $value > $recorded) || ($bound eq "max" && $value < $recorded)} {
+      puts "layout gate: $key $figure $value is better than its recorded $recorded, so its gate can be tightened"
+    }
+  }
+  if {[llength $within] == [llength $held]} {
+    puts "layout gate: $key open, listed in signoff/pending ([join $within {, }])"
   }
 }
 
