@@ -40,6 +40,7 @@ F4  engine tree at 9db35c3 sign-off     +4.1     0          +0.2      0        0
 F6  engine tree at ec9d6e9 sign-off     +4.1     0          +0.2      0        0   16,190     ``engine_signoff_3.rst``
 F5  top    T14 database    sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
 F7  top    tree at ec9d6e9 sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
+C1  top    235d018 build   checks       -63.7    -5,963     -3.8      --       24  --         ``project_checks.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 Runs I1 to I4 are grid trials for the top's static drop, with no timing:

@@ -96,13 +96,23 @@ the top through routing and GDS, runs the early sign-off on each placed
 database, the layout gates (unconstrained endpoints, unmatched constraints,
 macros, supplies, unrouted nets, router DRC and slack against
 signoff/pending), the floorplan, bus length and layout figure checks, the
-equivalence proofs of both routed netlists, and each project check's bad
-input. `make signoff` rebuilds both levels and runs the sign-off command on
-each and every project check (flat timing, idle power, IR drop over both
-levels, layout figures, bus lengths, scan shift, equivalence). Other targets
-are `make place-top`, `make final-top`, `make eco-engine`, `make
-scan-shift-engine`, `make picture-top` and `make model` (the Murphi models of
-the request and lane protocol, outside CI).
+equivalence proofs of both routed netlists, and the bad inputs of the
+gates and of every project check that needs no sign-off run. `make signoff`
+rebuilds both levels and runs the sign-off command on each, every project
+check (flat timing, idle power, IR drop over both levels, layout figures, bus
+lengths, scan shift, equivalence) and the bad inputs of flat timing and idle
+power. Other targets are `make place-top`, `make final-top`, `make
+eco-engine`, `make scan-shift-engine`, `make picture-top` and `make model`
+(the Murphi models of the request and lane protocol, outside CI).
+
+Every project check exits with 0 when it passes, 1 when it ran and missed its
+target, and 2 when it could not run (a missing or unreadable input, a crash,
+a time-out or an undecided proof). A miss passes CI only while
+signoff/pending lists the check, and a check that could not run always
+fails. The route gate and the layout gate let a listed miss pass only within
+its recorded figure and margin in [signoff/gates](signoff/gates), where those
+gates are tightened as closure moves. Each check's bad inputs in
+`tests/cases` show one miss and one failure to run.
 
 ## Contents
 
@@ -113,7 +123,7 @@ the request and lane protocol, outside CI).
 | `constraints/` | SDC by level and mode |
 | `flow/` | Floorplan, grid, pin, placement and later-stage scripts per level |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/`, `designs/` | Sign-off configurations, locked limits and open items |
+| `signoff/`, `designs/` | Sign-off configurations, locked limits, open items and their gates |
 | `scripts/`, `tests/` | Project checks and their test inputs |
 | `doc/` | Specification, interface, review table, bus table |
 | `runs/` | Run table and run records |
