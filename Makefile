@@ -758,7 +758,7 @@ equiv-placed-%:
 	  $(call results,$*)/3_place.odb '$(EQUIV_PHYSICAL_CELLS)' $(equiv_build)/placed/$*.v \
 	  > $(equiv_build)/placed/$*_write.tcl
 	$(call layout_script,$(equiv_build)/placed/$*_write.tcl,$(equiv_build)/placed/$*_write.log)
-	$(call prove_equivalence,$*,$(equiv_build)/placed/$*.v,$(equiv_build)/$*_placed)
+	$(call prove_equivalence,$*,$(equiv_build)/placed/$*.v,$(equiv_build)/$*_placed); $(verdict) $$?
 
 equiv-placed-engine: equiv-placed-warp_engine
 equiv-placed-top:    equiv-placed-wallowa
