@@ -95,9 +95,9 @@ checks at both levels, builds the engine through routing and its hold ECO and
 the top through routing and GDS, runs the early sign-off on each placed
 database, the layout gates (unconstrained endpoints, unmatched constraints,
 macros, supplies, unrouted nets, router DRC and slack against
-signoff/pending), the floorplan, bus length and layout figure checks, the
+signoff/pending and signoff/gates), the floorplan, bus length and layout figure checks, the
 equivalence proofs of both routed netlists, and the bad inputs of the
-gates and of every project check that needs no sign-off run. `make signoff`
+gates and of every project check whose inputs CI builds. `make signoff`
 rebuilds both levels and runs the sign-off command on each, every project
 check (flat timing, idle power, IR drop over both levels, layout figures, bus
 lengths, scan shift, equivalence) and the bad inputs of flat timing and idle
