@@ -142,6 +142,7 @@ $(BUILD)/%/place.done: $(BUILD)/%/place.key
 
 include flow/wallowa/views.mk
 include flow/layout_stages.mk
+include flow/views.mk
 
 # -----------------------------------------------------------------------------
 # Checks and pictures
@@ -329,6 +330,8 @@ ci-layout:
 	scripts/own_check.sh equiv $(CI_MAKE) equiv-engine
 	scripts/own_check.sh equiv $(CI_MAKE) equiv-top
 	$(CI_MAKE) test-equiv
+	$(CI_MAKE) views-warp_engine
+	$(CI_MAKE) test-views
 
 # The open-item runner on checks that pass, miss, cannot run, give no verdict
 # or fail after their verdict
@@ -800,8 +803,8 @@ test-equiv: $(BUILD)/warp_engine/synth.done
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# Every level from its RTL to GDS, the sign-off command on each, and the
-# project's own checks. A check that fails passes here only while
+# Every level from its RTL to GDS, the sign-off command on each, the hand-off
+# views and the project's own checks. A check that fails passes here only while
 # signoff/pending lists it. On a machine of 15 cores and 47 GB, the engine's
 # whole run took 34 minutes on 12 cores (run F4), and the top's 105 minutes on
 # 11 cores, 39 GB at its peak while its drc and timing checks overlapped
@@ -809,7 +812,7 @@ test-equiv: $(BUILD)/warp_engine/synth.done
 SIGNOFF_CORES_ENGINE ?= 12
 SIGNOFF_CORES_TOP    ?= 11
 
-signoff: signoff-engine signoff-top signoff-checks
+signoff: signoff-engine signoff-top views signoff-checks
 
 signoff-engine:
 	$(MAKE) --no-print-directory eco-engine

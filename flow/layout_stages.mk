@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # layout_stages.mk
-# Clock tree, routing, final and view stages
+# Clock tree, routing, final and ECO stages
 # -----------------------------------------------------------------------------
 # Included by the Makefile after the placement rules. A stage's hooks are the
 # files of flow/common and flow/LEVEL whose names begin with the stage.
@@ -119,36 +119,13 @@ $(BUILD)/%/final.done: $(BUILD)/%/final.key
 	touch $@
 
 # -----------------------------------------------------------------------------
-# Views of the routed level
+# Libraries of a corner
 # -----------------------------------------------------------------------------
-# Each corner's Liberty view is written in a session that has only that
-# corner loaded, from the extracted parasitics. The abstract comes with the
-# slow view.
-final_views     = $(BUILD)/$1/final_views
+# One library of each kind and Vt as the platform lists them for a corner, and
+# the kit memories of a level. The hand-off views are written in views.mk.
 view_cell_libs  = $(foreach vt,$(VT_ORDER),$(filter-out %_FAKE.lib %_250407.lib.gz,\
                     $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$1_nldm_*))))
 view_macro_libs = $(foreach macro,$($1_MACROS),$(LIB_DIR)/$(macro).lib)
-
-# $(call final_view,LEVEL,CORNER,PROCESS,LEF)
-final_view = VIEW_CORNER=$2 VIEW_LEF=$4 VIEW_DIR=$(call final_views,$1) \
-             VIEW_LIB_FILES="$(call view_cell_libs,$3) $(call view_macro_libs,$1)" \
-             VIEW_ODB=$(call results,$1)/6_final.odb \
-             VIEW_SPEF=$(call results,$1)/6_final.spef \
-             VIEW_SDC=constraints/$1.func.sdc \
-             DESIGN_NAME=$1 \
-             PLATFORM_DIR=$(PLATFORM_DIR) \
-             $(call layout_script,flow/common/views_write.tcl,$(call final_views,$1)/$2.log)
-
-$(BUILD)/%/final_views.key: FORCE $(BUILD)/%/final.done
-	$(call stamp,$(BUILD)/$*/final.key $(call level_sdc,$*) $(call stage_hooks,$*,views),$(PNR_VERSION))
-
-$(BUILD)/%/final_views.done: $(BUILD)/%/final_views.key
-	rm -rf $(call final_views,$*)
-	mkdir -p $(call final_views,$*)
-	$(call final_view,$*,slow,SS,1)
-	$(call final_view,$*,typical,TT,0)
-	$(call final_view,$*,fast,FF,0)
-	touch $@
 
 # -----------------------------------------------------------------------------
 # Hold ECO
@@ -218,7 +195,6 @@ grt-%:         $(BUILD)/%/grt.done ;
 route-gate-%:  ; @$(call route_gate,$*)
 route-%:       $(BUILD)/%/route.done ;
 final-%:       $(BUILD)/%/final.done ;
-final-views-%: $(BUILD)/%/final_views.done ;
 eco-%:         $(BUILD)/%/eco.done ;
 
 cts-engine:         cts-warp_engine
@@ -226,7 +202,6 @@ grt-engine:         grt-warp_engine
 route-gate-engine:  route-gate-warp_engine
 route-engine:       route-warp_engine
 final-engine:       final-warp_engine
-final-views-engine: final-views-warp_engine
 eco-engine:         eco-warp_engine
 
 cts-top:            cts-wallowa
@@ -235,5 +210,5 @@ route-gate-top:     route-gate-wallowa
 route-top:          route-wallowa
 final-top:          final-wallowa
 
-.PHONY: cts-engine grt-engine route-gate-engine route-engine final-engine final-views-engine eco-engine
+.PHONY: cts-engine grt-engine route-gate-engine route-engine final-engine eco-engine
 .PHONY: cts-top grt-top route-gate-top route-top final-top test-route-gate
