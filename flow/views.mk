@@ -133,8 +133,9 @@ views: views-warp_engine views-wallowa
 # Bad inputs
 # -----------------------------------------------------------------------------
 # Each must fail with its line of the expected list: a missing database, an
-# SDC that sources the helper, the engine's SDC with one budget widened, and a
-# top GDS with an engine missing and none merged.
+# SDC that sources the helper, the engine's abstract without one pin, the
+# engine's SDC with one budget widened, and a top GDS with an engine missing
+# and none merged.
 views_case = tests/cases/views
 views_test = build/views_test
 
@@ -146,6 +147,13 @@ test-views: $(VIEWS)/warp_engine.done
 	! $(MAKE) --no-print-directory views-warp_engine VIEWS=$(views_test) \
 	  views_source_warp_engine=$(views_case)/missing/6_final.odb > $(views_test)/cases.log 2>&1
 	! ( $(call views_test_timing,$(views_case)/sourced.sdc,sourced) ) >> $(views_test)/cases.log 2>&1
+	mkdir -p $(views_test)/pin
+	sed -f $(views_case)/pin.sed $(VIEWS)/warp_engine/warp_engine.lef > $(views_test)/pin/warp_engine.lef
+	ln -s $(abspath $(wildcard $(VIEWS)/warp_engine/warp_engine_*.lib)) $(views_test)/pin/
+	! VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_DIR=$(views_test)/pin DESIGN_NAME=warp_engine \
+	  TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef \
+	  $(call layout_script,scripts/view_abstract.tcl,$(views_test)/pin.log)
+	cat $(views_test)/pin.log >> $(views_test)/cases.log
 	sed -f $(views_case)/budget.sed $(VIEWS)/warp_engine/warp_engine_func.sdc > $(views_test)/budget.sdc
 	! cmp -s $(views_test)/budget.sdc $(VIEWS)/warp_engine/warp_engine_func.sdc
 	! ( $(call views_test_timing,$(views_test)/budget.sdc,budget) ) >> $(views_test)/cases.log 2>&1

@@ -69,8 +69,14 @@ foreach corner $::env(VIEW_CORNERS) {
   if {$lib_pins ne $lef_pins} {
     set missing [lmap pin $lef_pins {expr {$pin in $lib_pins ? [continue] : $pin}}]
     set extra   [lmap pin $lib_pins {expr {$pin in $lef_pins ? [continue] : $pin}}]
-    fault "$library: [llength $lib_pins] pins against [llength $lef_pins] in the abstract\
-      (missing [lrange $missing 0 4], extra [lrange $extra 0 4])"
+    set text "$library: [llength $lib_pins] pins against [llength $lef_pins] in the abstract"
+    if {[llength $missing]} {
+      append text ", without [lrange $missing 0 4]"
+    }
+    if {[llength $extra]} {
+      append text ", with [lrange $extra 0 4] as well"
+    }
+    fault $text
   }
   puts "view abstract: $library [llength $lib_pins] pins"
 }
