@@ -133,9 +133,9 @@ views: views-warp_engine views-wallowa
 # Bad inputs
 # -----------------------------------------------------------------------------
 # Each must fail with its line of the expected list: a missing database, an
-# SDC that sources the helper, the engine's abstract without one pin, the
-# engine's SDC with one budget widened, and a top GDS with an engine missing
-# and none merged.
+# SDC that sources the sign-off procedures, the engine's abstract without one
+# pin, the engine's SDC with one budget widened, and a top GDS with an engine
+# missing and none merged.
 views_case = tests/cases/views
 views_test = build/views_test
 

@@ -12,8 +12,8 @@ set sdc     $::env(CHECK_SDC)
 # -----------------------------------------------------------------------------
 # Stand-alone constraints
 # -----------------------------------------------------------------------------
-# The file must not reach for the sign-off helper, which this machine has and
-# an integrator's may not.
+# The file must not source the sign-off command's SDC procedures, which this
+# machine has and an integrator's may not.
 set stream [open $sdc]
 set number 0
 while {[gets $stream line] >= 0} {

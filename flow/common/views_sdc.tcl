@@ -2,10 +2,10 @@
 # views_sdc.tcl
 # One mode's constraints written out with resolved references
 # -----------------------------------------------------------------------------
-# The port budgets of the project's SDC count from a register chosen by the
-# sign-off helper that it sources. Read here on the routed level, with every
-# corner loaded, the reference becomes a fixed -reference_pin, so the file
-# written needs no helper.
+# The port budgets of the project's SDC count from a register that the
+# sign-off command's SDC procedures choose. Read here on the routed level,
+# with every corner loaded, the reference becomes a fixed -reference_pin, and
+# the file written sources nothing.
 source [file join [file dirname [info script]] timing_summary.tcl]
 
 set design  $::env(DESIGN_NAME)

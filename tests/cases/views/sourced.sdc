@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # sourced.sdc
-# Hand-off SDC that still reaches for the helper
+# Hand-off SDC that still sources sign-off procedures
 # -----------------------------------------------------------------------------
 create_clock -name clk -period 678 [get_ports clk]
 set_propagated_clock [get_clocks clk]
