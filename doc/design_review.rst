@@ -261,3 +261,22 @@ F5 and of run F3, whose figures F5 and F7 repeat exactly.
 |      | (median 599 ps at SS, against 579 ps for all |          |                                          |                        |
 |      | top registers).                              |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
+
+6 Findings from the Hand-Off Views
+==================================
+
+The pin tables written from the hand-off views of run V1 showed the fault
+below in the top's pin plan.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by             |
++======+==============================================+==========+==========================================+========================+
+| R29  | The mesh port of engine 2 enters below the   | Minor    | None yet. The pins of mesh2 can move     | Run V1, integration    |
+|      | engine's west end, at x = 486.9 to 499.4 um, |          | east of the fill port, or the fill port  | notes                  |
+|      | inside the east half of the fill port (x =   |          | can leave a gap for them (section 9.5).  |                        |
+|      | 480.6 to 524.2 um). Its 66 pins stand on     |          | Either changes the top's pin script and  |                        |
+|      | tracks between 83 pins of fill_data, so the  |          | the first hop of mesh channel 2.         |                        |
+|      | chip must bring the fill bus and the mesh    |          |                                          |                        |
+|      | stream of engine 2 side by side into one     |          |                                          |                        |
+|      | stretch of the edge.                         |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+

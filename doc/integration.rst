@@ -1,0 +1,389 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst
+.. Integration notes for the chip
+.. ---------------------------------------------------------------------------
+
+=======================
+Wallowa-GDC Integration
+=======================
+
+1 Design
+========
+
+Wallowa-GDC is handed to the chip as one hard block, ``wallowa``, 959.04 um
+by 573.21 um in ASAP7, clocked at 1.475 GHz (678 ps). It holds the view store
+of 64 ``fakeram7_2048x39`` macros and four copies of the hardened engine
+``warp_engine``, whose layout is merged into the block's GDS. The chip meets
+the block at one clock, one reset, the fill port of the fetch engine, four
+mesh streams from the host, four pixel ports to the projector transmitters,
+the scan ports and its supply and ground.
+
+What each port does, cycle by cycle, is specified in the interface document
+(Wallowa-GDC Interface). This document gives what placement, timing, test and
+power of the chip need, and each figure names the run that produced it. The
+engine's own pins are listed in the document Warp Engine Pins. The block is
+not signed off: the top's whole sign-off run F7 ends in SIGNOFF OPEN, and
+section 10 lists what is still open and how it bears on the chip.
+
+2 Views
+=======
+
+2.1 Files
+---------
+
+``make views`` writes the views of both levels from their final routed
+databases into ``build/views/LEVEL``, and ``make signoff`` runs it after the
+sign-off runs. A view that cannot be written or fails its check stops the
+target and leaves the previous views in place. The final database of each
+level is set by one variable in ``flow/views.mk`` (``views_source_wallowa``
+and ``views_source_warp_engine``), and the GDS and parasitics are the files
+that the flow writes beside it. No view is committed.
+
+The files of each level are listed below. LEVEL is ``wallowa`` or
+``warp_engine``.
+
+====================== ========================================== ==============
+File                   Content                                    Corner
+====================== ========================================== ==============
+``LEVEL.gds``          Layout. The top's holds the engine's own   All
+                       layout in each of its four placements
+``LEVEL.lef``          Abstract: outline, signal pins on M5,      All
+                       supply straps, every layer in use blocked
+                       over the whole outline
+``LEVEL_SS.lib``       Timing model                               SS
+``LEVEL_TT.lib``       Timing model                               TT
+``LEVEL_FF.lib``       Timing model                               FF
+``LEVEL.v``            Netlist, without tap, fill and decap cells All
+``LEVEL_SS.spef``      Parasitics of the level's own nets         SS
+``LEVEL_TT.spef``      Parasitics of the level's own nets         TT
+``LEVEL_FF.spef``      Parasitics of the level's own nets         FF
+``LEVEL_func.sdc``     Constraints of the functional mode         All
+``LEVEL_shift.sdc``    Constraints of the scan shift mode         All
+``source.txt``         Checksums of the database, GDS,            None
+                       parasitics, constraints and scripts
+====================== ========================================== ==============
+
+The corners are those of the kit's libraries, listed below. Setup is closed
+at SS, and hold at SS and FF.
+
+====== ============ ===========
+Corner Supply (V)   Temperature
+====== ============ ===========
+SS     0.63         100 C
+TT     0.70         25 C
+FF     0.77         0 C
+====== ============ ===========
+
+The kit's extraction rules hold a single model, so the three SPEF files of a
+level hold the same extraction. The top's netlist and views treat each
+engine as a macro, and the top's Liberty views reach the engines through the
+engine's own Liberty views of the same corner. The SRAM macros have a typical
+view only and no layout in the kit, so their cells in the GDS are empty, and
+their timing is derated by 10% instead of 5%.
+
+Each Liberty view is written in a session that has only its corner loaded,
+and with the SDC's driving cells left out. A driving cell on the clock port
+would otherwise be counted into every arc of the model (about 25 ps).
+
+2.2 Stand-alone constraints
+---------------------------
+
+The project's SDC counts the port budgets from the mean clock arrival at the
+level's registers, which the sign-off command's SDC procedures find on the built
+clock tree. The hand-off SDC of each mode is written from a session that
+reads the project's SDC on the routed level with all three corners loaded, so
+the reference is written out as a fixed ``-reference_pin``, a register whose
+clock arrives nearest the mean at every corner. The file sources nothing. It
+carries the clock, uncertainty, derates, case analysis, driving cells, loads,
+slew limit and every port delay as numbers. Sign-off picks its reference
+register at each corner alone, and may name another register (it did in F7).
+
+2.3 Checks
+----------
+
+Every view is checked before it is published. The checks of run V1 are
+listed below. V1 wrote the views from the databases that the sign-off runs
+F6 (engine) and F7 (top) judged.
+
+=============================== ================================ ================================
+Check                           ``warp_engine``                  ``wallowa``
+=============================== ================================ ================================
+Abstract and the three Liberty  228.096 x 113.400 um, 719 signal 959.040 x 573.210 um, 1,083
+views read in a fresh session,  pins in each                     signal pins in each
+with equal pins
+Each mode's SDC read alone with Equal in both modes at SS, TT    Equal in both modes at SS, TT
+the hand-off netlist, abstracts and FF, over 703 input and 60    and FF, over 969 input (26,975
+and SPEF, timed against the     output endpoints                 in shift) and 182 output
+project's SDC                                                    endpoints
+GDS cells against the abstract  Outline equal, one               Outline equal, 64
+and the expected macros         ``fakeram_256x64``               ``fakeram7_2048x39``, four
+                                                                 ``warp_engine``
+Engine layout in the top's GDS  None                             Equal, cell for cell, to the
+                                                                 engine's own GDS (239 cells)
+=============================== ================================ ================================
+
+The timing comparison takes, at each corner and for setup and hold, the worst
+slack, the total negative slack, and the count, worst and sum of the endpoint
+slacks of the paths from the data inputs and to the outputs. The engine's
+Liberty views of run V1 are identical to those from which the top was laid
+out. Each check was seen to fail once on a bad input (``make test-views``).
+
+The standard cells that both the top and the engine use hold each of their
+shapes twice in the top's GDS, because the merge joins cells of one name from
+the kit's GDS and the engine's. The shapes coincide exactly. The engine's GDS
+is the file that F6 and F7 judged. The top's GDS was merged again by the
+rebuild of the same database, and the drc and lvs checks of F7 were made on
+the earlier merge of it.
+
+3 Ports
+=======
+
+3.1 Pins
+--------
+
+Every signal pin is on M5 at the south or north edge. The protocol, reset
+value and budget of each port are given in the interface document, sections
+Top-Level Ports and Transfers. All inputs are modelled as driven by a
+``BUFx2_ASAP7_75t_R`` and all outputs as loaded with 10 fF.
+
+.. include:: handoff_tables.rst
+   :start-after: .. table ports-note
+   :end-before: .. end of table
+
+.. include:: handoff_tables.rst
+   :start-after: .. table ports-clock
+   :end-before: .. end of table
+
+.. include:: handoff_tables.rst
+   :start-after: .. table ports-fill
+   :end-before: .. end of table
+
+.. include:: handoff_tables.rst
+   :start-after: .. table ports-mesh
+   :end-before: .. end of table
+
+The pins of ``mesh2`` lie between those of ``fill_data[575:288]``, from x =
+486.9 to 499.4 um, on alternate tracks. The two buses must therefore reach the
+block side by side over that stretch (review finding R29).
+
+.. include:: handoff_tables.rst
+   :start-after: .. table ports-pixel
+   :end-before: .. end of table
+
+.. include:: handoff_tables.rst
+   :start-after: .. table ports-scan
+   :end-before: .. end of table
+
+3.2 Budgets
+-----------
+
+The budgets count from the mean clock arrival at the block's own registers,
+not from the ``clk`` pin. A chip register that launches into the block or
+captures from it meets the budget when its own clock arrives together with
+that mean, which is the block's mean latency of section 4 after the block's
+``clk`` pin. A chip register clocked earlier or later gives or takes that
+difference from the budget.
+
+4 Clock
+=======
+
+``clk`` is the only clock. It enters at the south edge beside ``rst_n`` and
+``scan_en``, and its driving cell in the constraints is a
+``BUFx2_ASAP7_75t_R``. The clock uncertainty is 20 ps for setup and 8 ps for
+hold. Inside the block an H-tree on M6 and M7 carries the clock to the gated
+branches and to the four engine clock pins (specification, section Clock
+tree).
+
+.. include:: handoff_tables.rst
+   :start-after: .. table clock-latency
+   :end-before: .. end of table
+
+.. include:: handoff_tables.rst
+   :start-after: .. table clock-engines
+   :end-before: .. end of table
+
+The means of the sign-off run F7 stand 7 ps (SS) and 9 ps (FF) above those of
+the flow's final report of the same database, which reads the flow's own
+extraction.
+
+5 Reset
+=======
+
+``rst_n`` is synchronous and active low, and ``clk`` must run while it is low.
+It is registered at the south edge and reaches every part of both levels
+through the same number of stages, so the whole block enters and leaves reset
+in the same cycle. A reset of one cycle is stretched to two. There is one
+clock domain, so no part of the block can be reset alone.
+
+The sequence is listed below. Edge E is the first edge that samples
+``rst_n`` low, and edge X the first that samples it high again.
+
+================================ ===============================================
+Cycle or edge                    Event
+================================ ===============================================
+E + 2 to X + 3                   ``fill_ready`` low
+E + 3 to X + 3                   ``meshN_ready`` low, and no port takes a beat
+From E + 3                       ``pixN_valid`` low until the first pixel of a
+                                 frame started after the reset
+Edges E + 4 to X + 4             Every register of both levels is reset
+Cycle X + 4                      First cycle after the reset. A fill or mesh
+                                 beat offered in it is taken
+Edge X + 5                       First normal edge
+================================ ===============================================
+
+A reset discards every transfer in flight. A fill beat taken in cycle E - 14
+or earlier is written, and a later one may be lost and must be sent again.
+Blocks already written stay in the store, because the macros are not reset.
+After the reset every projector is off with its settings at their reset
+values, so the host starts each projector again as section 7 gives. The
+state after reset and the timing of every port are given in the
+specification, section Reset, and the interface document, section Reset
+Timing.
+
+6 Fill and Visibility
+=====================
+
+The fetch engine writes the store through the fill port, one aligned 4x4
+block of one view per beat, with valid and ready. ``fill_addr`` names the
+view, block row and block column, and the block's view selects one of four
+groups (interface document, section Fill). A group takes at most two beats in
+five cycles, so the port takes one beat per cycle as long as no group receives
+more than two of any five consecutive beats. ``fill_parity_error`` is a
+sticky flag, set by a parity fault on any store read and cleared only by
+reset.
+
+The visibility bound T_vis is 13 cycles. A window request made 13 cycles or
+more after the cycle in which a fill beat was taken returns the new block,
+whatever the arbitration. A request made earlier may return the old or the
+new block, but never a mix of the two (interface document, section Fill write
+and window read of one block). The store has no miss path, so the fetch
+engine is responsible for residency:
+
+- Every block that an engine may read must be taken at the port at least
+  T_vis cycles before the first request that may read it.
+- A block must not be written again while an engine may still request its
+  old content, since a request within T_vis of the new beat may return
+  either.
+- Each view is a ring of 32 source rows (eight block rows), so writing block
+  row r of a view replaces the rows 32 apart that share it.
+
+The fetch engine cannot see the requests. It can see how far each engine has
+come on its pixel port, and an engine requests windows only for pixels that
+hold one of the 32 slots of its output buffer, so its requests run at most 32
+pixels ahead of the pixels that its transmitter has taken. Which source
+blocks those pixels need follows from the mesh that the host sends.
+
+7 Mesh Stream and Configuration
+===============================
+
+Each engine has its own 64-bit mesh stream with valid and ready, through a
+channel of six beats. Bits 63:60 of a beat give its kind (specification,
+section Mesh Stream). Vertex beats fill the engine's ring of four vertex rows.
+Frame, band, matrix, state and dither beats are the configuration packets.
+Band, matrix and dither beats write pending settings, which take effect at the
+next frame beat, so a frame always uses the settings that stood at its frame
+beat.
+
+The host turns a projector on with a state beat of value 1 (on), then the
+band, matrix and dither beats, then a frame beat and the vertex beats of the
+frame in raster order. It blanks or turns off a projector with a state beat
+followed by the rest of the frame or by a frame beat, because blank and off
+take effect only at the end of the frame in progress. While a projector is
+blank or off, frame and vertex beats are accepted and dropped, so the stream
+never stalls. The outcomes of every order of these beats are given in the
+interface document, sections Settings and State, Configuration beats during
+traffic and Blank and on in mid-frame.
+
+An engine takes at most one mesh beat in three cycles, and the channel takes
+a burst of six beats at the full rate of the port. A frame beat that arrives
+while a frame is in progress waits, with ``meshN_ready`` low, until the frame
+has left the pixel port.
+
+8 Scan
+======
+
+Every flop of both levels is a scan flop with a synchronous reset, and every
+clock gate passes the clock while ``scan_en`` is high. The modes are ``func``,
+in which ``scan_en`` must be held at 0 (the hand-off SDC holds it by case
+analysis), and ``shift``, a 5 ns scan shift, in which ``scan_en``, ``scan_in``
+and ``scan_out`` have a budget of 2.0 ns. In ``shift`` the SRAM chip enables
+are held low, so shifting neither reads nor writes the store or the mesh
+macros.
+
+.. include:: handoff_tables.rst
+   :start-after: .. table scan-chains
+   :end-before: .. end of table
+
+The 44 chains all shift at once, bits 11:0 of ``scan_in`` and ``scan_out``
+being the top's and bits 12 + 8 N to 19 + 8 N those of engine N. Their pins
+are listed in section 3.
+
+``scan_en`` does not meet its shift budget yet. Sign-off run F7 misses shift
+setup at SS by 2,148.9 ps and shift hold by 46.8 ps at SS (at the reset
+pipeline's port register), and flat timing of F6 with F7 misses shift setup
+at SS by 2,575.8 ps (review finding R25). Until the planned scan-enable tree
+is built, the tester must change ``scan_en`` only while ``clk`` is stopped,
+and wait at least two shift cycles (10 ns) before the next edge. This
+workaround is derived from the slack of F7 and flat timing, and has not been
+simulated with delays.
+
+9 Power
+=======
+
+9.1 Supplies
+------------
+
+The block has one supply, VDD, and one ground, VSS. Their pins are the M9
+straps of the top's grid, below which M8, M7, M6 and M5 straps reach the
+cell rails, the SRAMs and the engines' M6 supply pins (specification,
+section Grid).
+
+.. include:: handoff_tables.rst
+   :start-after: .. table power-pins
+   :end-before: .. end of table
+
+The plan feeds the grid from bumps on the M9 straps, one for each supply
+every 50 um. Sign-off took every strap as an ideal source over its whole
+length, which is more favourable than bumps. The chip's bump pattern must
+therefore be analysed with the block, and the static drop is still open (F7:
+21.35% on VDD at the engines' supply nodes against 2% for the top, review
+finding R27).
+
+9.2 Power by mode
+-----------------
+
+.. include:: handoff_tables.rst
+   :start-after: .. table power-modes
+   :end-before: .. end of table
+
+In standby every projector is blanked or off, no fill arrives and the mesh
+ports carry only configuration beats. Each engine's root clock gate then
+stops all but its configuration decoder and mesh input, and the group, lane
+and mesh channel gates close (specification, section Standby). The ratio of
+1.91% is far below the specification's limit of 15%.
+
+10 Open Items at Hand-Off
+=========================
+
+The items of run F7 and of the project's checks that are not met, and what
+each means for the chip, are listed below. Each stands in the block's list of
+open items with its figure.
+
+====================== ======================================== =========================================
+Item                   Figure                                   Effect on the chip
+====================== ======================================== =========================================
+Functional setup at SS -65.2 ps, 619 endpoints, 401 of them     The fill port inputs need their budget
+                       fill port inputs (F7, R26)               cut by up to 64 ps, or the chip's fill
+                                                                registers clocked that much earlier
+Functional hold at FF  -19.0 ps, 190 endpoints inside the       None at the ports. The block does not
+                       block, 184 of them on the fill path into meet hold at FF until it is repaired
+                       the SRAMs (F7, R28)
+Shift timing           Section 8 (F7, R25)                      ``scan_en`` must change with ``clk``
+                                                                stopped
+Slew                   30 pins over 320 ps at SS, on the scan   As for shift timing
+                       enable tree (F7, R25)
+Static IR drop         21.35% (VDD) and 21.25% (VSS) against 2% The bump pattern and the path into the
+                       (F7, R27)                                engines' grid are still to be designed
+Pin plan               ``mesh2`` interleaved with the fill port Section 3.1
+                       (V1, R29)
+====================== ======================================== =========================================
