@@ -89,8 +89,8 @@ would otherwise be counted into every arc of the model (about 25 ps).
 ---------------------------
 
 The project's SDC counts the port budgets from the mean clock arrival at the
-level's registers, which the sign-off command's SDC procedures find on the built
-clock tree. The hand-off SDC of each mode is written from a session that
+level's registers, which the sign-off command's SDC procedures find on the
+built clock tree. The hand-off SDC of each mode is written from a session that
 reads the project's SDC on the routed level with all three corners loaded, so
 the reference is written out as a fixed ``-reference_pin``, a register whose
 clock arrives nearest the mean at every corner. The file sources nothing. It
@@ -162,9 +162,9 @@ Top-Level Ports and Transfers. All inputs are modelled as driven by a
    :start-after: .. table ports-mesh
    :end-before: .. end of table
 
-The pins of ``mesh2`` lie between those of ``fill_data[575:288]``, from x =
-486.9 to 499.4 um, on alternate tracks. The two buses must therefore reach the
-block side by side over that stretch (review finding R29).
+The pins of ``mesh2``, from x = 486.9 to 499.4 um, are interleaved with 83
+pins of ``fill_data[575:288]``. The two buses must therefore reach the block
+side by side over that stretch (review finding R29).
 
 .. include:: handoff_tables.rst
    :start-after: .. table ports-pixel
@@ -264,8 +264,9 @@ engine is responsible for residency:
 - A block must not be written again while an engine may still request its
   old content, since a request within T_vis of the new beat may return
   either.
-- Each view is a ring of 32 source rows (eight block rows), so writing block
-  row r of a view replaces the rows 32 apart that share it.
+- Each view is a ring of 32 source rows (eight block rows), so a block of
+  source rows y to y + 3 takes the place of rows y - 32 to y - 29 of the
+  same view.
 
 The fetch engine cannot see the requests. It can see how far each engine has
 come on its pixel port, and an engine requests windows only for pixels that
@@ -365,9 +366,9 @@ and mesh channel gates close (specification, section Standby). The ratio of
 10 Open Items at Hand-Off
 =========================
 
-The items of run F7 and of the project's checks that are not met, and what
-each means for the chip, are listed below. Each stands in the block's list of
-open items with its figure.
+The items that are not met at hand-off, and what each means for the chip,
+are listed below. All but the pin plan stand in the block's list of open
+items with their figures.
 
 ====================== ======================================== =========================================
 Item                   Figure                                   Effect on the chip
