@@ -3,7 +3,7 @@
 # Hand-off views of both levels
 # -----------------------------------------------------------------------------
 # Included by the Makefile after the layout stages. The views are written from
-# each level's final database as it stands: no target here builds a layout
+# each level's final database as it stands. No target here builds a layout
 # stage, and a missing database stops the level's views.
 VIEWS        ?= build/views
 PYTHON_EXE   ?= python3

@@ -84,10 +84,10 @@ def main():
         found = placed.get(name, 0)
         cell = layout.cell(name)
         empty = cell is None or cell.is_empty()
-        print(f"gds cells: {name} placed {found} times (expected {count})"
+        print(f"gds cells: {name} placed {found} of {count}"
               f"{', no layout of its own' if empty else ''}")
         if found != int(count):
-            faults.append(f"{name} is placed {found} times, not {count}")
+            faults.append(f"{name} placed {found}, expected {count}")
 
     # Merged layouts
     for item in options.same:
