@@ -41,6 +41,7 @@ F6  engine tree at ec9d6e9 sign-off     +4.1     0          +0.2      0        0
 F5  top    T14 database    sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
 F7  top    tree at ec9d6e9 sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
 C1  top    235d018 build   checks       -63.7    -5,963     -3.8      --       24  --         ``project_checks.rst``
+V1  both   F6, F7 database views        -63.7    -5,963     -3.8      --       --  --         ``handoff_views.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 Runs I1 to I4 are grid trials for the top's static drop, with no timing:
@@ -48,6 +49,11 @@ the project's trial on five grids (I1, on F5's powers, and I2, two of them on
 F7's) and the sign-off command's power and ir checks on two trial grids (I3
 and I4, from the tree at 82a49d3). Their drops stand in ``top_signoff_2.rst``,
 section 7.
+
+Run V1 wrote and checked the hand-off views of both levels from the
+databases that F6 and F7 judged. Its slacks are those of the top's
+functional mode in the views' own sessions, as the flow's final report gives
+them.
 
 "tree at" names the commit whose working tree the run was made from, and
 "before" the commit that first held the run's scripts, which were then still

@@ -96,14 +96,23 @@ the top through routing and GDS, runs the early sign-off on each placed
 database, the layout gates (unconstrained endpoints, unmatched constraints,
 macros, supplies, unrouted nets, router DRC and slack against
 signoff/pending and signoff/gates), the floorplan, bus length and layout figure checks, the
-equivalence proofs of both routed netlists, and the bad inputs of the
-gates and of every project check whose inputs CI builds. `make signoff`
-rebuilds both levels and runs the sign-off command on each, every project
-check (flat timing, idle power, IR drop over both levels, layout figures, bus
+equivalence proofs of both routed netlists, the engine's hand-off views, and
+the bad inputs of the gates, of the views and of every project check whose
+inputs CI builds. `make signoff` rebuilds both levels and runs the sign-off
+command on each, writes the hand-off views, and runs every project check
+(flat timing, idle power, IR drop over both levels, layout figures, bus
 lengths, scan shift, equivalence) and the bad inputs of flat timing and idle
-power. Other targets are `make place-top`, `make final-top`, `make
-eco-engine`, `make scan-shift-engine`, `make picture-top` and `make model`
-(the Murphi models of the request and lane protocol, outside CI).
+power.
+
+`make views` writes the hand-off views of both levels (GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF and the stand-alone SDC of each mode) from their
+final databases into `build/views`, and checks each of them. `make
+handoff-docs` generates the engine's pin table and the tables of the
+integration notes from those views and the sign-off runs
+([doc/integration.rst](doc/integration.rst)). Other targets are `make
+place-top`, `make final-top`, `make eco-engine`, `make scan-shift-engine`,
+`make picture-top` and `make model` (the Murphi models of the request and
+lane protocol, outside CI).
 
 Every project check exits with 0 when it passes, 1 when it ran and missed its
 target, and 2 when it could not run (a missing or unreadable input, a crash,
@@ -125,5 +134,5 @@ gates are tightened as closure moves. Each check's bad inputs in
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/`, `designs/` | Sign-off configurations, locked limits, open items and their gates |
 | `scripts/`, `tests/` | Project checks and their test inputs |
-| `doc/` | Specification, interface, review table, bus table |
+| `doc/` | Specification, interface, integration notes, engine pin table, review table, bus table |
 | `runs/` | Run table and run records |
