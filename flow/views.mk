@@ -46,14 +46,14 @@ views_corner = cp $(call views_spef,$1) $(VIEWS)/$1.new/$1_$2.spef && \
                VIEW_LIB_FILES="$(call views_libs,$1,$2)" VIEW_ODB=$(views_source_$1) \
                VIEW_SDC=constraints/$1.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
                $(call layout_script,flow/common/views_corner.tcl,$(VIEWS)/$1.new/logs/corner_$2.log) \
-               || { tail -5 $(VIEWS)/$1.new/logs/corner_$2.log; exit 1; }
+               || { tail -5 $(VIEWS)/$1.new/logs/corner_$2.log; exit 2; }
 
 # $(call views_sdc,LEVEL,MODE) writes one mode's stand-alone SDC and the timing
 # that the project's SDC gives.
 views_sdc = VIEW_MODE=$2 VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_DIR=$(VIEWS)/$1.new DESIGN_NAME=$1 \
             $(call views_corner_libs,$1) VIEW_ODB=$(views_source_$1) VIEW_SDC=constraints/$1.$2.sdc \
             $(call layout_script,flow/common/views_sdc.tcl,$(VIEWS)/$1.new/logs/sdc_$2.log) \
-            || { tail -5 $(VIEWS)/$1.new/logs/sdc_$2.log; exit 1; }
+            || { tail -5 $(VIEWS)/$1.new/logs/sdc_$2.log; exit 2; }
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -66,20 +66,25 @@ views_gds_cells_warp_engine = --cell fakeram_256x64=1
 views_gds_cells_wallowa     = --cell fakeram7_2048x39=64 --cell warp_engine=4 \
                               --same warp_engine=$(VIEWS)/warp_engine/warp_engine.gds
 
+# The Tcl checks run through check_session.tcl, so that a check exits 1 when a
+# view misses and 2 when it could not run.
+view_check = CHECK_SCRIPT=$1 $(call layout_script,scripts/check_session.tcl,$2)
+
 # $(call views_timing,LEVEL,MODE,FOLDER,SDC,SUMMARY) times the views in FOLDER
 # with SDC alone and compares the SUMMARY with the project's SDC's.
 views_timing = VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_DIR=$3 DESIGN_NAME=$1 \
                $(call views_corner_libs,$1) CHECK_LEF_FILES="$(call views_lefs,$1)" \
                CHECK_SDC=$4 CHECK_SUMMARY=$5 \
-               $(call layout_script,scripts/view_timing.tcl,$(5:.txt=.log)) \
-               || { tail -5 $(5:.txt=.log); exit 1; }; \
+               $(call view_check,scripts/view_timing.tcl,$(5:.txt=.log)); \
+               status=$$?; test $$status -eq 0 || { tail -5 $(5:.txt=.log); exit $$status; }; \
                diff $3/logs/timing_$2_project.txt $5 \
                || { echo "views: $(notdir $4) does not time as the project's SDC"; exit 1; }
 
-views_abstract = VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_DIR=$(VIEWS)/$1.new DESIGN_NAME=$1 \
+# $(call views_abstract,LEVEL,FOLDER)
+views_abstract = VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_DIR=$2 DESIGN_NAME=$1 \
                  TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef \
-                 $(call layout_script,scripts/view_abstract.tcl,$(VIEWS)/$1.new/logs/check_abstract.log); \
-                 status=$$?; grep '^view abstract' $(VIEWS)/$1.new/logs/check_abstract.log; exit $$status
+                 $(call view_check,scripts/view_abstract.tcl,$2/logs/check_abstract.log); \
+                 status=$$?; grep '^view abstract\|could not run' $2/logs/check_abstract.log; exit $$status
 
 views_gds_check = $(PYTHON_EXE) scripts/gds_cells.py $(VIEWS)/$1.new/$1.gds $1 --lef $(VIEWS)/$1.new/$1.lef \
                   $(views_gds_cells_$1) > $(VIEWS)/$1.new/logs/check_gds.log 2>&1; \
@@ -114,7 +119,7 @@ $(VIEWS)/%.done: $(VIEWS)/%.key
 	$(call views_sdc,$*,func)
 	$(call views_sdc,$*,shift)
 	cp $(call views_gds,$*) $(VIEWS)/$*.new/$*.gds
-	@$(call views_abstract,$*)
+	@$(call views_abstract,$*,$(VIEWS)/$*.new)
 	$(call views_timing,$*,func,$(VIEWS)/$*.new,$(VIEWS)/$*.new/$*_func.sdc,$(VIEWS)/$*.new/logs/timing_func_handoff.txt)
 	$(call views_timing,$*,shift,$(VIEWS)/$*.new,$(VIEWS)/$*.new/$*_shift.sdc,$(VIEWS)/$*.new/logs/timing_shift_handoff.txt)
 	@$(call views_gds_check,$*)
@@ -132,10 +137,11 @@ views: views-warp_engine views-wallowa
 # -----------------------------------------------------------------------------
 # Bad inputs
 # -----------------------------------------------------------------------------
-# Each must fail with its line of the expected list: a missing database, an
-# SDC that sources the sign-off procedures, the engine's abstract without one
-# pin, the engine's SDC with one budget widened, and a top GDS with an engine
-# missing and none merged.
+# Each must fail with its line of the expected list and its exit status. A
+# missing database or GDS cannot be read (2), and an SDC that sources the
+# sign-off procedures, the engine's abstract without one pin, the engine's SDC
+# with one budget widened and a top GDS with an engine missing and none merged
+# are views that miss (1).
 views_case = tests/cases/views
 views_test = build/views_test
 
@@ -143,26 +149,24 @@ views_test_timing = $(call views_timing,warp_engine,func,$(VIEWS)/warp_engine,$1
 
 test-views: $(VIEWS)/warp_engine.done
 	rm -rf $(views_test)
-	mkdir -p $(views_test)
-	! $(MAKE) --no-print-directory views-warp_engine VIEWS=$(views_test) \
-	  views_source_warp_engine=$(views_case)/missing/6_final.odb > $(views_test)/cases.log 2>&1
-	! ( $(call views_test_timing,$(views_case)/sourced.sdc,sourced) ) >> $(views_test)/cases.log 2>&1
-	mkdir -p $(views_test)/pin
+	mkdir -p $(views_test)/pin/logs
+	$(call expect_exit,2,$(MAKE) --no-print-directory views-warp_engine VIEWS=$(views_test) \
+	  views_source_warp_engine=$(views_case)/missing/6_final.odb > $(views_test)/cases.log 2>&1)
+	$(call expect_exit,1,( $(call views_test_timing,$(views_case)/sourced.sdc,sourced) ) \
+	  >> $(views_test)/cases.log 2>&1)
 	sed -f $(views_case)/pin.sed $(VIEWS)/warp_engine/warp_engine.lef > $(views_test)/pin/warp_engine.lef
 	ln -s $(abspath $(wildcard $(VIEWS)/warp_engine/warp_engine_*.lib)) $(views_test)/pin/
-	! VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_DIR=$(views_test)/pin DESIGN_NAME=warp_engine \
-	  TECH_LEF=$(LEF_DIR)/asap7_tech_1x_201209.lef \
-	  $(call layout_script,scripts/view_abstract.tcl,$(views_test)/pin.log)
-	cat $(views_test)/pin.log >> $(views_test)/cases.log
+	$(call expect_exit,1,( $(call views_abstract,warp_engine,$(views_test)/pin) ) >> $(views_test)/cases.log 2>&1)
 	sed -f $(views_case)/budget.sed $(VIEWS)/warp_engine/warp_engine_func.sdc > $(views_test)/budget.sdc
 	! cmp -s $(views_test)/budget.sdc $(VIEWS)/warp_engine/warp_engine_func.sdc
-	! ( $(call views_test_timing,$(views_test)/budget.sdc,budget) ) >> $(views_test)/cases.log 2>&1
+	$(call expect_exit,1,( $(call views_test_timing,$(views_test)/budget.sdc,budget) ) \
+	  >> $(views_test)/cases.log 2>&1)
 	$(PYTHON_EXE) $(views_case)/make_gds.py $(views_test)/wallowa.gds $(views_test)/wallowa.lef
-	! $(PYTHON_EXE) scripts/gds_cells.py $(views_test)/wallowa.gds wallowa --lef $(views_test)/wallowa.lef \
-	  $(views_gds_cells_wallowa) >> $(views_test)/cases.log 2>&1
-	while IFS= read -r line; do \
-	  grep -qF -- "$$line" $(views_test)/cases.log || { echo "not reported: $$line"; exit 1; }; \
-	done < $(views_case)/expected.txt
+	$(call expect_exit,1,$(PYTHON_EXE) scripts/gds_cells.py $(views_test)/wallowa.gds wallowa \
+	  --lef $(views_test)/wallowa.lef $(views_gds_cells_wallowa) >> $(views_test)/cases.log 2>&1)
+	$(call expect_exit,2,$(PYTHON_EXE) scripts/gds_cells.py $(views_case)/missing.gds wallowa \
+	  --lef $(views_test)/wallowa.lef >> $(views_test)/cases.log 2>&1)
+	$(call expect_lines,$(views_case)/expected.txt,$(views_test)/cases.log)
 
 .PHONY: views test-views
 

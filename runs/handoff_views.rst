@@ -74,7 +74,9 @@ SDC                               Project SDC, which sources the     One file pe
                                   sign-off procedures                timing equal, sources nothing
 GDS                               Flow results                       Both levels, engine layout
                                                                      merged four times and checked
-Checks that fail on a bad input   None                               Five (``make test-views``)
+Bad inputs that the checks fail   None                               Six (``make test-views``), four
+                                                                     that miss and two that cannot
+                                                                     be read
 ================================= ================================== ==================================
 
 The pin tables written from the views showed that the 66 pins of ``mesh2``

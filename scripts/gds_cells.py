@@ -6,7 +6,8 @@
 # Usage: gds_cells.py GDS TOP --lef LEF [--cell NAME=COUNT ...] [--same NAME=GDS ...]
 # Runs in KLayout's Python ($PYTHON_EXE). --cell gives how often NAME must be
 # placed below TOP, --same a GDS whose own top cell NAME must equal the cell
-# NAME of GDS, cell for cell and layer for layer.
+# NAME of GDS, cell for cell and layer for layer. Exits 1 when the GDS misses
+# and 2 when an input cannot be read.
 import argparse
 import re
 import sys
@@ -14,12 +15,17 @@ import sys
 import klayout.db as kdb
 
 
+def could_not_run(text):
+    print(f"gds cells: could not run: {text}")
+    sys.exit(2)
+
+
 def read(path):
     layout = kdb.Layout()
     try:
         layout.read(path)
     except RuntimeError as error:
-        raise SystemExit(f"gds cells: {path} does not read: {error}")
+        could_not_run(f"{path} does not read: {error}")
     return layout
 
 
@@ -40,10 +46,13 @@ def signature(layout, cell):
 
 
 def lef_size(path, name):
-    text = open(path).read()
+    try:
+        text = open(path).read()
+    except OSError as error:
+        could_not_run(f"{path} does not read: {error}")
     match = re.search(rf"MACRO {re.escape(name)}\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S)
     if not match:
-        raise SystemExit(f"gds cells: {path} gives no size for {name}")
+        could_not_run(f"{path} gives no size for {name}")
     return float(match.group(1)), float(match.group(2))
 
 
@@ -60,7 +69,8 @@ def main():
     layout = read(options.gds)
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [options.top]:
-        raise SystemExit(f"gds cells: top cells {tops}, expected only {options.top}")
+        print(f"gds cells: top cells {tops}, expected only {options.top}")
+        return 1
     top = layout.cell(options.top)
 
     # Outline against the abstract
