@@ -25,6 +25,7 @@ module group_arbiter
   output logic [ENGINES*REQ_Y_BITS-1:0]       head_y,
   output logic [WORD_ADDR_BITS-1:0]           head_fill_word,
   output logic                                queued,
+  output logic                                queued_next,
 
   // Grant, one-hot select before the grant register
   output logic [ENGINES:0]                    select,
@@ -39,6 +40,7 @@ module group_arbiter
   localparam int FILL_SLOT_BITS  = $clog2(FILL_QUEUE_DEPTH);
 
   logic [ENGINES-1:0]         request_queued;
+  logic [ENGINES-1:0]         request_queued_next;
   logic                       fill_queued;
   logic [ENGINES:0]           eligible;
   logic [ENGINES:0]           last;
@@ -103,6 +105,9 @@ module group_arbiter
     end
 
     assign request_queued[e] = level[0];
+
+    // Level bit 0 after this edge, for the registered gate enable
+    assign request_queued_next[e] = push | (pop ? level[1] : level[0]);
     assign head_view_slot[e] = head[ENTRY_BITS-1];
     assign head_x[REQ_X_BITS*e +: REQ_X_BITS] = head[REQ_Y_BITS +: REQ_X_BITS];
     assign head_y[REQ_Y_BITS*e +: REQ_Y_BITS] = head[REQ_Y_BITS-1:0];
@@ -133,6 +138,11 @@ module group_arbiter
   assign fill_queued    = fill_count != '0;
   assign head_fill_word = fill_entry[fill_read_slot];
   assign queued         = (|request_queued) | fill_queued;
+
+  // Queue state after this edge, for the registered gate enable. A fill
+  // entry can only be granted while one is held, so the count never wraps.
+  assign queued_next = rst_n & ((|request_queued_next)
+                              | (fill_valid | (fill_count != FILL_COUNT_BITS'(select[ENGINES]))));
 
   // ---------------------------------------------------------------------------
   // Round-robin grant

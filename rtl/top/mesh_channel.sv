@@ -27,7 +27,8 @@ module mesh_channel
   localparam int         FIFO_DEPTH = 6;
   localparam logic [2:0] ALL_FREE   = 3'(FIFO_DEPTH);
 
-  logic                  enable;
+  logic                  gate_enable_next;
+  logic                  gate_enable;
   logic                  gated_clk;
 
   logic                  take;
@@ -44,6 +45,7 @@ module mesh_channel
   logic [FIFO_DEPTH-1:0] write_select;
   logic [FIFO_DEPTH-1:0] read_select;
   logic [2:0]            occupancy;
+  logic [2:0]            occupancy_next;
   logic                  pop;
   logic                  pop_credit;
 
@@ -51,15 +53,21 @@ module mesh_channel
   // Clock gate
   // ---------------------------------------------------------------------------
 
-  // The unit's own reset is in the enable as well as the stage ahead, so the
-  // last reset edge also reaches south_ready.
-  assign enable = south_valid | port_valid | station_valid | mesh_valid
-                | pop_credit | station_credit
-                | ~rst_ahead_n | ~rst_n;
+  // The gate clocks the FIFO at the engine end. The port register and the
+  // station stay on the ungated clock, because the port valid has no earlier
+  // source and a gate that opened for it would be clocked a subtree ahead of
+  // the port. The enable is registered beside the gate from the FIFO's state
+  // after this edge and the station bit that arrives with it.
+  assign gate_enable_next = (rst_n & (port_valid | pop)) | (occupancy_next != 3'd0)
+                          | ~rst_ahead_n;
+
+  always_ff @(posedge clk) begin
+    gate_enable <= gate_enable_next;
+  end
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -80,7 +88,7 @@ module mesh_channel
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
       credits    <= ALL_FREE;
@@ -92,7 +100,7 @@ module mesh_channel
 
   // The data register loads whenever ready is high, valid or not, so the
   // valid input does not drive the 64-bit load enable.
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (south_ready) begin
       port_data <= south_data;
     end
@@ -101,7 +109,7 @@ module mesh_channel
   // Ready follows the stage ahead, so it is low in exactly the cycles that end
   // in a reset edge of this channel. In the last of them the credits are being
   // restored, and ready rises for the first cycle after reset.
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_ahead_n) begin
       south_ready <= 1'b0;
     end else if (!rst_n) begin
@@ -115,7 +123,7 @@ module mesh_channel
   // Station, midway
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       station_valid  <= 1'b0;
       station_credit <= 1'b0;
@@ -125,7 +133,7 @@ module mesh_channel
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     station_data <= port_data;
   end
 
@@ -154,11 +162,23 @@ module mesh_channel
     end
   end
 
+  always_comb begin
+    occupancy_next = occupancy;
+    if (station_valid && !pop) begin
+      occupancy_next = occupancy + 3'd1;
+    end
+    if (pop && !station_valid) begin
+      occupancy_next = occupancy - 3'd1;
+    end
+    if (!rst_n) begin
+      occupancy_next = 3'd0;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       write_select <= FIFO_DEPTH'(1);
       read_select  <= FIFO_DEPTH'(1);
-      occupancy    <= 3'd0;
       pop_credit   <= 1'b0;
     end else begin
       if (station_valid) begin
@@ -167,14 +187,21 @@ module mesh_channel
       if (pop) begin
         read_select <= {read_select[FIFO_DEPTH-2:0], read_select[FIFO_DEPTH-1]};
       end
-      if (station_valid && !pop) begin
-        occupancy <= occupancy + 3'd1;
-      end
-      if (pop && !station_valid) begin
-        occupancy <= occupancy - 3'd1;
-      end
       pop_credit <= pop;
     end
   end
+
+  always_ff @(posedge gated_clk) begin
+    occupancy <= occupancy_next;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gate enable check
+  // ---------------------------------------------------------------------------
+
+  // After an edge that the gate passed, the registered enable equals what the
+  // FIFO needs in this cycle
+  assert property (@(posedge clk) $past(gate_enable) |->
+                   gate_enable == (station_valid | mesh_valid | pop_credit | ~rst_n));
 
 endmodule

@@ -12,6 +12,9 @@ module reset_pipeline
   output logic                          fill_rst_ahead_n,
   output logic                          fill_rst_n,
 
+  // South stage, two stages ahead of the units
+  output logic [ENGINES-1:0]            south_rst_n,
+
   // Column stage, one stage ahead of the units and the engine reset
   output logic [ENGINES-1:0]            column_rst_n,
 
@@ -25,7 +28,6 @@ module reset_pipeline
   logic                 port_rst_n;
   logic                 center_rst_n;
   logic                 stretched_rst_n;
-  logic [ENGINES-1:0]   south_rst_n;
   logic                 fill_south_rst_n;
 
   // ---------------------------------------------------------------------------

@@ -8,16 +8,20 @@ module return_crossbar
   input  logic                           clk,
   input  logic                           rst_n,
 
-  // Window register
+  // Read data and window registers
+  input  logic [ENGINES-1:0]             data_engine,
   input  logic [ENGINES-1:0]             window_engine,
   input  logic [WINDOW_BITS-1:0]         window_data,
 
+  // Beat 1 hold
+  output logic [ENGINES-1:0]             hold_engine,
+
   // Lane launch registers
   output logic [ENGINES-1:0]             launch_valid,
-  output logic [ENGINES*BEAT_BITS-1:0]   launch_data
+  output logic [ENGINES*BEAT_BITS-1:0]   launch_data,
+  output logic [ENGINES-1:0]             launch_ahead
 );
 
-  logic [ENGINES-1:0]   hold_engine;
   logic [BEAT_BITS-1:0] hold_beat;
 
   // ---------------------------------------------------------------------------
@@ -50,6 +54,17 @@ module return_crossbar
       launch_valid <= '0;
     end else begin
       launch_valid <= window_engine | hold_engine;
+    end
+  end
+
+  // launch_ahead is set in the cycle before a beat enters the launch
+  // register of its engine, and stands beside that register, so the lane
+  // gate can register its enable from it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch_ahead <= '0;
+    end else begin
+      launch_ahead <= data_engine | window_engine;
     end
   end
 

@@ -16,7 +16,7 @@ module return_lane
   // Launch registers for this engine, source 0 in group LANE, 1 in LANE + 2
   input  logic [1:0]                launch_valid,
   input  logic [1:0][BEAT_BITS-1:0] launch_data,
-  input  logic [1:0]                busy,
+  input  logic [1:0]                launch_ahead,
 
   // Engine return port
   output logic                      ret_valid,
@@ -29,20 +29,29 @@ module return_lane
   localparam int NEAR          = HIGH_DISTANCE < LOW_DISTANCE ? 1 : 0;
   localparam int FAR           = 1 - NEAR;
 
-  logic enable;
+  logic gate_enable_next;
+  logic gate_enable;
   logic gated_clk;
 
   // ---------------------------------------------------------------------------
   // Clock gate
   // ---------------------------------------------------------------------------
 
-  // The unit's own reset is in the enable as well as the stage ahead, so the
-  // last reset edge also reaches the station.
-  assign enable = ret_valid | (|launch_valid) | (|busy) | ~rst_ahead_n | ~rst_n;
+  // The enable is registered beside the gate, which is clocked a subtree
+  // ahead of the station. launch_ahead announces a beat one cycle before it
+  // is in a launch register, and a launch register holds it one cycle before
+  // the station does, so the registered enable is open for every edge that
+  // takes or clears a beat. The unit's own reset is in it as well as the
+  // stage ahead, so the last reset edge also reaches the station.
+  assign gate_enable_next = (|launch_ahead) | (|launch_valid) | ~rst_ahead_n | ~rst_n;
+
+  always_ff @(posedge clk) begin
+    gate_enable <= gate_enable_next;
+  end
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -64,5 +73,13 @@ module return_lane
   always_ff @(posedge gated_clk) begin
     ret_data <= launch_valid[NEAR] ? launch_data[NEAR] : launch_data[FAR];
   end
+
+  // ---------------------------------------------------------------------------
+  // Gate enable check
+  // ---------------------------------------------------------------------------
+
+  // After an edge that the gate passed, a beat in the station and the unit's
+  // reset each find the gate open
+  assert property (@(posedge clk) $past(gate_enable) && (ret_valid || !rst_n) |-> gate_enable);
 
 endmodule

@@ -10,6 +10,7 @@ module store_group
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          rst_ahead_n,
+  input  logic                          rst_south_n,
   input  logic                          scan_en,
 
   // Requests from the request stations
@@ -28,17 +29,20 @@ module store_group
   // Lane launch
   output logic [ENGINES-1:0]            launch_valid,
   output logic [ENGINES*BEAT_BITS-1:0]  launch_data,
-  output logic [ENGINES-1:0]            busy,
+  output logic [ENGINES-1:0]            launch_ahead,
 
   output logic                          parity_error
 );
 
   localparam int FILL_SLOT_BITS = $clog2(FILL_QUEUE_DEPTH);
 
+  logic                            gate_enable_next;
   logic                            gate_enable;
+  logic                            gate_open;
   logic                            group_clk;
 
   logic                            queued;
+  logic                            queued_next;
   logic [FILL_SLOT_BITS-1:0]       fill_write_slot;
   logic [ENGINES:0]                select;
   logic [ENGINES-1:0]              head_view_slot;
@@ -58,7 +62,6 @@ module store_group
   logic [1:0]                      grant_row_phase;
 
   logic [ENGINES-1:0]              bank_engine;
-  logic                            bank_write;
   logic [1:0]                      bank_column_phase;
   logic [1:0]                      bank_row_phase;
 
@@ -70,22 +73,37 @@ module store_group
   logic [ENGINES-1:0]              data_engine;
   logic [ENGINES-1:0]              window_engine;
   logic [WINDOW_BITS-1:0]          window_data;
+  logic [ENGINES-1:0]              hold_engine;
+  logic [ENGINES-1:0]              busy;
+  logic [ENGINES-1:0]              busy_next;
 
   // ---------------------------------------------------------------------------
   // Clock gate
   // ---------------------------------------------------------------------------
 
-  // The request and fill inputs open the gate for a first arrival, and the
-  // stage bits keep it open until the last write or beat has left. The
-  // group's own reset stands beside the stage ahead, because the stage ahead
-  // alone would miss the last reset edge.
-  assign gate_enable = (|req_valid) | fill_valid | queued
-                     | grant_write | bank_write | (|busy)
-                     | ~rst_ahead_n | ~rst_n;
+  // The stage bits and resets reach the gate from a register beside it,
+  // loaded with their values after this edge, because the gate is clocked a
+  // subtree ahead of the registers that drive them. The request and fill
+  // station bits have no earlier source within a cycle of the hub, so they
+  // stay direct and open the gate for a first arrival. The group's own reset
+  // stands beside the stage ahead, because the stage ahead alone would miss
+  // the last reset edge.
+  assign busy_next = select[ENGINES-1:0] | grant_engine | bank_engine | sram_engine
+                   | data_engine | window_engine | hold_engine;
+
+  assign gate_enable_next = queued_next
+                          | (rst_n & (select[ENGINES] | grant_write | (|busy_next)))
+                          | ~rst_south_n | ~rst_ahead_n;
+
+  always_ff @(posedge clk) begin
+    gate_enable <= gate_enable_next;
+  end
+
+  assign gate_open = gate_enable | (|req_valid) | fill_valid;
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (gate_enable),
+    .enable      (gate_open),
     .test_enable (scan_en),
     .gated_clk   (group_clk)
   );
@@ -109,6 +127,7 @@ module store_group
     .head_y          (head_y),
     .head_fill_word  (head_fill_word),
     .queued          (queued),
+    .queued_next     (queued_next),
     .select          (select),
     .grant_engine    (grant_engine),
     .grant_write     (grant_write),
@@ -164,11 +183,9 @@ module store_group
   always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       bank_engine <= '0;
-      bank_write  <= 1'b0;
       sram_engine <= '0;
     end else begin
       bank_engine <= grant_engine;
-      bank_write  <= grant_write;
       sram_engine <= bank_engine;
     end
   end
@@ -204,14 +221,33 @@ module store_group
   return_crossbar u_crossbar (
     .clk           (group_clk),
     .rst_n         (rst_n),
+    .data_engine   (data_engine),
     .window_engine (window_engine),
     .window_data   (window_data),
+    .hold_engine   (hold_engine),
     .launch_valid  (launch_valid),
-    .launch_data   (launch_data)
+    .launch_data   (launch_data),
+    .launch_ahead  (launch_ahead)
   );
 
   // Windows between grant and launch, by engine
   assign busy = grant_engine | bank_engine | sram_engine | data_engine
               | window_engine | launch_valid;
+
+  // ---------------------------------------------------------------------------
+  // Gate enable checks
+  // ---------------------------------------------------------------------------
+
+  // After an edge that the gate passed, the registered enable equals the
+  // enable formed from the stage bits and resets of this cycle. A write in
+  // its bank input stage is the grant of the cycle before.
+  assert property (@(posedge clk) $past(gate_open) |->
+                   gate_enable == (queued | grant_write | $past(rst_n & grant_write) | (|busy)
+                                   | ~rst_ahead_n | ~rst_n));
+
+  // Every beat in a launch register was announced a cycle earlier, which is
+  // what opens the lane gate in time
+  assert property (@(posedge clk) $past(gate_open) && $past(gate_open, 2) |->
+                   (launch_valid & ~$past(launch_ahead | launch_valid)) == '0);
 
 endmodule

@@ -65,6 +65,7 @@ module wallowa
   // Reset stages
   logic                                           fill_rst_ahead_n;
   logic                                           fill_rst_n;
+  logic [ENGINES-1:0]                             south_rst_n;
   logic [ENGINES-1:0]                             column_rst_n;
   logic [GROUPS-1:0]                              group_rst_n;
   logic [ENGINES-1:0][LANES-1:0]                  lane_rst_n;
@@ -96,7 +97,7 @@ module wallowa
   // Group launch registers
   logic [GROUPS-1:0][ENGINES-1:0]                 group_launch_valid;
   logic [GROUPS-1:0][ENGINES-1:0][BEAT_BITS-1:0]  group_launch_data;
-  logic [GROUPS-1:0][ENGINES-1:0]                 group_busy;
+  logic [GROUPS-1:0][ENGINES-1:0]                 group_launch_ahead;
 
   // Return lanes
   logic [ENGINES-1:0][LANES-1:0]                  lane_valid;
@@ -116,6 +117,7 @@ module wallowa
     .rst_n            (rst_n),
     .fill_rst_ahead_n (fill_rst_ahead_n),
     .fill_rst_n       (fill_rst_n),
+    .south_rst_n      (south_rst_n),
     .column_rst_n     (column_rst_n),
     .group_rst_n      (group_rst_n),
     .lane_rst_n       (lane_rst_n),
@@ -174,6 +176,7 @@ module wallowa
     .clk           (clk),
     .rst_n         (group_rst_n[0]),
     .rst_ahead_n   (column_rst_n[0]),
+    .rst_south_n   (south_rst_n[0]),
     .scan_en       (scan_en),
     .req_valid     (group_req_valid[0]),
     .req_view_slot (group_req_view_slot[0]),
@@ -186,7 +189,7 @@ module wallowa
     .fill_credit   (group_fill_credit[0]),
     .launch_valid  (group_launch_valid[0]),
     .launch_data   (group_launch_data[0]),
-    .busy          (group_busy[0]),
+    .launch_ahead  (group_launch_ahead[0]),
     .parity_error  (group_parity_error[0])
   );
 
@@ -196,6 +199,7 @@ module wallowa
     .clk           (clk),
     .rst_n         (group_rst_n[1]),
     .rst_ahead_n   (column_rst_n[1]),
+    .rst_south_n   (south_rst_n[1]),
     .scan_en       (scan_en),
     .req_valid     (group_req_valid[1]),
     .req_view_slot (group_req_view_slot[1]),
@@ -208,7 +212,7 @@ module wallowa
     .fill_credit   (group_fill_credit[1]),
     .launch_valid  (group_launch_valid[1]),
     .launch_data   (group_launch_data[1]),
-    .busy          (group_busy[1]),
+    .launch_ahead  (group_launch_ahead[1]),
     .parity_error  (group_parity_error[1])
   );
 
@@ -218,6 +222,7 @@ module wallowa
     .clk           (clk),
     .rst_n         (group_rst_n[2]),
     .rst_ahead_n   (column_rst_n[2]),
+    .rst_south_n   (south_rst_n[2]),
     .scan_en       (scan_en),
     .req_valid     (group_req_valid[2]),
     .req_view_slot (group_req_view_slot[2]),
@@ -230,7 +235,7 @@ module wallowa
     .fill_credit   (group_fill_credit[2]),
     .launch_valid  (group_launch_valid[2]),
     .launch_data   (group_launch_data[2]),
-    .busy          (group_busy[2]),
+    .launch_ahead  (group_launch_ahead[2]),
     .parity_error  (group_parity_error[2])
   );
 
@@ -240,6 +245,7 @@ module wallowa
     .clk           (clk),
     .rst_n         (group_rst_n[3]),
     .rst_ahead_n   (column_rst_n[3]),
+    .rst_south_n   (south_rst_n[3]),
     .scan_en       (scan_en),
     .req_valid     (group_req_valid[3]),
     .req_view_slot (group_req_view_slot[3]),
@@ -252,7 +258,7 @@ module wallowa
     .fill_credit   (group_fill_credit[3]),
     .launch_valid  (group_launch_valid[3]),
     .launch_data   (group_launch_data[3]),
-    .busy          (group_busy[3]),
+    .launch_ahead  (group_launch_ahead[3]),
     .parity_error  (group_parity_error[3])
   );
 
@@ -272,7 +278,7 @@ module wallowa
     .scan_en      (scan_en),
     .launch_valid ({group_launch_valid[2][0], group_launch_valid[0][0]}),
     .launch_data  ({group_launch_data[2][0], group_launch_data[0][0]}),
-    .busy         ({group_busy[2][0], group_busy[0][0]}),
+    .launch_ahead ({group_launch_ahead[2][0], group_launch_ahead[0][0]}),
     .ret_valid    (lane_valid[0][0]),
     .ret_data     (lane_data[0][0])
   );
@@ -287,7 +293,7 @@ module wallowa
     .scan_en      (scan_en),
     .launch_valid ({group_launch_valid[3][0], group_launch_valid[1][0]}),
     .launch_data  ({group_launch_data[3][0], group_launch_data[1][0]}),
-    .busy         ({group_busy[3][0], group_busy[1][0]}),
+    .launch_ahead ({group_launch_ahead[3][0], group_launch_ahead[1][0]}),
     .ret_valid    (lane_valid[0][1]),
     .ret_data     (lane_data[0][1])
   );
@@ -302,7 +308,7 @@ module wallowa
     .scan_en      (scan_en),
     .launch_valid ({group_launch_valid[2][1], group_launch_valid[0][1]}),
     .launch_data  ({group_launch_data[2][1], group_launch_data[0][1]}),
-    .busy         ({group_busy[2][1], group_busy[0][1]}),
+    .launch_ahead ({group_launch_ahead[2][1], group_launch_ahead[0][1]}),
     .ret_valid    (lane_valid[1][0]),
     .ret_data     (lane_data[1][0])
   );
@@ -317,7 +323,7 @@ module wallowa
     .scan_en      (scan_en),
     .launch_valid ({group_launch_valid[3][1], group_launch_valid[1][1]}),
     .launch_data  ({group_launch_data[3][1], group_launch_data[1][1]}),
-    .busy         ({group_busy[3][1], group_busy[1][1]}),
+    .launch_ahead ({group_launch_ahead[3][1], group_launch_ahead[1][1]}),
     .ret_valid    (lane_valid[1][1]),
     .ret_data     (lane_data[1][1])
   );
@@ -332,7 +338,7 @@ module wallowa
     .scan_en      (scan_en),
     .launch_valid ({group_launch_valid[2][2], group_launch_valid[0][2]}),
     .launch_data  ({group_launch_data[2][2], group_launch_data[0][2]}),
-    .busy         ({group_busy[2][2], group_busy[0][2]}),
+    .launch_ahead ({group_launch_ahead[2][2], group_launch_ahead[0][2]}),
     .ret_valid    (lane_valid[2][0]),
     .ret_data     (lane_data[2][0])
   );
@@ -347,7 +353,7 @@ module wallowa
     .scan_en      (scan_en),
     .launch_valid ({group_launch_valid[3][2], group_launch_valid[1][2]}),
     .launch_data  ({group_launch_data[3][2], group_launch_data[1][2]}),
-    .busy         ({group_busy[3][2], group_busy[1][2]}),
+    .launch_ahead ({group_launch_ahead[3][2], group_launch_ahead[1][2]}),
     .ret_valid    (lane_valid[2][1]),
     .ret_data     (lane_data[2][1])
   );
@@ -362,7 +368,7 @@ module wallowa
     .scan_en      (scan_en),
     .launch_valid ({group_launch_valid[2][3], group_launch_valid[0][3]}),
     .launch_data  ({group_launch_data[2][3], group_launch_data[0][3]}),
-    .busy         ({group_busy[2][3], group_busy[0][3]}),
+    .launch_ahead ({group_launch_ahead[2][3], group_launch_ahead[0][3]}),
     .ret_valid    (lane_valid[3][0]),
     .ret_data     (lane_data[3][0])
   );
@@ -377,7 +383,7 @@ module wallowa
     .scan_en      (scan_en),
     .launch_valid ({group_launch_valid[3][3], group_launch_valid[1][3]}),
     .launch_data  ({group_launch_data[3][3], group_launch_data[1][3]}),
-    .busy         ({group_busy[3][3], group_busy[1][3]}),
+    .launch_ahead ({group_launch_ahead[3][3], group_launch_ahead[1][3]}),
     .ret_valid    (lane_valid[3][1]),
     .ret_data     (lane_data[3][1])
   );
