@@ -206,8 +206,8 @@ set ::stage_of {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match {u_*$_*} $name]} continue
-  if {[regexp {^u_group(\d)\.u_crossbar\.launch_(valid|data)\\?\[(\d+)\\?\]} $name -> group register bit]} {
-    set engine [expr {$register eq "valid" ? $bit : $bit / $beat_bits}]
+  if {[regexp {^u_group(\d)\.u_crossbar\.launch_(valid|ahead|data)\\?\[(\d+)\\?\]} $name -> group register bit]} {
+    set engine [expr {$register eq "data" ? $bit / $beat_bits : $bit}]
     set region $launch_region($group,$engine)
   } elseif {[regexp {^u_group(\d)\.g_bank\\?\[(\d+)\\?\]} $name -> group bank]} {
     set region $pins($group,[expr {$bank / 2}])
