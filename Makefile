@@ -188,6 +188,10 @@ readme-picture: $(BUILD)/wallowa/final.done
 model:
 	model/murphi/run.sh
 
+# Bad gate enables, each of which a unit assertion must catch in the bench
+test-gate-enables:
+	scripts/gate_enable_cases.sh build/gate_enable_cases
+
 # -----------------------------------------------------------------------------
 # Level names
 # -----------------------------------------------------------------------------
@@ -211,7 +215,7 @@ check-floorplan-top:    check-floorplan-wallowa
 clean-%:
 	rm -rf $(BUILD)/$*
 
-.PHONY: FORCE model readme-picture synth-engine synth-top floorplan-engine floorplan-top place-engine \
+.PHONY: FORCE model test-gate-enables readme-picture synth-engine synth-top floorplan-engine floorplan-top place-engine \
         place-top early-engine early-top picture-engine picture-top \
         check-floorplan-engine check-floorplan-top test-check-floorplan
 
