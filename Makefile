@@ -188,6 +188,12 @@ readme-picture: $(BUILD)/wallowa/final.done
 model:
 	model/murphi/run.sh
 
+# Gate enables of the placed top, each gate clock ahead of its registers by
+# the planned insertion delay of its branch
+placed-gates-top: $(BUILD)/wallowa/place.done
+	$(call orfs,wallowa) run RUN_SCRIPT=$(CURDIR)/flow/wallowa/report_gates.tcl RUN_LOG_NAME_STEM=3_report_gates
+	test -s $(BUILD)/wallowa/placed_gates.rpt
+
 # Bad gate enables, each of which a unit assertion must catch in the bench
 test-gate-enables:
 	scripts/gate_enable_cases.sh build/gate_enable_cases
@@ -215,7 +221,7 @@ check-floorplan-top:    check-floorplan-wallowa
 clean-%:
 	rm -rf $(BUILD)/$*
 
-.PHONY: FORCE model test-gate-enables readme-picture synth-engine synth-top floorplan-engine floorplan-top place-engine \
+.PHONY: FORCE model placed-gates-top test-gate-enables readme-picture synth-engine synth-top floorplan-engine floorplan-top place-engine \
         place-top early-engine early-top picture-engine picture-top \
         check-floorplan-engine check-floorplan-top test-check-floorplan
 
