@@ -203,12 +203,15 @@ are listed below.
 |      | trial detailed route left 190,000 violations |          |                                          |                        |
 |      | there, most of them M6 shorts.               |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
-| R23  | A clock gate that serves a whole unit is     | Serious  | The tree builder may copy clock gates,   | Top clock tree, run    |
-|      | clocked a subtree ahead of its registers,    |          | one for each cluster of registers. The   | T11                    |
-|      | so an enable that comes from a far register  |          | lane, group and mesh gate enables that   |                        |
-|      | or a port loses that time. After the first   |          | still miss are listed as open items.     |                        |
-|      | top clock tree the lane, group and mesh gate |          |                                          |                        |
-|      | enables missed setup by up to 170 ps.        |          |                                          |                        |
+| R23  | A clock gate that serves a whole unit is     | Serious  | The tree builder may copy clock gates.   | Top clock tree, run    |
+|      | clocked a subtree ahead of its registers, so |          | Run F7 still missed 14 gate enables by   | T11; unit assertions,  |
+|      | an enable that comes from a far register or  |          | up to 65.2 ps, so each group, lane and   | gates run; runs gates1 |
+|      | a port loses that time. After the first top  |          | mesh channel enable is now a register    | and gates2             |
+|      | clock tree the lane, group and mesh gate     |          | beside its gate, and the mesh port and   |                        |
+|      | enables missed setup by up to 170 ps.        |          | station moved to the ungated clock       |                        |
+|      |                                              |          | (sections 1.1 and 8.2). Every such       |                        |
+|      |                                              |          | enable meets at placement (run gates2).  |                        |
+|      |                                              |          | Routed timing is not yet measured.       |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | R24  | Neighbouring SRAM pairs stand back to back   | Minor    | None yet. The SRAM abstracts have no     | Run T14, open items    |
 |      | 0.028 um apart over the full 166.6 um        |          | layout of their own, so the markers are  |                        |

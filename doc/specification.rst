@@ -42,8 +42,19 @@ sustained target of 0.4, so 1 is not used.
 The RTL of both levels is frozen at its state of commit cb16959. From then on
 an RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit message. The open items that may call for such a
-change stand in ``signoff/pending`` (the clock gate enables of the top and
-the fill station hops, review finding R23).
+change stand in ``signoff/pending`` (the fill station hops).
+
+The changes made under the freeze are listed below.
+
+====================== ========================================= ==================================
+Change                 Reason                                    Units
+====================== ========================================= ==================================
+Registered gate        Run F7, functional setup report at SS:    ``store_group``, ``return_lane``,
+enables of the group,  14 gate enable endpoints miss by up to    ``mesh_channel``,
+lane and mesh channel  65.2 ps (review finding R23)              ``return_crossbar``,
+gates (section 8.2)                                              ``group_arbiter``,
+                                                                 ``reset_pipeline``
+====================== ========================================= ==================================
 
 2 Data Formats
 ==============
@@ -482,30 +493,59 @@ held low, so a shift neither reads nor writes the store or the mesh macros.
 8.2 Clock gates
 ---------------
 
-Each gate enable is the OR of the valid bits of the stages it clocks, those of
-the stage upstream, and the reset both one stage ahead in the reset pipeline
-and at the unit itself, so that a gate opens for the first arrival, stays open
-until the last read has left the SRAM, and passes the edges that a synchronous
-reset needs. The reset one stage ahead alone would close the gate one cycle
-before the last reset edge of the unit, which is the edge that raises a ready
-output again. The gated branches of the top are listed below.
+Each gate must pass every edge at which a register behind it takes a new
+value: the first arrival from the stage upstream, every edge while its own
+stages hold valid bits, until the last read has left the SRAM, and the edges
+that a synchronous reset needs. The reset one stage ahead alone would close
+the gate one cycle before the last reset edge of the unit, which is the edge
+that raises a ready output again.
 
-============== ====== ======================================= ===================================
-Branch         Copies Registers and pins clocked              Enable terms
-============== ====== ======================================= ===================================
-Group          4      Hub registers, bank input registers,    Group stages from grant to lane
-                      SRAM clock pins                         launch, fill and request inputs,
+A gate that serves a whole unit is clocked a subtree ahead of its registers,
+about 270 ps for a group at SS in run F7, so an enable formed from far
+registers loses that time. The enable of each group, lane and mesh channel
+gate is therefore a register placed beside the gate (``gate_enable``), on the
+ungated clock, loaded with the enable terms as they will stand after the
+edge. The gated branches of the top are listed below.
+
+============== ====== ======================================= =====================================
+Branch         Copies Registers and pins clocked              Enable
+============== ====== ======================================= =====================================
+Group          4      Hub registers, bank input registers,    ``gate_enable``, equal in every cycle
+                      SRAM clock pins                         to the OR of the queue, grant, bank,
+                                                              SRAM, read data, window and launch
+                                                              bits and both resets, ORed with the
+                                                              request and fill station bits
+Lane           8      Lane station                            ``gate_enable``, loaded from
+                                                              ``launch_ahead`` and the launch valid
+                                                              bits of both source groups and both
                                                               resets
-Lane           8      Lane stations                           Station valid bits, busy source
-                                                              groups, resets
-Mesh channel   4      Port register, station and queue of     Channel valid bits, port valid,
-                      one mesh channel                        credits in flight, resets
+Mesh channel   4      FIFO at the engine end                  ``gate_enable``, equal in every cycle
+                                                              to the OR of the station valid bit,
+                                                              the FIFO occupancy, the returning
+                                                              credit and the reset
 Engine root    4      Clock pin of one engine                 None at the top
 Fill station   4      Word and data registers of one fill     Beat passing to the group
                       station
 Trunk          1      Rest of the fill port, request and      None
-                      credit stations, reset pipeline
-============== ====== ======================================= ===================================
+                      credit stations, mesh port registers
+                      and stations, reset pipeline
+============== ====== ======================================= =====================================
+
+The request and fill station bits enter the group gate directly. Their
+values one cycle earlier lie at the engine ports and the fill port, more
+than a cycle of wire from the hub, and the gate must open for a first
+arrival. Each passes one OR gate on its way to the gate.
+
+Each group keeps a ``launch_ahead`` bit per engine beside its launch
+registers, set in the cycle before a beat enters the launch register. The
+lane enable loaded from it and from the launch valid bits is open in every
+cycle in which a launch register or the station holds a beat, and in every
+reset cycle of the lane. It opens one cycle later than the old enable, which
+opened at the grant, and closes in the same cycle.
+
+The mesh port register and the station stay on the ungated clock, because a
+first beat at the port has no earlier source and the port is a whole channel
+away from the FIFO.
 
 A fill station gate clocks only data registers, which have no reset, so its
 enable is the beat passing to its group alone. The valid bit of the station
@@ -793,7 +833,8 @@ Engine root    4      State blank or off and the pipeline empty     Every engine
                                                                     configuration decoder and the mesh input
 Group          4      Queues, stages and upstream inputs empty      Hub, bank input registers, SRAM clocks
 Lane           8      Stations and source groups empty              Lane stations
-Mesh channel   4      Channel and port empty, no credit in flight   Mesh channel, between configuration beats
+Mesh channel   4      FIFO empty, no beat or credit arriving        FIFO of the channel, between configuration
+                                                                    beats
 Fill station   4      No fill beat for its group                    Word and data of the station
 ============== ====== ============================================= =============================================
 
@@ -950,8 +991,10 @@ Registers clocked in standby                              Count
 Configuration decoder and root gate control, per engine   about 380
 Fill port, except the word and data of the stations       609
 Request and credit stations                               272
+Mesh port registers and stations (4 channels)             540
+Gate enable registers                                     16
 Reset pipeline                                            33
-Total                                                     about 2,430
+Total                                                     about 2,990
 ========================================================= =========
 
 Synthesis gives about 21,750 registers in each engine and about 25,900 at the
