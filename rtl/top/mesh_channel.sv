@@ -202,6 +202,7 @@ module mesh_channel
   // After an edge that the gate passed, the registered enable equals what the
   // FIFO needs in this cycle
   assert property (@(posedge clk) $past(gate_enable) |->
-                   gate_enable == (station_valid | mesh_valid | pop_credit | ~rst_n));
+                   gate_enable == (station_valid | mesh_valid | pop_credit | ~rst_n))
+    else $error("GATE ENABLE %m differs from the FIFO bits");
 
 endmodule

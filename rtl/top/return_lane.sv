@@ -80,6 +80,7 @@ module return_lane
 
   // After an edge that the gate passed, a beat in the station and the unit's
   // reset each find the gate open
-  assert property (@(posedge clk) $past(gate_enable) && (ret_valid || !rst_n) |-> gate_enable);
+  assert property (@(posedge clk) $past(gate_enable) && (ret_valid || !rst_n) |-> gate_enable)
+    else $error("GATE ENABLE %m closed for a beat or reset");
 
 endmodule

@@ -243,11 +243,13 @@ module store_group
   // its bank input stage is the grant of the cycle before.
   assert property (@(posedge clk) $past(gate_open) |->
                    gate_enable == (queued | grant_write | $past(rst_n & grant_write) | (|busy)
-                                   | ~rst_ahead_n | ~rst_n));
+                                   | ~rst_ahead_n | ~rst_n))
+    else $error("GATE ENABLE %m differs from the stage bits");
 
   // Every beat in a launch register was announced a cycle earlier, which is
   // what opens the lane gate in time
   assert property (@(posedge clk) $past(gate_open) && $past(gate_open, 2) |->
-                   (launch_valid & ~$past(launch_ahead | launch_valid)) == '0);
+                   (launch_valid & ~$past(launch_ahead | launch_valid)) == '0)
+    else $error("GATE ENABLE %m launch not announced");
 
 endmodule
