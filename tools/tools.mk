@@ -50,6 +50,10 @@ layout_script = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit $1 > $2 2>&1
 # file list goes last, and the testbench top is scan_shift_tb.
 SCAN_SIMULATE = $(SIM_EXE) sim -nospecify --threads 4 --top scan_shift_tb -f
 
+# One bench run in four states, from a folder that holds the project's rtl,
+# sim, model and tb. The plusargs go last.
+BENCH_SIMULATE = $(SIM_EXE) sim --threads 1 --timescale 1ns/1ps --top wallowa_tb -f tb/files.f
+
 # Activity of one bench run as SAIF, from a time in ps to the end of the run.
 # The simulator leaves out unpacked arrays, which hold most registers, unless
 # +vcd_arrays asks for them.
