@@ -540,8 +540,9 @@ Each group keeps a ``launch_ahead`` bit per engine beside its launch
 registers, set in the cycle before a beat enters the launch register. The
 lane enable loaded from it and from the launch valid bits is open in every
 cycle in which a launch register or the station holds a beat, and in every
-reset cycle of the lane. It opens one cycle later than the old enable, which
-opened at the grant, and closes in the same cycle.
+reset cycle of the lane. It opens when beat 0 stands in the launch register,
+five cycles after the grant at which the enable of the frozen RTL opened,
+and closes in the same cycle as that enable.
 
 The mesh port register and the station stay on the ungated clock, because a
 first beat at the port has no earlier source and the port is a whole channel
