@@ -53,7 +53,7 @@ Registered gate        Run F7, functional setup report at SS:    ``store_group``
 enables of the group,  14 gate enable endpoints miss by up to    ``mesh_channel``,
 lane and mesh channel  65.2 ps (review finding R23)              ``return_crossbar``,
 gates (section 8.2)                                              ``group_arbiter``,
-                                                                 ``reset_pipeline``
+                                                                 ``reset_pipeline``, ``wallowa``
 ====================== ========================================= ==================================
 
 2 Data Formats
