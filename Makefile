@@ -194,9 +194,16 @@ placed-gates-top: $(BUILD)/wallowa/place.done
 	$(call orfs,wallowa) run RUN_SCRIPT=$(CURDIR)/flow/wallowa/report_gates.tcl RUN_LOG_NAME_STEM=3_report_gates
 	test -s $(BUILD)/wallowa/placed_gates.rpt
 
-# Bad gate enables, each of which a unit assertion must catch in the bench
+# Model checks of the registered gate enables against the frozen units
+prove-gate-enables:
+	scripts/prove_gate_enables.sh build/gate_enable_proofs
+
+# Bad gate enables, each of which a unit assertion and its unit's proof must
+# catch
 test-gate-enables:
-	scripts/gate_enable_cases.sh build/gate_enable_cases
+	BENCH_SIMULATE="$(BENCH_SIMULATE)" scripts/gate_enable_cases.sh build/gate_enable_cases
+
+.PHONY: placed-gates-top prove-gate-enables test-gate-enables
 
 # -----------------------------------------------------------------------------
 # Level names
@@ -221,7 +228,7 @@ check-floorplan-top:    check-floorplan-wallowa
 clean-%:
 	rm -rf $(BUILD)/$*
 
-.PHONY: FORCE model placed-gates-top test-gate-enables readme-picture synth-engine synth-top floorplan-engine floorplan-top place-engine \
+.PHONY: FORCE model readme-picture synth-engine synth-top floorplan-engine floorplan-top place-engine \
         place-top early-engine early-top picture-engine picture-top \
         check-floorplan-engine check-floorplan-top test-check-floorplan
 
