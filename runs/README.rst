@@ -42,6 +42,16 @@ F5  top    T14 database    sign-off     -65.2    -7,611     -19.0     --       0
 F7  top    tree at ec9d6e9 sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
+The runs of the registered clock gate enables, an RTL change under the
+freeze, are listed below with the same columns.
+
+====== ====== =============== ============ ======== ========== ========= ======== === ========== ========================
+Run    Level  Source          Stage        WNS (ps) TNS (ps)   Hold (ps) Overflow DRC Area (um2) Record
+====== ====== =============== ============ ======== ========== ========= ======== === ========== ========================
+gates1 top    tree at ecf5ae3 synthesis    --       --         --        --       --  --         ``gate_enables.rst``
+gates2 top    tree at d31d456 placement    -29.8    -132.4     -6.4      --       --  342,906    ``gate_enables.rst``
+====== ====== =============== ============ ======== ========== ========= ======== === ========== ========================
+
 Runs I1 to I4 are grid trials for the top's static drop, with no timing:
 the project's trial on five grids (I1, on F5's powers, and I2, two of them on
 F7's) and the sign-off command's power and ir checks on two trial grids (I3
