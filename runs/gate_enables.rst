@@ -145,6 +145,15 @@ new channels equal in ``south_ready`` and ``mesh_valid``. Their data was only
 checked to the bounded depth, on bit 0, which stands for all 64 because no
 control depends on data.
 
+The bus length check on the placed top of gates2 fails 3 of 92 buses by 3
+to 9 um, the credit hops of engine 0 from group 3 (506 um) and of engine 3
+from group 0 (509 um) and the far lane hop of engine 0 lane 1 from group 3
+(503 um), against 500 um. On the baseline placement it fails 2, the far lane
+hop of engine 3 lane 0 from group 0 (501 um) and the mesh-ready hop of
+engine 1 (382 um), which is now 158 um. These hops sit at their limit, and
+the grant registers that drive the credit hops now also feed the group's
+enable register in the hub, so the change may have moved them.
+
 The whole top was not compared with its frozen RTL, since the group's SRAMs
 and the engines are far too large for the prover, so the port behaviour of
 the top is shown by simulation alone. Timing after the clock tree, routing
