@@ -210,6 +210,23 @@ readme-picture: $(BUILD)/wallowa/final.done
 model:
 	model/murphi/run.sh
 
+# Gate enables of the placed top, each gate clock ahead of its registers by
+# the planned insertion delay of its branch
+placed-gates-top: $(BUILD)/wallowa/place.done
+	$(call orfs,wallowa) run RUN_SCRIPT=$(CURDIR)/flow/wallowa/report_gates.tcl RUN_LOG_NAME_STEM=3_report_gates
+	test -s $(BUILD)/wallowa/placed_gates.rpt
+
+# Model checks of the registered gate enables against the frozen units
+prove-gate-enables:
+	scripts/prove_gate_enables.sh build/gate_enable_proofs
+
+# Bad gate enables, each of which a unit assertion and its unit's proof must
+# catch
+test-gate-enables:
+	BENCH_SIMULATE="$(BENCH_SIMULATE)" scripts/gate_enable_cases.sh build/gate_enable_cases
+
+.PHONY: placed-gates-top prove-gate-enables test-gate-enables
+
 # -----------------------------------------------------------------------------
 # Level names
 # -----------------------------------------------------------------------------
