@@ -60,6 +60,22 @@ export PRE_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/place_start.tcl
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/place_global.tcl
 export POST_RESIZE_TCL       = $(DESIGN_DIR)/place_repair.tcl
 
+# scan_en gets a tree of its own before repair: a spine along the hub
+# channel with a tap in each group column, and separate branches to the
+# engine pins. A leaf drives at most SCAN_ENABLE_LEAF_FANOUT sinks within
+# LEAF_SPAN um (half perimeter), since the lower layers that reach the
+# sinks cost about 40 ohm/um. Other buffers drive at most BRANCH_FANOUT
+# loads. Each is sized at LOAD_PER_DRIVE fF of pins and wire per unit of
+# drive.
+export PRE_RESIZE_TCL             = $(DESIGN_DIR)/place_scan_enable.tcl
+export SCAN_ENABLE_LEAF_FANOUT    = 24
+export SCAN_ENABLE_LEAF_SPAN      = 30
+export SCAN_ENABLE_BRANCH_FANOUT  = 6
+export SCAN_ENABLE_LOAD_PER_DRIVE = 4
+export SCAN_ENABLE_BUFFERS        = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+                                    BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R
+export SCAN_ENABLE_LAYERS         = M6-M7
+
 # The top's own chains have their pins on the south edge.
 export SCAN_CHAINS   = 12
 export SCAN_PIN_EDGE = south
