@@ -327,6 +327,27 @@ test-scan-shift:
 .PHONY: scan-shift-engine scan-shift-top test-scan-shift
 
 # -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+# The scan enable tree of a level's saved stage (place, cts or final) in the
+# shift mode: depth, worst slew, arrival at each engine pin after the port,
+# and the slack of paths from scan_en. The target builds no stage.
+SCAN_ENABLE_STAGE ?= final
+scan_enable_report = $(BUILD)/$1/scan_enable_$(SCAN_ENABLE_STAGE).rpt
+
+scan-enable-%:
+	rm -f $(call scan_enable_report,$*)
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/report_scan_enable.tcl \
+	  RUN_LOG_NAME_STEM=scan_enable_$(SCAN_ENABLE_STAGE) LAYOUT_STAGE=$(SCAN_ENABLE_STAGE) \
+	  LEVEL_SDC=$(CURDIR)/constraints/$*.shift.sdc
+	test -s $(call scan_enable_report,$*)
+	cat $(call scan_enable_report,$*)
+
+scan-enable-top: scan-enable-wallowa
+
+.PHONY: scan-enable-top
+
+# -----------------------------------------------------------------------------
 # Layout figures and total IR drop
 # -----------------------------------------------------------------------------
 # Figures that sign-off does not measure, from the databases as they stand:

@@ -69,7 +69,7 @@ export POST_RESIZE_TCL       = $(DESIGN_DIR)/place_repair.tcl
 # drive.
 export PRE_RESIZE_TCL             = $(DESIGN_DIR)/place_scan_enable.tcl
 export SCAN_ENABLE_LEAF_FANOUT    = 24
-export SCAN_ENABLE_LEAF_SPAN      = 30
+export SCAN_ENABLE_LEAF_SPAN      = 40
 export SCAN_ENABLE_BRANCH_FANOUT  = 6
 export SCAN_ENABLE_LOAD_PER_DRIVE = 4
 export SCAN_ENABLE_BUFFERS        = BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \

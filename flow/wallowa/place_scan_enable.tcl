@@ -16,7 +16,8 @@ namespace eval scan_enable {
   variable core_box       {}
   variable buffer_cells   {}
   variable new_cells      {}
-  variable upper_nets     {}
+  variable kept_nets      {}
+  variable planned_nets   {}
   variable regions        {}
   variable wire_cap       0.17
 }
@@ -199,11 +200,12 @@ proc scan_enable::wire_length {x y loads} {
 
 # Makes one buffer that drives the loads, placed at the free point nearest
 # to x y, and returns it as a load of the level above.
-proc scan_enable::drive {name x y loads {level upper}} {
+proc scan_enable::drive {name x y loads {level planned}} {
   variable buffer_cells
   variable wire_cap
   variable new_cells
-  variable upper_nets
+  variable kept_nets
+  variable planned_nets
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set loads [lsearch -all -inline -not $loads ""]
@@ -242,7 +244,10 @@ proc scan_enable::drive {name x y loads {level upper}} {
   }
   lappend new_cells $inst
   if {$level ne "leaf"} {
-    lappend upper_nets $net
+    lappend kept_nets $net
+  }
+  if {$level eq "planned"} {
+    lappend planned_nets $net
   }
   return [list $x $y $input_cap [$inst findITerm A]]
 }
@@ -398,18 +403,26 @@ for {set column 0} {$column < 4} {incr column} {
 # Spine and root
 # -----------------------------------------------------------------------------
 # The spine runs along the hub channel, which holds half of the sinks and
-# lies midway between the south strip and the return channel. The root stands
-# at the port and drives only the spine and the engine branches, so every
-# register of the top sees at least five buffers after the port.
-set west_x [expr {([lindex $taps 0 0] + [lindex $taps 1 0]) / 2.0}]
-set east_x [expr {([lindex $taps 2 0] + [lindex $taps 3 0]) / 2.0}]
-set west   [scan_enable::drive scan_enable_spine_west $west_x $hub_y [lrange $taps 0 1]]
-set east   [scan_enable::drive scan_enable_spine_east $east_x $hub_y [lrange $taps 2 3]]
-set spine  [scan_enable::drive scan_enable_spine $centre_x $hub_y [list $west $east]]
+# lies midway between the south strip and the return channel. Each half has
+# a driver of its own at the die centre and a repeater halfway, because one
+# driver for both halves left 336 ps of slew at their ends on the routed top,
+# where the spine detours round the lanes on M6. The root stands at the port
+# and drives only the spine and the engine branches, so every register of the
+# top sees at least five buffers after the port.
+set west_x    [expr {([lindex $taps 0 0] + [lindex $taps 1 0]) / 2.0}]
+set east_x    [expr {([lindex $taps 2 0] + [lindex $taps 3 0]) / 2.0}]
+set west_taps [scan_enable::drive scan_enable_spine_columns01 $west_x $hub_y [lrange $taps 0 1]]
+set east_taps [scan_enable::drive scan_enable_spine_columns23 $east_x $hub_y [lrange $taps 2 3]]
+set west_half [scan_enable::drive scan_enable_spine_west_half [expr {($centre_x + $west_x) / 2.0}] $hub_y \
+                 [list $west_taps]]
+set east_half [scan_enable::drive scan_enable_spine_east_half [expr {($centre_x + $east_x) / 2.0}] $hub_y \
+                 [list $east_taps]]
+set west      [scan_enable::drive scan_enable_spine_west $centre_x $hub_y [list $west_half]]
+set east      [scan_enable::drive scan_enable_spine_east $centre_x $hub_y [list $east_half]]
 
 set port_box [$port getBBox]
 set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-set root     [scan_enable::drive scan_enable_root $port_x 0 [list $spine $engines]]
+set root     [scan_enable::drive scan_enable_root $port_x 0 [list $west $east $engines]]
 [lindex $root 3] connect $port_net
 
 # -----------------------------------------------------------------------------
@@ -418,15 +431,17 @@ set root     [scan_enable::drive scan_enable_root $port_x 0 [list $spine $engine
 # Later repair would take the buffers out again, because no functional path
 # passes them. Every new cell is kept, and so is every net above the leaves.
 # Leaf nets stay open, since the tree builder joins the copies of a clock gate
-# to the net of the gate that it copies.
+# to the net of the gate that it copies. Only the planned nets, which cross
+# macro rows and channels, are held to SCAN_ENABLE_LAYERS. The nets inside a
+# region keep every layer, so that they do not crowd M6 in the channels.
 foreach inst $scan_enable::new_cells {
   $inst setDoNotTouch 1
 }
-foreach net $scan_enable::upper_nets {
+foreach net $scan_enable::kept_nets {
   $net setDoNotTouch 1
 }
 
-set ::bus_layer_sets [list $::env(SCAN_ENABLE_LAYERS) $scan_enable::upper_nets]
+set ::bus_layer_sets [list $::env(SCAN_ENABLE_LAYERS) $scan_enable::planned_nets]
 source $::env(BUS_LAYERS_TCL)
 global_connect
 
@@ -435,7 +450,7 @@ foreach inst $scan_enable::new_cells {
   dict incr counts [[$inst getMaster] getName]
 }
 puts "place_scan_enable: [llength $scan_enable::new_cells] buffers for [llength $sinks] loads,\
-      [llength $scan_enable::upper_nets] nets above the leaves on $::env(SCAN_ENABLE_LAYERS)"
+      [llength $scan_enable::planned_nets] planned nets on $::env(SCAN_ENABLE_LAYERS)"
 dict for {name count} $counts {
   puts [format "  %-22s %5d" $name $count]
 }
