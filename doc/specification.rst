@@ -575,6 +575,50 @@ was taken before the reset is either written whole or not at all, because one
 grant writes all 16 banks of its group at the same edge. The cycle at which
 each port stops and starts again is given in the interface document.
 
+8.5 Scan enable
+---------------
+
+``scan_en`` enters at the south centre of the top and reaches 25,922 scan
+flops, 20 clock gates and the 64 gates that hold the SRAM chip enables low,
+as well as the pins of the four engines. It has a buffer tree of its own,
+which the placement stage builds after global placement and which later
+repair leaves as it is. The functional mode holds ``scan_en`` at 0, so a tree
+left to repair is built for slew and load alone and grows into long chains.
+
+The root buffer stands at the port and drives two nets. The first carries
+the engine branches. They rise through the gap between groups 1 and 2, with a
+repeater in each macro row, to the north strip at the die centre, and split
+there to the west and east. Each engine pin is driven from the north strip
+directly above it, and the drivers of engines 1 and 2 pass the branch on to
+engines 0 and 3. The second net feeds the spine in the hub channel, with a
+buffer at the die centre, one between columns 0 and 1, one between columns 2
+and 3, and a tap at the centre of each column. A tap drives the drivers of
+its column's hub region and two macro rows, and those of the macro rows feed
+the south strip and the return channel. Inside a region, a leaf buffer drives
+at most 24 sinks within 30 um (half perimeter), and each level above it at
+most 6 buffers. The nets above the leaves run on M6 and M7. The cells are
+RVT buffers from BUFx4 to BUFx24, sized at 4 fF of pins and wire for each
+unit of drive.
+
+The shift budget of ``scan_en`` is shared out as listed below. Like the port
+budgets, it counts from the mean clock arrival at the registers, and the
+three shares add up to the shift period of 5,000 ps.
+
+============================== =========== ===================================
+Share                          Budget (ps) Use
+============================== =========== ===================================
+Outside the top                2,000       Port budget of the top
+Top, port to each engine pin   1,000       Root, engine branch and wire
+Engine, pin to its registers   2,000       Engine tree, setup and uncertainty
+============================== =========== ===================================
+
+The top's own registers take ``scan_en`` from the same root and have the
+3,000 ps after the port less their setup. The engine's share may be moved
+only by what its own shift slack leaves. No register of the top hangs on the
+port net. Each sees at least seven buffers after the port, so ``scan_en``,
+whose minimum outside delay is 0, cannot reach a register clocked after the
+mean arrival ahead of its hold time.
+
 9 Floorplan
 ===========
 

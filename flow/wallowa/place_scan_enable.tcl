@@ -91,19 +91,23 @@ puts "place_scan_enable: [llength $old_cells] old buffers and inverters removed,
 # -----------------------------------------------------------------------------
 # Macros, with their halo, and the whole engine row hold no rows, so a buffer
 # whose planned place falls there goes to the nearest free point beside it.
+# A database box in um, grown by margin on every side.
+proc scan_enable::box_um {box margin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$box xMin] / double($dbu) - $margin}] [expr {[$box yMin] / double($dbu) - $margin}] \
+               [expr {[$box xMax] / double($dbu) + $margin}] [expr {[$box yMax] / double($dbu) + $margin}]]
+}
+
 set halo 2.5
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend scan_enable::blocked [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
-                        [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+  if {[[$inst getMaster] isBlock]} {
+    lappend scan_enable::blocked [scan_enable::box_um [$inst getBBox] $halo]
+  }
 }
-set core [$block getCoreArea]
-set scan_enable::core_box [list [expr {[$core xMin] / double($dbu) + 1.0}] [expr {[$core yMin] / double($dbu) + 1.0}] \
-                   [expr {[$core xMax] / double($dbu) - 1.0}] [expr {[$core yMax] / double($dbu) - 1.0}]]
-lappend scan_enable::blocked [list [lindex $scan_enable::core_box 0] [expr {$layout::engine_y - $halo}] \
-                                  [lindex $scan_enable::core_box 2] \
-                                  [expr {$layout::engine_y + $layout::engine_h + 0.5}]]
+set scan_enable::core_box [scan_enable::box_um [$block getCoreArea] -1.0]
+lassign $scan_enable::core_box core_x0 core_y0 core_x1 core_y1
+lappend scan_enable::blocked [list $core_x0 [expr {$layout::engine_y - $halo}] \
+                                   $core_x1 [expr {$layout::engine_y + $layout::engine_h + 0.5}]]
 
 proc scan_enable::blocking_box {x y} {
   variable blocked
@@ -367,7 +371,7 @@ set centre_x [expr {$layout::die_w / 2.0}]
 set lower_y  [expr {$layout::lower_y + $layout::sram_h / 2.0}]
 set hub_y    [expr {($layout::hub_y + $layout::upper_y) / 2.0}]
 set upper_y  [expr {$layout::upper_y + $layout::sram_h / 2.0}]
-set north_y  [expr {($layout::engine_y + $layout::engine_h + [lindex $scan_enable::core_box 3]) / 2.0}]
+set north_y  [expr {($layout::engine_y + $layout::engine_h + $core_y1) / 2.0}]
 
 lassign $engine_pins pin0 pin1 pin2 pin3
 set engine0 [scan_enable::drive scan_enable_engine0 [lindex $pin0 0] $north_y [list $pin0]]
@@ -408,7 +412,8 @@ for {set column 0} {$column < 4} {incr column} {
 # driver for both halves left 336 ps of slew at their ends on the routed top,
 # where the spine detours round the lanes on M6. The root stands at the port
 # and drives only the spine and the engine branches, so every register of the
-# top sees at least five buffers after the port.
+# top sees at least seven buffers after the port and none takes scan_en ahead
+# of its hold time.
 set west_x    [expr {([lindex $taps 0 0] + [lindex $taps 1 0]) / 2.0}]
 set east_x    [expr {([lindex $taps 2 0] + [lindex $taps 3 0]) / 2.0}]
 set west_taps [scan_enable::drive scan_enable_spine_columns01 $west_x $hub_y [lrange $taps 0 1]]
