@@ -216,11 +216,15 @@ are listed below.
 |      | obstructions. The router left 24 markers,    |          | the M4 spacing in the next floorplan.    |                        |
 |      | one at each such seam.                       |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
-| R25  | In the shift mode the top's scan enable      | Serious  | None yet. The enable needs a planned     | Flat timing trial,     |
-|      | reaches the engines through the repair's     |          | tree with its own branch to each engine, | open items             |
-|      | fanout tree, about 50 buffers and 2.5 ns     |          | since the functional repair does not     |                        |
-|      | after the port, against the 1.0 ns that the  |          | time a constant net.                     |                        |
-|      | engine's budget leaves to the top.           |          |                                          |                        |
+| R25  | In the shift mode the top's scan enable      | Serious  | The enable has a tree of its own, built  | Runs N1 to N4, make    |
+|      | reaches the engines through the repair's     |          | before placement repair and kept from    | scan-enable-top, flat  |
+|      | fanout tree, about 50 buffers and 2.5 ns     |          | it, with separate branches to the engine | timing                 |
+|      | after the port, against the 1.0 ns that the  |          | pins (specification, section 8.5). The   |                        |
+|      | engine's budget leaves to the top.           |          | engine pins take it 392 to 496 ps after  |                        |
+|      |                                              |          | the port (run N2), and shift timing      |                        |
+|      |                                              |          | meets in sign-off (run N4) but for hold  |                        |
+|      |                                              |          | misses of 0.6 ps that do not start at    |                        |
+|      |                                              |          | scan_en.                                 |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 
 5 Findings from the Top's Sign-Off

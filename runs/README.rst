@@ -40,6 +40,10 @@ F4  engine tree at 9db35c3 sign-off     +4.1     0          +0.2      0        0
 F6  engine tree at ec9d6e9 sign-off     +4.1     0          +0.2      0        0   16,190     ``engine_signoff_3.rst``
 F5  top    T14 database    sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
 F7  top    tree at ec9d6e9 sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
+N1  top    tree at 0fb6102 final        -133.0   -25,394    -1.0      0.0%     24  344,548    ``top_scan_enable.rst``
+N2  top    tree at 14b46da final        -84.3    -4,773     -0.6      0.0%     24  344,905    ``top_scan_enable.rst``
+N3  top    N2 database     sign-off     --       --         --        --       --  --         ``top_scan_enable.rst``
+N4  top    N2 database     sign-off     -97.3    -7,069     -0.6      --       --  --         ``top_scan_enable.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 Runs I1 to I4 are grid trials for the top's static drop, with no timing:
@@ -47,6 +51,9 @@ the project's trial on five grids (I1, on F5's powers, and I2, two of them on
 F7's) and the sign-off command's power and ir checks on two trial grids (I3
 and I4, from the tree at 82a49d3). Their drops stand in ``top_signoff_2.rst``,
 section 7.
+
+Run N3 ended in error when the disk filled, and N4 repeats it. Both ran only
+the slack and electrical checks.
 
 "tree at" names the commit whose working tree the run was made from, and
 "before" the commit that first held the run's scripts, which were then still

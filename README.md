@@ -30,7 +30,12 @@ listed in signoff/pending, and the top is not signed off. The top passes drc
 simulation, coverage, the level check against the engine's run and the
 constraint checks, and misses setup and hold, slew on the scan enable tree,
 IR drop and the overall mutant score
-([runs/top_signoff_2.rst](runs/top_signoff_2.rst)). The return lanes are
+([runs/top_signoff_2.rst](runs/top_signoff_2.rst)). The scan enable now has
+a planned tree of its own (specification, section 8.5), and on the top
+routed with it (run N2) sign-off's slack and electrical checks (run N4) find
+the shift mode met but for 0.6 ps of hold on paths that do not start at
+scan_en, and no slew miss on the tree
+([runs/top_scan_enable.rst](runs/top_scan_enable.rst)). The return lanes are
 split between the two macro rows, half launching and merging in the hub
 channel (review finding R18). Every open item stands in
 [signoff/pending](signoff/pending) with its figure.
@@ -51,8 +56,8 @@ with F5 and again on F6 with F7, with equal results.
 |---|---|---|---|---|
 | Setup at SS, engine | 678 ps | +4.1 ps routed (func; TT +46.4, FF +65.9) | F2 | met |
 | Hold, engine | >= 0 at SS and FF | func +0.2 / +5.7 ps; shift met after the ECO | F2 | met |
-| Setup at SS, top | 678 ps | -63.7 ps routed, 498 endpoints; sign-off -65.2 ps, 619 endpoints, 401 of them fill port inputs clocked 85 ps ahead of the budgets' reference (R26), gate enables (R23), crossbar launch data | T14, F5, F7 | open |
-| Hold, top | >= 0 at SS and FF | func -3.8 ps at FF in the flow, -19.0 ps at FF in sign-off (190 endpoints, 184 on the fill path into the SRAMs, R28); shift -47 ps (scan enable) | T14, F5, F7 | open |
+| Setup at SS, top | 678 ps | -63.7 ps routed, 498 endpoints; sign-off -65.2 ps, 619 endpoints, 401 of them fill port inputs clocked 85 ps ahead of the budgets' reference (R26), gate enables (R23), crossbar launch data. With the planned scan enable: -84.3 ps routed, 250 endpoints; sign-off -97.3 ps, 326 endpoints, worst in the crossbar launch data | T14, F5, F7, N2, N4 | open |
+| Hold, top | >= 0 at SS and FF | func -3.8 ps at FF in the flow, -19.0 ps at FF in sign-off (190 endpoints, 184 on the fill path into the SRAMs, R28); shift -47 ps (scan enable). With the planned scan enable: -0.6 ps at FF in both modes (4 endpoints, none from scan_en) | T14, F5, F7, N4 | open |
 | Routing, top | M1 to M7, no violations | sign-off: no routing violation, open or short, and no deck marker in a judged rule on the 1,114 sampled windows; LVS passes. The flow's router counts 24 M4 spacing markers between back-to-back SRAM abstracts | T14, F5, F7 | met in sign-off; flow markers open |
 | Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | bench `workload` | met |
 | Window latency, every pair | <= 13 cycles | 11 on all 16 pairs; every lane hop within its limit on the routed top | bench `latency`, T14 | met |
@@ -64,7 +69,7 @@ with F5 and again on F6 with F7, with equal results.
 | SLVT share | <= 35% | flat 8.3% of 524,879 cells; engine 6.6%, top 13.0% | F2, T14 | met |
 | Static IR drop | 3% per rail over both levels | engine 0.59%; top 21.35% at the engines' supply nodes; 21.95% (VDD) and 21.81% (VSS) over both levels; the top at 10.03% with M7 to M9 straps doubled, a trial grid (R27) | F4 to F7, `make ir-total`, I4 | open |
 | Idle standard-cell power | <= 15% of full load at TT | 1.91% (11.7 of 613.7 mW), routed netlists of both levels | T14, `make idle-power` | met |
-| Flat timing across both levels | sign-off | func setup -65.2 ps at SS, hold -18.8 ps at FF; shift setup -2,575.8 ps (scan enable) | F4 with F5, F6 with F7, `make flat-timing` | open |
+| Flat timing across both levels | sign-off | func setup -65.2 ps at SS, hold -18.8 ps at FF; shift setup -2,575.8 ps (scan enable). With the planned scan enable: func setup -98.0 ps at SS, hold -3.5 ps at FF in both modes; shift setup +1,449.7 ps at SS | F4 with F5, F6 with F7, F6 with N4, `make flat-timing` | open |
 | Scan shift, every chain | all chains shift and read back | engine 8 chains (R2), top 12 chains of 2,160 to 2,161 flops on the routed netlist | T14, `make scan-shift-top` | met |
 | Equivalence, last netlists | proved | both levels equal to their RTL | `make equiv-engine equiv-top` | met |
 | Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F2, CI | met |
