@@ -180,7 +180,12 @@ are new with this layout. Both stay open in ``signoff/pending``.
 The top's sign-off does not time ``scan_en`` at the engine pins, because the
 engine's Liberty views are written from its functional constraints and give
 the pin no arc. Only the report of section 3 and flat timing measure the
-top's share. The whole sign-off (drc, routing, LVS, equivalence, gate-level
-simulation, power, IR drop and the rest) was not run on N2, nor the scan shift
-simulation, the early sign-off or the layout gates of CI. The engine was not
-rebuilt, and its constraints and budgets are unchanged.
+top's share.
+
+On N2 the scan shift simulation of the routed netlist passes (12 chains,
+25,922 flops), and so do the layout gate (with drc_wallowa and slack_wallowa
+open as listed), the floorplan and scan check on the placed top and the
+early sign-off of the placed top. The whole sign-off (drc, routing, LVS,
+equivalence, gate-level simulation, power, IR drop and the rest) and the
+equivalence proof of the routed netlist were not run on N2. The engine was
+not rebuilt, and its constraints and budgets are unchanged.
