@@ -48,8 +48,9 @@ and a spine along the hub channel with a tap in each group column. Its cells
 and the nets above the leaves are kept from later repair, and the planned
 nets run on M6 and M7. Every register of the top now sees at least seven
 buffers after the port (9 to 11 on N2), which removes the cause of the hold
-miss rather than padding that one pin. ``make scan-enable-top`` reports the tree in the shift
-mode on a saved stage (``flow/common/report_scan_enable.tcl``).
+miss rather than padding that one pin. ``make scan-enable-top`` reports the
+tree in the shift mode on a saved stage
+(``flow/common/report_scan_enable.tcl``).
 
 Run N1 built 2,043 buffers with all 372 nets above the leaves on M6 and M7.
 Its routed spine, one driver for both halves, reached 335.6 ps of slew at
@@ -187,5 +188,5 @@ On N2 the scan shift simulation of the routed netlist passes (12 chains,
 open as listed), the floorplan and scan check on the placed top and the
 early sign-off of the placed top. The whole sign-off (drc, routing, LVS,
 equivalence, gate-level simulation, power, IR drop and the rest) and the
-equivalence proof of the routed netlist were not run on N2. The engine was
+project's own equivalence proof of the routed netlist were not run on N2. The engine was
 not rebuilt, and its constraints and budgets are unchanged.
