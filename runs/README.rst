@@ -42,6 +42,10 @@ F5  top    T14 database    sign-off     -65.2    -7,611     -19.0     --       0
 F7  top    tree at ec9d6e9 sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
 C1  top    235d018 build   checks       -63.7    -5,963     -3.8      --       24  --         ``project_checks.rst``
 V1  both   F6, F7 database views        -63.7    -5,963     -3.8      --       --  --         ``handoff_views.rst``
+N1  top    tree at 0fb6102 final        -133.0   -25,394    -1.0      0.0%     24  344,548    ``top_scan_enable.rst``
+N2  top    tree at 14b46da final        -84.3    -4,773     -0.6      0.0%     24  344,905    ``top_scan_enable.rst``
+N3  top    N2 database     sign-off     --       --         --        --       --  --         ``top_scan_enable.rst``
+N4  top    N2 database     sign-off     -97.3    -7,069     -0.6      --       --  --         ``top_scan_enable.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 The runs of the registered clock gate enables, an RTL change under the
@@ -64,6 +68,9 @@ Run V1 wrote and checked the hand-off views of both levels from the
 databases that F6 and F7 judged. Its slacks are those of the top's
 functional mode in the views' own sessions, as the flow's final report gives
 them.
+
+Run N3 ended in error when the disk filled, and N4 repeats it. Both ran only
+the slack and electrical checks.
 
 "tree at" names the commit whose working tree the run was made from, and
 "before" the commit that first held the run's scripts, which were then still
