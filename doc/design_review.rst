@@ -203,12 +203,15 @@ are listed below.
 |      | trial detailed route left 190,000 violations |          |                                          |                        |
 |      | there, most of them M6 shorts.               |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
-| R23  | A clock gate that serves a whole unit is     | Serious  | The tree builder may copy clock gates,   | Top clock tree, run    |
-|      | clocked a subtree ahead of its registers,    |          | one for each cluster of registers. The   | T11                    |
-|      | so an enable that comes from a far register  |          | lane, group and mesh gate enables that   |                        |
-|      | or a port loses that time. After the first   |          | still miss are listed as open items.     |                        |
-|      | top clock tree the lane, group and mesh gate |          |                                          |                        |
-|      | enables missed setup by up to 170 ps.        |          |                                          |                        |
+| R23  | A clock gate that serves a whole unit is     | Serious  | The tree builder may copy clock gates.   | Top clock tree, run    |
+|      | clocked a subtree ahead of its registers, so |          | Run F7 still missed 14 gate enables by   | T11; unit assertions,  |
+|      | an enable that comes from a far register or  |          | up to 65.2 ps, so each group, lane and   | gates run; runs gates1 |
+|      | a port loses that time. After the first top  |          | mesh channel enable is now a register    | and gates2             |
+|      | clock tree the lane, group and mesh gate     |          | beside its gate, and the mesh port and   |                        |
+|      | enables missed setup by up to 170 ps.        |          | station moved to the ungated clock       |                        |
+|      |                                              |          | (sections 1.1 and 8.2). Every such       |                        |
+|      |                                              |          | enable meets at placement (run gates2).  |                        |
+|      |                                              |          | Routed timing is not yet measured.       |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | R24  | Neighbouring SRAM pairs stand back to back   | Minor    | None yet. The SRAM abstracts have no     | Run T14, open items    |
 |      | 0.028 um apart over the full 166.6 um        |          | layout of their own, so the markers are  |                        |
@@ -216,11 +219,15 @@ are listed below.
 |      | obstructions. The router left 24 markers,    |          | the M4 spacing in the next floorplan.    |                        |
 |      | one at each such seam.                       |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
-| R25  | In the shift mode the top's scan enable      | Serious  | None yet. The enable needs a planned     | Flat timing trial,     |
-|      | reaches the engines through the repair's     |          | tree with its own branch to each engine, | open items             |
-|      | fanout tree, about 50 buffers and 2.5 ns     |          | since the functional repair does not     |                        |
-|      | after the port, against the 1.0 ns that the  |          | time a constant net.                     |                        |
-|      | engine's budget leaves to the top.           |          |                                          |                        |
+| R25  | In the shift mode the top's scan enable      | Serious  | The enable has a tree of its own, built  | Runs N1 to N4, make    |
+|      | reaches the engines through the repair's     |          | before placement repair and kept from    | scan-enable-top, flat  |
+|      | fanout tree, about 50 buffers and 2.5 ns     |          | it, with separate branches to the engine | timing                 |
+|      | after the port, against the 1.0 ns that the  |          | pins (specification, section 8.5). The   |                        |
+|      | engine's budget leaves to the top.           |          | engine pins take it 392 to 496 ps after  |                        |
+|      |                                              |          | the port (run N2), and shift timing      |                        |
+|      |                                              |          | meets in sign-off (run N4) but for hold  |                        |
+|      |                                              |          | misses of 0.6 ps that do not start at    |                        |
+|      |                                              |          | scan_en.                                 |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 
 5 Findings from the Top's Sign-Off
@@ -260,4 +267,23 @@ F5 and of run F3, whose figures F5 and F7 repeat exactly.
 |      | 2, whose registers are clocked latest        |          |                                          |                        |
 |      | (median 599 ps at SS, against 579 ps for all |          |                                          |                        |
 |      | top registers).                              |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+
+6 Findings from the Hand-Off Views
+==================================
+
+The pin tables written from the hand-off views of run V1 showed the fault
+below in the top's pin plan.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by             |
++======+==============================================+==========+==========================================+========================+
+| R29  | The mesh port of engine 2 enters below the   | Minor    | None yet. The pins of mesh2 can move     | Run V1, integration    |
+|      | engine's west end, at x = 486.9 to 499.4 um, |          | east of the fill port, or the fill port  | notes                  |
+|      | inside the east half of the fill port (x =   |          | can leave a gap for them (section 9.5).  |                        |
+|      | 480.6 to 524.2 um). Its 66 pins stand on     |          | Either changes the top's pin script and  |                        |
+|      | tracks between 83 pins of fill_data, so the  |          | the first hop of mesh channel 2.         |                        |
+|      | chip must bring the fill bus and the mesh    |          |                                          |                        |
+|      | stream of engine 2 side by side into one     |          |                                          |                        |
+|      | stretch of the edge.                         |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+

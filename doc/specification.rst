@@ -42,8 +42,19 @@ sustained target of 0.4, so 1 is not used.
 The RTL of both levels is frozen at its state of commit cb16959. From then on
 an RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit message. The open items that may call for such a
-change stand in ``signoff/pending`` (the clock gate enables of the top and
-the fill station hops, review finding R23).
+change stand in ``signoff/pending`` (the fill station hops).
+
+The changes made under the freeze are listed below.
+
+====================== ========================================= ==================================
+Change                 Reason                                    Units
+====================== ========================================= ==================================
+Registered gate        Run F7, functional setup report at SS:    ``store_group``, ``return_lane``,
+enables of the group,  14 gate enable endpoints miss by up to    ``mesh_channel``,
+lane and mesh channel  65.2 ps (review finding R23)              ``return_crossbar``,
+gates (section 8.2)                                              ``group_arbiter``,
+                                                                 ``reset_pipeline``, ``wallowa``
+====================== ========================================= ==================================
 
 2 Data Formats
 ==============
@@ -482,30 +493,60 @@ held low, so a shift neither reads nor writes the store or the mesh macros.
 8.2 Clock gates
 ---------------
 
-Each gate enable is the OR of the valid bits of the stages it clocks, those of
-the stage upstream, and the reset both one stage ahead in the reset pipeline
-and at the unit itself, so that a gate opens for the first arrival, stays open
-until the last read has left the SRAM, and passes the edges that a synchronous
-reset needs. The reset one stage ahead alone would close the gate one cycle
-before the last reset edge of the unit, which is the edge that raises a ready
-output again. The gated branches of the top are listed below.
+Each gate must pass every edge at which a register behind it takes a new
+value: the first arrival from the stage upstream, every edge while its own
+stages hold valid bits, until the last read has left the SRAM, and the edges
+that a synchronous reset needs. The reset one stage ahead alone would close
+the gate one cycle before the last reset edge of the unit, which is the edge
+that raises a ready output again.
 
-============== ====== ======================================= ===================================
-Branch         Copies Registers and pins clocked              Enable terms
-============== ====== ======================================= ===================================
-Group          4      Hub registers, bank input registers,    Group stages from grant to lane
-                      SRAM clock pins                         launch, fill and request inputs,
+A gate that serves a whole unit is clocked a subtree ahead of its registers,
+about 270 ps for a group at SS in run F7, so an enable formed from far
+registers loses that time. The enable of each group, lane and mesh channel
+gate is therefore a register placed beside the gate (``gate_enable``), on the
+ungated clock, loaded with the enable terms as they will stand after the
+edge. The gated branches of the top are listed below.
+
+============== ====== ======================================= =====================================
+Branch         Copies Registers and pins clocked              Enable
+============== ====== ======================================= =====================================
+Group          4      Hub registers, bank input registers,    ``gate_enable``, equal in every cycle
+                      SRAM clock pins                         to the OR of the queue, grant, bank,
+                                                              SRAM, read data, window and launch
+                                                              bits and both resets, ORed with the
+                                                              request and fill station bits
+Lane           8      Lane station                            ``gate_enable``, loaded from
+                                                              ``launch_ahead`` and the launch valid
+                                                              bits of both source groups and both
                                                               resets
-Lane           8      Lane stations                           Station valid bits, busy source
-                                                              groups, resets
-Mesh channel   4      Port register, station and queue of     Channel valid bits, port valid,
-                      one mesh channel                        credits in flight, resets
+Mesh channel   4      FIFO at the engine end                  ``gate_enable``, equal in every cycle
+                                                              to the OR of the station valid bit,
+                                                              the FIFO occupancy, the returning
+                                                              credit and the reset
 Engine root    4      Clock pin of one engine                 None at the top
 Fill station   4      Word and data registers of one fill     Beat passing to the group
                       station
 Trunk          1      Rest of the fill port, request and      None
-                      credit stations, reset pipeline
-============== ====== ======================================= ===================================
+                      credit stations, mesh port registers
+                      and stations, reset pipeline
+============== ====== ======================================= =====================================
+
+The request and fill station bits enter the group gate directly. Their
+values one cycle earlier lie at the engine ports and the fill port, more
+than a cycle of wire from the hub, and the gate must open for a first
+arrival. Each passes one OR gate on its way to the gate.
+
+Each group keeps a ``launch_ahead`` bit per engine beside its launch
+registers, set in the cycle before a beat enters the launch register. The
+lane enable loaded from it and from the launch valid bits is open in every
+cycle in which a launch register or the station holds a beat, and in every
+reset cycle of the lane. It opens when beat 0 stands in the launch register,
+five cycles after the grant at which the enable of the frozen RTL opened,
+and closes in the same cycle as that enable.
+
+The mesh port register and the station stay on the ungated clock, because a
+first beat at the port has no earlier source and the port is a whole channel
+away from the FIFO.
 
 A fill station gate clocks only data registers, which have no reset, so its
 enable is the beat passing to its group alone. The valid bit of the station
@@ -574,6 +615,50 @@ bits are low. Transfers in flight when reset begins are lost. A fill beat that
 was taken before the reset is either written whole or not at all, because one
 grant writes all 16 banks of its group at the same edge. The cycle at which
 each port stops and starts again is given in the interface document.
+
+8.5 Scan enable
+---------------
+
+``scan_en`` enters at the south centre of the top and reaches 25,922 scan
+flops, 20 clock gates and the 64 gates that hold the SRAM chip enables low,
+as well as the pins of the four engines. It has a buffer tree of its own,
+which the placement stage builds after global placement and which later
+repair leaves as it is. The functional mode holds ``scan_en`` at 0, so a tree
+left to repair is built for slew and load alone and grows into long chains.
+
+The root buffer stands at the port and drives two nets. The first carries
+the engine branches. They rise through the gap between groups 1 and 2, with a
+repeater in each macro row, to the north strip at the die centre, and split
+there to the west and east. Each engine pin is driven from the north strip
+directly above it, and the drivers of engines 1 and 2 pass the branch on to
+engines 0 and 3. The second net feeds the spine in the hub channel, with a
+buffer at the die centre, one between columns 0 and 1, one between columns 2
+and 3, and a tap at the centre of each column. A tap drives the drivers of
+its column's hub region and two macro rows, and those of the macro rows feed
+the south strip and the return channel. Inside a region, a leaf buffer drives
+at most 24 sinks within 30 um (half perimeter), and each level above it at
+most 6 buffers. The nets above the leaves run on M6 and M7. The cells are
+RVT buffers from BUFx4 to BUFx24, sized at 4 fF of pins and wire for each
+unit of drive.
+
+The shift budget of ``scan_en`` is shared out as listed below. Like the port
+budgets, it counts from the mean clock arrival at the registers, and the
+three shares add up to the shift period of 5,000 ps.
+
+============================== =========== ===================================
+Share                          Budget (ps) Use
+============================== =========== ===================================
+Outside the top                2,000       Port budget of the top
+Top, port to each engine pin   1,000       Root, engine branch and wire
+Engine, pin to its registers   2,000       Engine tree, setup and uncertainty
+============================== =========== ===================================
+
+The top's own registers take ``scan_en`` from the same root and have the
+3,000 ps after the port less their setup. The engine's share may be moved
+only by what its own shift slack leaves. No register of the top hangs on the
+port net. Each sees at least seven buffers after the port, so ``scan_en``,
+whose minimum outside delay is 0, cannot reach a register clocked after the
+mean arrival ahead of its hold time.
 
 9 Floorplan
 ===========
@@ -686,12 +771,30 @@ channel, two hops of about 200 um.
 --------------
 
 The four engines stand in a row along the north edge, engine N above group N.
-An engine is 228.1 um wide, its column less a channel of 11.7 um, and 113.4 um
-tall, which gives its cells about 64% of the core. The channels between engines
-stay under 12 um. No bus passes through an engine, because the four instances
-must stay identical. The mesh macro, a ``fakeram_256x64`` of 16.7 um by 42 um,
-sits in the north-west corner of the engine in MY, so its pins face the
-configuration decoder and the mesh pins.
+An engine is 228.096 um wide, its column less a channel of 11.664 um, and
+113.4 um tall. The channels between engines stay under 12 um. No bus passes
+through an engine, because the four instances must stay identical. The mesh
+macro, a ``fakeram_256x64`` of 16.7 um by 42 um, sits in the north-west corner
+of the engine in MY, so its pins face the configuration decoder and the mesh
+pins.
+
+The engine's utilization is the area of its standard cells at the floorplan
+(the synthesized netlist with every flop counted as its scan twin, and the
+tap cells) plus the area of its SRAM, over the core area. The outline is
+derived from 64% at this definition. The width is fixed by the column, so the
+core height follows from the area and is rounded up to whole double rows of
+0.54 um, which can lower the figure by at most 0.5 point. The core is then
+225.936 um by 111.24 um inside a margin of 1.08 um. Clock tree, repair and
+hold buffers are added later and are not part of the figure. The figures of
+the engine are listed below.
+
+=============================================== ====== =========================
+Figure                                          Value  Source
+=============================================== ====== =========================
+Utilization at the floorplan, the target        63.7%  ``make layout-figures``
+Routed cells over the core less SRAM and halo   66.9%  ``make layout-figures``
+Sign-off's own utilization after routing        67.5%  run F6
+=============================================== ====== =========================
 
 9.5 Pins
 --------
@@ -793,7 +896,8 @@ Engine root    4      State blank or off and the pipeline empty     Every engine
                                                                     configuration decoder and the mesh input
 Group          4      Queues, stages and upstream inputs empty      Hub, bank input registers, SRAM clocks
 Lane           8      Stations and source groups empty              Lane stations
-Mesh channel   4      Channel and port empty, no credit in flight   Mesh channel, between configuration beats
+Mesh channel   4      FIFO empty, no beat or credit arriving        FIFO of the channel, between configuration
+                                                                    beats
 Fill station   4      No fill beat for its group                    Word and data of the station
 ============== ====== ============================================= =============================================
 
@@ -950,8 +1054,10 @@ Registers clocked in standby                              Count
 Configuration decoder and root gate control, per engine   about 380
 Fill port, except the word and data of the stations       609
 Request and credit stations                               272
+Mesh port registers and stations (4 channels)             540
+Gate enable registers                                     16
 Reset pipeline                                            33
-Total                                                     about 2,430
+Total                                                     about 2,990
 ========================================================= =========
 
 Synthesis gives about 21,750 registers in each engine and about 25,900 at the
@@ -961,6 +1067,35 @@ pin power when it is clocked at 1.475 GHz, and at most 35% of cells are SLVT.
 Standby power should therefore come to a few percent of the workload power, and
 most of the 15% is margin for the trunk, the gate cells and the mesh channels
 that open for configuration beats. The ratio is measured on the routed design.
+
+The ratio divides standard-cell power by standard-cell power, both at TT, on
+the routed netlists of both levels with their extracted parasitics, from the
+top bench's own activity. The idle power is taken over cycles 40 to 115 of
+the run ``reset_off``, with every projector off and no traffic. The full load
+is taken over cycles 1,500 to 4,500 of the run ``workload``, while all four
+engines draw at their full rate. The SRAM macros are left out of both,
+because their views give only a typical power that no gate changes. Clock
+tree and leakage power count in both. The sign-off command's power figure is
+another quantity, as listed below, so the two are not compared.
+
+========================= ================================= ==============================
+Item                      Idle ratio, ``make idle-power``   Sign-off power check
+========================= ================================= ==============================
+Cells counted             Standard cells of both levels     Everything at the top level
+Macros                    Left out                          SRAMs by their views, each
+                                                            engine as one block
+Engines                   Flat, with the top's activity     At the power of the engine's
+                                                            own run (65.8 mW, run F6)
+Activity window           Cycles 1,500 to 4,500 of          The whole workload run
+                          ``workload``                      (3,536 ns)
+Full load, run F7 build   613.7 mW                          834.3 mW, of which 738.9 mW
+                                                            in macros and engines
+========================= ================================= ==============================
+
+An engine draws about 124 mW of standard-cell power in the top's workload,
+where all four take 0.49 pixel per cycle, against 65.8 mW in its own bench
+run, whose activity is lower. The idle ratio therefore rests on the higher,
+flat figure.
 
 11.8 Cell counts and outlines
 -----------------------------
@@ -976,7 +1111,7 @@ registers that each store group keeps for four engines.
 Level           First plan (cells)  Synthesized cells       Outline at freeze (um)
 =============== =================== ======================= ========================
 ``wallowa``     36,000              about 79,000            959.04 x 573.21
-``warp_engine`` 66,000              about 85,000            228.096 x 113.94
+``warp_engine`` 66,000              about 85,000            228.096 x 113.4
 =============== =================== ======================= ========================
 
 Lane repeaters, hold buffers and the clock trees are added in layout and are

@@ -40,11 +40,27 @@ F4  engine tree at 9db35c3 sign-off     +4.1     0          +0.2      0        0
 F6  engine tree at ec9d6e9 sign-off     +4.1     0          +0.2      0        0   16,190     ``engine_signoff_3.rst``
 F5  top    T14 database    sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
 F7  top    tree at ec9d6e9 sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
+C1  top    235d018 build   checks       -63.7    -5,963     -3.8      --       24  --         ``project_checks.rst``
+V1  both   F6, F7 database views        -63.7    -5,963     -3.8      --       --  --         ``handoff_views.rst``
+N1  top    tree at 0fb6102 final        -133.0   -25,394    -1.0      0.0%     24  344,548    ``top_scan_enable.rst``
+N2  top    tree at 14b46da final        -84.3    -4,773     -0.6      0.0%     24  344,905    ``top_scan_enable.rst``
+N3  top    N2 database     sign-off     --       --         --        --       --  --         ``top_scan_enable.rst``
+N4  top    N2 database     sign-off     -97.3    -7,069     -0.6      --       --  --         ``top_scan_enable.rst``
 M1  top    tree at 235d018 function     --       --         --        --       --  --         ``top_mutants.rst``
 M2  top    tree at 1f52afc function     --       --         --        --       --  --         ``top_mutants.rst``
 M3  engine tree at 1f52afc gate sim     --       --         --        --       --  --         ``top_mutants.rst``
 M4  engine tree at 1f52afc function     --       --         --        --       --  --         ``top_mutants.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
+
+The runs of the registered clock gate enables, an RTL change under the
+freeze, are listed below with the same columns.
+
+====== ====== =============== ============ ======== ========== ========= ======== === ========== ========================
+Run    Level  Source          Stage        WNS (ps) TNS (ps)   Hold (ps) Overflow DRC Area (um2) Record
+====== ====== =============== ============ ======== ========== ========= ======== === ========== ========================
+gates1 top    tree at ecf5ae3 synthesis    --       --         --        --       --  --         ``gate_enables.rst``
+gates2 top    tree at d31d456 placement    -29.8    -132.4     -6.4      --       --  342,906    ``gate_enables.rst``
+====== ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 Runs M1 to M4 ran the sign-off command's function checks alone, so they
 give no layout figure. Their mutant scores and times stand in
@@ -55,6 +71,14 @@ the project's trial on five grids (I1, on F5's powers, and I2, two of them on
 F7's) and the sign-off command's power and ir checks on two trial grids (I3
 and I4, from the tree at 82a49d3). Their drops stand in ``top_signoff_2.rst``,
 section 7.
+
+Run V1 wrote and checked the hand-off views of both levels from the
+databases that F6 and F7 judged. Its slacks are those of the top's
+functional mode in the views' own sessions, as the flow's final report gives
+them.
+
+Run N3 ended in error when the disk filled, and N4 repeats it. Both ran only
+the slack and electrical checks.
 
 "tree at" names the commit whose working tree the run was made from, and
 "before" the commit that first held the run's scripts, which were then still

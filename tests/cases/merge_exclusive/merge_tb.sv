@@ -10,7 +10,8 @@ module merge_tb;
   logic                      rst_ahead_n;
   logic [1:0]                launch_valid;
   logic [1:0][BEAT_BITS-1:0] launch_data;
-  logic [1:0]                busy;
+  logic [1:0]                launch_ahead;
+  logic [1:0]                announced = 2'b00;
   logic                      ret_valid;
   logic [BEAT_BITS-1:0]      ret_data;
 
@@ -24,17 +25,19 @@ module merge_tb;
     .scan_en      (1'b0),
     .launch_valid (launch_valid),
     .launch_data  (launch_data),
-    .busy         (busy),
+    .launch_ahead (launch_ahead),
     .ret_valid    (ret_valid),
     .ret_data     (ret_data)
   );
 
   always #0.339 clk = ~clk;
 
+  // A launch is announced one cycle before it reaches the launch registers
   task automatic step(input logic [1:0] valid);
-    launch_valid = valid;
+    launch_ahead = valid;
+    launch_valid = announced;
     launch_data  = {{(BEAT_BITS/32){$urandom}}, {(BEAT_BITS/32){$urandom}}};
-    busy         = valid;
+    announced    = valid;
     @(negedge clk);
   endtask
 
@@ -65,7 +68,8 @@ module merge_tb;
     // A second reset with both sources full ahead of it
     rst_n = 1'b0;
     repeat (2) step(2'b11);
-    rst_n = 1'b1;
+    announced = 2'b00;
+    rst_n     = 1'b1;
     repeat (4) step(2'b01);
 
     if ($test$plusargs("double")) begin

@@ -30,7 +30,12 @@ listed in signoff/pending, and the top is not signed off. The top passes drc
 simulation, coverage, the level check against the engine's run and the
 constraint checks, and misses setup and hold, slew on the scan enable tree,
 IR drop and the overall mutant score
-([runs/top_signoff_2.rst](runs/top_signoff_2.rst)). The return lanes are
+([runs/top_signoff_2.rst](runs/top_signoff_2.rst)). The scan enable now has
+a planned tree of its own (specification, section 8.5), and on the top
+routed with it (run N2) sign-off's slack and electrical checks (run N4) find
+the shift mode met but for 0.6 ps of hold on paths that do not start at
+scan_en, and no slew miss on the tree
+([runs/top_scan_enable.rst](runs/top_scan_enable.rst)). The return lanes are
 split between the two macro rows, half launching and merging in the hub
 channel (review finding R18). Every open item stands in
 [signoff/pending](signoff/pending) with its figure.
@@ -51,20 +56,20 @@ with F5 and again on F6 with F7, with equal results.
 |---|---|---|---|---|
 | Setup at SS, engine | 678 ps | +4.1 ps routed (func; TT +46.4, FF +65.9) | F2 | met |
 | Hold, engine | >= 0 at SS and FF | func +0.2 / +5.7 ps; shift met after the ECO | F2 | met |
-| Setup at SS, top | 678 ps | -63.7 ps routed, 498 endpoints; sign-off -65.2 ps, 619 endpoints, 401 of them fill port inputs clocked 85 ps ahead of the budgets' reference (R26), gate enables (R23), crossbar launch data | T14, F5, F7 | open |
-| Hold, top | >= 0 at SS and FF | func -3.8 ps at FF in the flow, -19.0 ps at FF in sign-off (190 endpoints, 184 on the fill path into the SRAMs, R28); shift -47 ps (scan enable) | T14, F5, F7 | open |
+| Setup at SS, top | 678 ps | -63.7 ps routed, 498 endpoints; sign-off -65.2 ps, 619 endpoints, 401 of them fill port inputs clocked 85 ps ahead of the budgets' reference (R26), gate enables (R23), crossbar launch data. With the planned scan enable: -84.3 ps routed, 250 endpoints; sign-off -97.3 ps, 326 endpoints, worst in the crossbar launch data | T14, F5, F7, N2, N4 | open |
+| Hold, top | >= 0 at SS and FF | func -3.8 ps at FF in the flow, -19.0 ps at FF in sign-off (190 endpoints, 184 on the fill path into the SRAMs, R28); shift -47 ps (scan enable). With the planned scan enable: -0.6 ps at FF in both modes (4 endpoints, none from scan_en) | T14, F5, F7, N4 | open |
 | Routing, top | M1 to M7, no violations | sign-off: no routing violation, open or short, and no deck marker in a judged rule on the 1,114 sampled windows; LVS passes. The flow's router counts 24 M4 spacing markers between back-to-back SRAM abstracts | T14, F5, F7 | met in sign-off; flow markers open |
 | Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | bench `workload` | met |
 | Window latency, every pair | <= 13 cycles | 11 on all 16 pairs; every lane hop within its limit on the routed top | bench `latency`, T14 | met |
 | Engine insertion delay | <= 280 ps at SS | 224 ps, skew 21.9 ps | F2 | met |
 | Top clock | balanced to the engine views | registers 575.6 ps mean at SS, engines 347 to 355 ps at the pin plus 224 ps inside | T14 | met |
 | Clock-pin slew | <= 60 ps at TT | 30.3 ps (engine); top 39.6 ps at SS | F2, T14 | met |
-| Engine utilization | 64% | 66.9% routed (layout figures), 63.1% floorplan | F2 | met (within 3 points) |
+| Engine utilization | 64% at the floorplan (specification, section 9.4) | 63.7% at the floorplan; 66.9% routed, reported only | F6, `make layout-figures` | met |
 | Channels between engines | <= 12 um | 11.664 um | T14 | met |
 | SLVT share | <= 35% | flat 8.3% of 524,879 cells; engine 6.6%, top 13.0% | F2, T14 | met |
 | Static IR drop | 3% per rail over both levels | engine 0.59%; top 21.35% at the engines' supply nodes; 21.95% (VDD) and 21.81% (VSS) over both levels; the top at 10.03% with M7 to M9 straps doubled, a trial grid (R27) | F4 to F7, `make ir-total`, I4 | open |
 | Idle standard-cell power | <= 15% of full load at TT | 1.91% (11.7 of 613.7 mW), routed netlists of both levels | T14, `make idle-power` | met |
-| Flat timing across both levels | sign-off | func setup -65.2 ps at SS, hold -18.8 ps at FF; shift setup -2,575.8 ps (scan enable) | F4 with F5, F6 with F7, `make flat-timing` | open |
+| Flat timing across both levels | sign-off | func setup -65.2 ps at SS, hold -18.8 ps at FF; shift setup -2,575.8 ps (scan enable). With the planned scan enable: func setup -98.0 ps at SS, hold -3.5 ps at FF in both modes; shift setup +1,449.7 ps at SS | F4 with F5, F6 with F7, F6 with N4, `make flat-timing` | open |
 | Scan shift, every chain | all chains shift and read back | engine 8 chains (R2), top 12 chains of 2,160 to 2,161 flops on the routed netlist | T14, `make scan-shift-top` | met |
 | Equivalence, last netlists | proved | both levels equal to their RTL | `make equiv-engine equiv-top` | met |
 | Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F2, CI | met |
@@ -74,7 +79,7 @@ with F5 and again on F6 with F7, with equal results.
 | Cells, top | about 79,000 (specification, section 11.8) | 78,948 synthesized (sign-off's count 78,880), 142,175 routed | T10, T14, F7 | met |
 
 The die is 959.040 x 573.210 um (0.550 mm2, 1.67 to 1) and the engine
-228.096 x 113.940 um. The die is taller than the planned 510 um because the
+228.096 x 113.400 um. The die is taller than the planned 510 um because the
 engine needs 114 um at 64% rather than about 70, and the hub channel and the
 south strip are 40 um rather than 30.
 
@@ -96,14 +101,33 @@ the proofs of the top's mutant survivors, each with its bad input, builds the en
 the top through routing and GDS, runs the early sign-off on each placed
 database, the layout gates (unconstrained endpoints, unmatched constraints,
 macros, supplies, unrouted nets, router DRC and slack against
-signoff/pending), the floorplan, bus length and layout figure checks, the
-equivalence proofs of both routed netlists, and each project check's bad
-input. `make signoff` rebuilds both levels and runs the sign-off command on
-each and every project check (flat timing, idle power, IR drop over both
-levels, layout figures, bus lengths, scan shift, equivalence). Other targets
-are `make place-top`, `make final-top`, `make eco-engine`, `make
-scan-shift-engine`, `make picture-top` and `make model` (the Murphi models of
-the request and lane protocol, outside CI).
+signoff/pending and signoff/gates), the floorplan, bus length and layout figure checks, the
+equivalence proofs of both routed netlists, the engine's hand-off views, and
+the bad inputs of the gates, of the views and of every project check whose
+inputs CI builds. `make signoff` rebuilds both levels and runs the sign-off
+command on each, writes the hand-off views, and runs every project check
+(flat timing, idle power, IR drop over both levels, layout figures, bus
+lengths, scan shift, equivalence) and the bad inputs of flat timing and idle
+power.
+
+`make views` writes the hand-off views of both levels (GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF and the stand-alone SDC of each mode) from their
+final databases into `build/views`, and checks each of them. `make
+handoff-docs` generates the engine's pin table and the tables of the
+integration notes from those views and the sign-off runs
+([doc/integration.rst](doc/integration.rst)). Other targets are `make
+place-top`, `make final-top`, `make eco-engine`, `make scan-shift-engine`,
+`make picture-top` and `make model` (the Murphi models of the request and
+lane protocol, outside CI).
+
+Every project check exits with 0 when it passes, 1 when it ran and missed its
+target, and 2 when it could not run (a missing or unreadable input, a crash,
+a time-out or an undecided proof). A miss passes CI only while
+signoff/pending lists the check, and a check that could not run always
+fails. The route gate and the layout gate let a listed miss pass only within
+its recorded figure and margin in [signoff/gates](signoff/gates), where those
+gates are tightened as closure moves. Each check's bad inputs in
+`tests/cases` show one miss and one failure to run.
 
 ## Contents
 
@@ -114,7 +138,7 @@ the request and lane protocol, outside CI).
 | `constraints/` | SDC by level and mode |
 | `flow/` | Floorplan, grid, pin, placement and later-stage scripts per level |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/`, `designs/` | Sign-off configurations, locked limits and open items |
+| `signoff/`, `designs/` | Sign-off configurations, locked limits, open items and their gates |
 | `scripts/`, `tests/` | Project checks and their test inputs |
-| `doc/` | Specification, interface, review table, bus table |
+| `doc/` | Specification, interface, integration notes, engine pin table, review table, bus table |
 | `runs/` | Run table and run records |
