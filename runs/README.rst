@@ -50,6 +50,7 @@ M1  top    tree at 235d018 function     --       --         --        --       -
 M2  top    tree at 1f52afc function     --       --         --        --       --  --         ``top_mutants.rst``
 M3  engine tree at 1f52afc gate sim     --       --         --        --       --  --         ``top_mutants.rst``
 M4  engine tree at 1f52afc function     --       --         --        --       --  --         ``top_mutants.rst``
+M5  top    tree at 9acb46a function     --       --         --        --       --  --         ``top_mutants.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 The runs of the registered clock gate enables, an RTL change under the
@@ -62,7 +63,7 @@ gates1 top    tree at ecf5ae3 synthesis    --       --         --        --     
 gates2 top    tree at d31d456 placement    -29.8    -132.4     -6.4      --       --  342,906    ``gate_enables.rst``
 ====== ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
-Runs M1 to M4 ran the sign-off command's function checks alone, so they
+Runs M1 to M5 ran the sign-off command's function checks alone, so they
 give no layout figure. Their mutant scores and times stand in
 ``top_mutants.rst``.
 

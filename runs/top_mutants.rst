@@ -4,23 +4,29 @@
 .. ---------------------------------------------------------------------------
 
 ==================================================
-Runs M1 to M4: Top Mutant Survivors and Lane Merge
+Runs M1 to M5: Top Mutant Survivors and Lane Merge
 ==================================================
 
-Runs M1 to M4 are sign-off runs of the function checks alone, on two cores.
+Runs M1 to M5 are sign-off runs of the function checks alone, on two cores.
 M1 is the top at commit 235d018, before this work, and M2 the top at commit
 1f52afc, with the merge assertion of the return lane restored and the
 survivor proofs added. Both ran ``--only bench,coverage,mutants``. The engine
 is tested through the top bench and so runs the restored assertion too. M3
 ran its gate-level simulation and M4 its bench, coverage and mutant checks,
-both at commit 1f52afc on the engine netlists of the baseline build.
+both at commit 1f52afc on the engine netlists of the baseline build. M5
+repeats M2 with the design check on commit 9acb46a, after main's registered
+gate enables of the top (43c5050) were merged.
 
 1 Mutant Survivors
 ==================
 
 M1 draws the same mutants as F7 and leaves the same twelve survivors, nine in
-the overall draw and three in control. None of them changes a value at a port
-of the top. The sign-off bench cannot reach them by other means: it may not
+the overall draw and three in control. M5 draws anew in the top modules that
+main changed and leaves eleven, eight and three. Survivors 0, 3, 5, 14, 23,
+25, 26 and 27 stay, the lane and bank-write gate terms (17 and 99 of M1)
+leave the draw, and a group gate term (97) comes in, while the frame height
+and the requester reset move from 97 and 104 to 98 and 103. None of them
+changes a value at a port of the top. The sign-off bench cannot reach them by other means: it may not
 name signals inside ``dut`` nor bind into it, and its mutant runs simulate a
 flat netlist that Yosys writes from the mutated RTL, with the assertions
 dropped. A white-box check of gate enables in standby or of SRAM address pins
@@ -49,8 +55,8 @@ as the lines below from ``make test-prove-survivors`` show.
    SBY [build/flow/survivors/filter_step_bad] DONE (FAIL, rc=2)
    SBY [build/flow/survivors/fold_bad] DONE (FAIL, rc=2)
 
-The other nine survivors are not proved, and ``signoff/pending`` gives for
-each the reason that no port sees it. The sign-off check's own search for
+The other survivors are not proved, eight in M5, and ``signoff/pending``
+gives for each the reason that no port sees it. The sign-off check's own search for
 differences that no output uses, which would set aside survivor 23 (an
 address bit inverted at every access) and survivor 26 (reads of the ring
 while idle), reports that the design is too large for it.
@@ -81,23 +87,23 @@ reset, and fails on a double launch after the reset.
 3 Results
 =========
 
-The figures of the two top runs are compared below.
+The figures of the three top runs are compared below.
 
-================================ ==================== ====================
-Item                             M1 (235d018)         M2 (1f52afc)
-================================ ==================== ====================
-Overall draw caught              21 of 30 (70%)       21 of 30 (70%)
-Control draw caught              17 of 20 (85%)       17 of 20 (85%)
-Survivors proved equivalent      0                    3
-Bench runs with merge_exclusive  0 (removed)          12 of 12
-Lines and branches covered       99.17%, 98.57%       99.18%, 98.58%
-Bench, simulation time           8.4 s                9.4 s
-Check time, bench and coverage   304 s, 315 s         489 s, 503 s
-Check time, mutants              1,086 s              1,216 s
-Total, two cores                 18 min               20 min
-================================ ==================== ====================
+================================ ================ ================ ================
+Item                             M1 (235d018)     M2 (1f52afc)     M5 (9acb46a)
+================================ ================ ================ ================
+Overall draw caught              21 of 30 (70%)   21 of 30 (70%)   22 of 30 (73.3%)
+Control draw caught              17 of 20 (85%)   17 of 20 (85%)   17 of 20 (85%)
+Survivors proved equivalent      0                3                3
+Bench runs with merge_exclusive  0 (removed)      12 of 12         12 of 12
+Lines and branches covered       99.17%, 98.57%   99.18%, 98.58%   99.19%, 98.59%
+Bench, simulation time           8.4 s            9.4 s            7.2 s
+Check time, bench and coverage   304 s, 315 s     489 s, 503 s     294 s, 304 s
+Check time, mutants              1,086 s          1,216 s          1,052 s
+Total, two cores                 18 min           20 min           18 min
+================================ ================ ================ ================
 
-Every mutant has the same verdict in both runs. Only the run that catches
+Every mutant has the same verdict in M1 and M2. Only the run that catches
 some of them changes, because the check orders the runs by their time. M2
 ran on a busier machine (a load average of 11 to 13 against about 6 during
 M1), which accounts for its longer times, as the stimulus of the bench is
@@ -129,6 +135,8 @@ The nine survivors of section 1 that are not proved remain open. The proofs
 of survivors 5 and 14 are module proofs joined by reading the wiring of
 ``warp_engine``, and the proof of survivor 14 starts from zeros as the
 sign-off check's own proofs do. The top's gate-level runs were not repeated,
-since its netlists hold no assertion and synthesis reads the same RTL. The
+since its netlists hold no assertion and synthesis reads the same RTL. M3 and
+M4 ran before the merge of 43c5050, so the engine's runs with main's changed
+top RTL around it are not repeated here. The
 occupancy assertion of the mesh channel, removed in 5f43800 for the same
 reason, is not restored here.

@@ -74,7 +74,7 @@ with F5 and again on F6 with F7, with equal results.
 | Equivalence, last netlists | proved | both levels equal to their RTL | `make equiv-engine equiv-top` | met |
 | Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F2, CI | met |
 | Mutants, engine | 85% and 70% | 96.7% and 85% | F2 | met |
-| Mutants, top | 85% and 70% | 70% (21 of 30) and 85%; no survivor changes a port, 3 of the 12 are proved equivalent (`make prove-survivors`) | CI, F5, F7, M2 | open |
+| Mutants, top | 85% and 70% | 73.3% (22 of 30) and 85%; no survivor changes a port, 3 of the 11 are proved equivalent (`make prove-survivors`) | M5 | open |
 | Cells, engine | about 85,000 (specification, section 11.8) | 85,089 synthesized | F2 | met |
 | Cells, top | about 79,000 (specification, section 11.8) | 78,948 synthesized (sign-off's count 78,880), 142,175 routed | T10, T14, F7 | met |
 
