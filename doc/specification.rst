@@ -616,8 +616,11 @@ lies on one long edge on M4. Read data pins fill one end of that edge, write
 data the middle, and address, enables and clock the other end. Each macro row
 of a group holds four pairs of macros. The two macros of a pair are mirrored so
 that their pin edges face one pin channel of 10 um between them, and
-neighbouring pairs stand back to back. A pair with its channel is 50.7 um wide,
-and the four pairs of a row take 202.9 um, centred in the 239.76 um column.
+neighbouring pairs stand back to back, 0.082 um apart. The M4 obstruction
+fills each abstract, so the pairs must clear the 0.072 um M4 spacing of wide
+metal, and the gap is the next whole site above it. A pair with its channel
+is 50.9 um wide, and the four pairs of a row take 203.5 um, centred in the
+239.76 um column.
 
 The orientations are listed below. A macro in R0 has its pins on its west edge
 with the read data at its south end.

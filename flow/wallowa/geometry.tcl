@@ -66,9 +66,13 @@ if {$channel < 2 * $margin} {
 }
 
 # Each row of a group holds four pairs whose pin edges face a shared pin
-# channel. The pairs stand back to back, less than a site apart, and every
-# SRAM starts on a site.
-variable sram_slot [snap_up $sram_w $site_w]
+# channel, and every SRAM starts on a site. Neighbouring pairs stand back to
+# back, held apart by the M4 spacing of wide metal, since the router checks
+# that spacing between the M4 obstructions that fill the whole abstract.
+variable m4_layer  [[$db getTech] findLayer M4]
+variable m4_wide   [expr {[$m4_layer getSpacing [expr {round($sram_w * $dbu)}] \
+                             [expr {round($sram_h * $dbu)}]] / double($dbu)}]
+variable sram_slot [snap_up [expr {$sram_w + $m4_wide}] $site_w]
 variable pin_chan  [snap_up $::env(PIN_CHANNEL) $site_w]
 variable pair_w    [expr {2 * $sram_slot + $pin_chan}]
 variable group_w   [expr {4 * $pair_w}]
