@@ -69,7 +69,11 @@ proc lane_bands {engine lane} {
 # -----------------------------------------------------------------------------
 # The fill station and the hub span their group, a mesh port stands under the
 # mesh pins, and each pin channel holds the bank input and fill registers of
-# its two banks.
+# its two banks. The pop credit register of a mesh queue stands in the hub
+# channel west of its group, beside the credit station that it feeds. Below
+# the engine's mesh pins, as the bus plan has it, it pulled the mesh clock
+# gate away from the port and took about 45 ps more from the gate's enable
+# (run K2), since that enable joins the port and queue valid bits.
 for {set column 0} {$column < 4} {incr column} {
   lassign [group_span $column] x0 x1
   set fill($column) [make_region fill$column $x0 [lindex $fill_band 0] $x1 [lindex $fill_band 1]]
@@ -86,6 +90,8 @@ for {set column 0} {$column < 4} {incr column} {
   lassign [layout::engine_place $column] engine_x
   set mesh($column) [make_region mesh$column [expr {$engine_x - 2}] [lindex $port_band 0] \
                        [expr {$engine_x + 18}] [lindex $port_band 1]]
+  set mesh_credit($column) [make_region mesh_credit$column [expr {$engine_x - 2}] [lindex $hub_band 0] \
+                             [expr {$x0 - 0.5}] [lindex $hub_band 1]]
 }
 
 # -----------------------------------------------------------------------------
@@ -225,6 +231,8 @@ foreach inst [$block getInsts] {
     set region $fill($group)
   } elseif {[regexp {^u_mesh(\d)\.(port_|credits|south_ready)} $name -> engine]} {
     set region $mesh($engine)
+  } elseif {[regexp {^u_mesh(\d)\.pop_credit} $name -> engine]} {
+    set region $mesh_credit($engine)
   } elseif {[regexp {^u_request\.(\w+)\\?\[(\d+)\\?\]} $name -> register bit]} {
     if {$register eq "engine_req_credit"} {
       set engine [expr {$bit / 4}]
