@@ -86,14 +86,19 @@ export LANE_REPEATER_DEPTH = 120
 # Clock tree
 # -----------------------------------------------------------------------------
 # The SRAMs come off the tree before it is built and hang on their bank
-# registers' branches after it. Trunk nets longer than CTS_TRUNK_SPAN um run
-# on M6 and M7 at double width and spacing.
+# registers' branches after it, each CTS_MACRO_LEAD ps ahead of its bank at
+# every corner where a tap at most CTS_MACRO_LEVELS above the leaf gives that.
+# Trunk nets longer than CTS_TRUNK_SPAN um run on M6 and M7 at double width
+# and spacing.
 export LAYER_PARASITICS_FILE  = $(COMMON_FLOW)/wire_rc.tcl
 export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_DETACHED_MACROS    = fakeram7_*
+export CTS_MACRO_LEAD         = 5
+export CTS_MACRO_LEVELS       = 2
+export CTS_MACRO_FANOUT       = 2
 
 # Clock gates may be copied, one for each cluster of their registers. A gate
 # that drives a whole unit is clocked a subtree ahead of its registers, which
