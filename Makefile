@@ -227,10 +227,10 @@ check-buses: $(BUILD)/wallowa/place.done
 	LEF_FILES="$(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)" \
 	openroad -no_init -exit scripts/bus_lengths.tcl
 
-# The same check on the routed top, whose repair and hold buffers stand in the
-# hops as well.
-check-buses-routed: $(BUILD)/wallowa/final.done
-	DEF_FILE=$(BUILD)/wallowa/final.def TABLE_FILE=doc/bus_table.rst \
+# The same check on the routed top after its ECO, whose repair and hold
+# buffers stand in the hops as well.
+check-buses-routed: $(BUILD)/wallowa/eco.done
+	DEF_FILE=$(BUILD)/wallowa/eco.def TABLE_FILE=doc/bus_table.rst \
 	LEF_FILES="$(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)" \
 	openroad -no_init -exit scripts/bus_lengths.tcl
 
@@ -259,12 +259,12 @@ ci-function:
 	$(SIGNOFF) run signoff/wallowa.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(CI_OUT)/wallowa.function
 
-# Both levels through detailed routing at full size, the engine with its hold
-# ECO and the top on the views written from it.
+# Both levels through detailed routing at full size, each with its ECO, and
+# the top on the views written from the engine.
 ci-layout:
 	$(MAKE) --no-print-directory eco-engine
 	$(MAKE) --no-print-directory views-engine
-	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory eco-top
 	$(SIGNOFF) run signoff/warp_engine.toml --early $(BUILD)/warp_engine/placed.def \
 	  -j $(CI_CORES) --out $(CI_OUT)/warp_engine.early
 	$(SIGNOFF) run signoff/wallowa.toml --early $(BUILD)/wallowa/placed.def \
@@ -333,7 +333,7 @@ test-scan-shift:
 # these targets build no stage. The top is read routed once final.def exists.
 FIGURES            = build/figures
 FIGURES_ENGINE_DEF ?= $(BUILD)/warp_engine/eco.def
-FIGURES_TOP_DEF    ?= $(firstword $(wildcard $(BUILD)/wallowa/final.def) $(BUILD)/wallowa/placed.def)
+FIGURES_TOP_DEF    ?= $(firstword $(wildcard $(BUILD)/wallowa/eco.def) $(BUILD)/wallowa/placed.def)
 
 figures_lefs = $(call synthesis_lefs,warp_engine) \
                $(filter-out $(call synthesis_lefs,warp_engine),$(call synthesis_lefs,wallowa)) \
@@ -665,7 +665,7 @@ equiv_build      = build/equiv
 equivalence_libs = $(slow_cell_libs) $(foreach macro,$($1_MACROS),$(LIB_DIR)/$(macro).lib)
 
 warp_engine_EQUIV_NETLIST = $(call eco_results,warp_engine)/6_final.v
-wallowa_EQUIV_NETLIST     = $(call results,wallowa)/6_final.v
+wallowa_EQUIV_NETLIST     = $(call eco_results,wallowa)/6_final.v
 
 equiv-%:
 	$(call prove_equivalence,$*,$(or $(EQUIV_NETLIST),$($*_EQUIV_NETLIST)),$(equiv_build)/$*)
@@ -723,7 +723,7 @@ signoff-engine:
 
 signoff-top:
 	$(MAKE) --no-print-directory views-engine
-	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory eco-top
 	$(SIGNOFF) run signoff/wallowa.toml -j $(SIGNOFF_CORES_TOP) --out build/signoff/wallowa
 
 signoff-checks:
@@ -743,8 +743,8 @@ signoff-checks:
 # The routed database of a level against its constraints, router reports and
 # final slack. Every item with a count above zero fails unless signoff/pending
 # lists its key, the item's name and the level (drc_wallowa). A missing input
-# fails in any case. The engine is read after its hold ECO, whose router
-# report joins that of the first route.
+# fails in any case. Each level is read after its ECO, whose router report
+# joins that of the first route.
 GATE_OUT     ?= build/gate
 GATE_PENDING ?= signoff/pending
 GATE_CORES   ?= 4
@@ -757,9 +757,10 @@ warp_engine_GATE_REPORTS ?= $(call eco_reports,warp_engine)/func/final_report.rp
 warp_engine_GATE_SDC     ?= constraints/warp_engine.func.sdc
 warp_engine_GATE_LIBS     =
 
-wallowa_GATE_ODB     ?= $(call results,wallowa)/6_final.odb
-wallowa_GATE_DRC     ?= $(call reports,wallowa)/5_route_drc.rpt
-wallowa_GATE_REPORTS ?= $(BUILD)/wallowa/final_report.rpt
+wallowa_GATE_ODB     ?= $(call eco_results,wallowa)/6_final.odb
+wallowa_GATE_DRC     ?= $(call reports,wallowa)/5_route_drc.rpt \
+                        $(BUILD)/wallowa/reports/asap7/wallowa/eco/5_route_drc.rpt
+wallowa_GATE_REPORTS ?= $(call eco_reports,wallowa)/func/final_report.rpt
 wallowa_GATE_SDC     ?= constraints/wallowa.func.sdc
 wallowa_GATE_LIBS     = $(engine_views)/warp_engine_slow.lib
 

@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 # Included by the Makefile after the placement rules. A stage's hooks are the
 # files of flow/common and flow/LEVEL whose names begin with the stage.
-layout_stages = cts route final views
+layout_stages = cts route final views eco
 stage_hooks   = $(sort $(wildcard flow/common/$2*.tcl flow/$1/$2*.tcl))
 
 # Hooks of these stages are no inputs of the floorplan.
@@ -203,6 +203,66 @@ $(BUILD)/%/eco.done: $(BUILD)/%/eco.key
 	touch $@
 
 # -----------------------------------------------------------------------------
+# Timing ECO of the top
+# -----------------------------------------------------------------------------
+# The top's ECO works in the functional mode on a copy of the final database
+# (flow variant eco). It first extracts the final DEF again in OpenROAD with
+# the platform's via resistances, which gives sign-off's slacks, because the
+# router's own extraction put some SRAM clocks 25 ps earlier at FF than
+# sign-off does. On those parasitics it brings the input port registers to
+# the mean clock arrival, takes out hold buffers that port paths missing setup
+# no longer need, and puts delay cells before the endpoints under the hold
+# margin. Its gate asks for functional hold at every corner only, because the
+# top's setup misses stand in signoff/pending.
+TOP_ECO_CELLS       ?= $(ECO_HOLD_CELLS)
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_PORT_SPREAD ?= 5
+
+top_eco_inputs = $(call level_sdc,wallowa) flow/common/report_layout.tcl flow/common/write_def.tcl \
+                 $(call stage_hooks,wallowa,eco) $(final_inputs_wallowa)
+top_eco_spef   = $(call eco_reports,wallowa)/extracted.spef
+top_eco_lefs   = $(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)
+top_eco_libs   = TYPICAL_LIB_FILES="$(call view_cell_libs,TT) $(call view_macro_libs,wallowa) \
+                   $(engine_views)/warp_engine_typical.lib"
+
+# Every hold figure of the functional report must be at least 0 ps.
+top_eco_gate = awk '$$1 ~ /^hold_wns_/ { count++; if ($$2 < 0) { print FILENAME ": " $$0; bad = 1 } } \
+  END { \
+    if (count < 2) { printf "eco gate: %d hold figures found\n", count; exit 1 } \
+    if (!bad) print "eco gate: functional hold met at every corner"; \
+    exit bad }' $(call eco_reports,wallowa)/func/final_report.rpt
+
+$(BUILD)/wallowa/eco.key: FORCE $(BUILD)/wallowa/final.done
+	$(call stamp,$(BUILD)/wallowa/final.key $(top_eco_inputs),\
+	  $(PNR_VERSION) $(TOP_ECO_CELLS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_SPREAD))
+
+$(BUILD)/wallowa/eco.done: $(BUILD)/wallowa/eco.key
+	rm -rf $(call eco_results,wallowa) $(BUILD)/wallowa/logs/asap7/wallowa/eco \
+	       $(BUILD)/wallowa/reports/asap7/wallowa/eco $(BUILD)/wallowa/objects/asap7/wallowa/eco \
+	       $(call eco_reports,wallowa) $(BUILD)/wallowa/eco.def
+	mkdir -p $(call eco_results,wallowa) $(call eco_reports,wallowa)/func
+	cp $(call results,wallowa)/6_final.sdc $(call eco_results,wallowa)/6_1_fill.sdc
+	cp $(call results,wallowa)/6_final.sdc $(call eco_results,wallowa)/6_final.sdc
+	LEF_FILES="$(top_eco_lefs)" DEF_FILE=$(BUILD)/wallowa/final.def SPEF_FILE=$(top_eco_spef) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/wallowa/eco_extract.tcl \
+	  > $(call eco_reports,wallowa)/extract.log 2>&1
+	test -s $(top_eco_spef)
+	$(call eco_orfs,wallowa) run RUN_SCRIPT=$(CURDIR)/flow/wallowa/eco_timing.tcl RUN_LOG_NAME_STEM=7_eco_timing \
+	  ECO_SOURCE_DIR=$(CURDIR)/$(call results,wallowa) ECO_SPEF=$(CURDIR)/$(top_eco_spef) \
+	  ECO_SDC=$(CURDIR)/constraints/wallowa.func.sdc $(top_eco_libs) \
+	  ECO_HOLD_CELLS='$(TOP_ECO_CELLS)' ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_PORT_SPREAD=$(TOP_ECO_PORT_SPREAD) ECO_REPORT=$(CURDIR)/$(call eco_reports,wallowa)/eco_timing.rpt
+	test -s $(call eco_results,wallowa)/6_1_fill.odb
+	$(call eco_orfs,wallowa) do-6_report
+	$(call eco_orfs,wallowa) do-gds $(final_gds_wallowa)
+	test -s $(call eco_results,wallowa)/6_final.gds
+	$(call eco_report,wallowa,func)
+	$(top_eco_gate)
+	$(call write_def,$(call eco_results,wallowa)/6_final.odb,$(BUILD)/wallowa/eco.def)
+	touch $@
+
+# -----------------------------------------------------------------------------
 # Level names
 # -----------------------------------------------------------------------------
 cts-%:         $(BUILD)/%/cts.done ;
@@ -223,6 +283,7 @@ cts-top:            cts-wallowa
 grt-top:            grt-wallowa
 route-top:          route-wallowa
 final-top:          final-wallowa
+eco-top:            eco-wallowa
 
 .PHONY: cts-engine grt-engine route-engine final-engine final-views-engine eco-engine
-.PHONY: cts-top grt-top route-top final-top
+.PHONY: cts-top grt-top route-top final-top eco-top

@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/flow/wallowa/synth/wallowa.v"
-def   = "build/flow/wallowa/final.def"
-gds   = "build/flow/wallowa/results/asap7/wallowa/base/6_final.gds"
+def   = "build/flow/wallowa/eco.def"
+gds   = "build/flow/wallowa/results/asap7/wallowa/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram7_2048x39"

@@ -1,0 +1,398 @@
+# -----------------------------------------------------------------------------
+# eco_timing.tcl
+# Port clocks and functional hold ECO on the routed top
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Session
+# -----------------------------------------------------------------------------
+set corners {}
+foreach corner {slow typical fast} {
+  if {[info exists ::env([string toupper $corner]_LIB_FILES)]} {
+    lappend corners $corner
+  }
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_SOURCE_DIR)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+# The parasitics are OpenROAD's extraction of the final DEF. Loads set by the
+# SDC are timed right only once the parasitics are read again after it.
+proc read_parasitics {corners} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
+
+read_parasitics $corners
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics $corners
+
+set report    [open $::env(ECO_REPORT) w]
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set ::touched {}
+set new_cells {}
+
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+proc worst {values} {
+  return [tcl::mathfunc::min {*}$values]
+}
+
+proc path_slack {paths} {
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e30}]
+}
+
+proc hold_slacks {pin} {
+  global corners
+  return [lmap corner $corners {
+    path_slack [find_timing_paths -path_delay min -scene $corner -to $pin] }]
+}
+
+proc setup_slack {pin} {
+  return [path_slack [find_timing_paths -path_delay max -scene slow -to $pin]]
+}
+
+proc clock_mid {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text match early late]} {
+    error "eco_timing: no clock arrival at [get_full_name $pin], $corner"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Incremental routing starts before the first change.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Port register clocks
+# -----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the registers, at each
+# corner. Input port registers that the tree clocks more than ECO_PORT_SPREAD
+# ps ahead of the mean at the slow corner are split off their leaf by one
+# clock buffer, of the size that brings them nearest the mean without putting
+# them more than ECO_PORT_SPREAD ps after it at the fast corner.
+set spread $::env(ECO_PORT_SPREAD)
+set mean   {}
+foreach corner {slow fast} {
+  dict set mean $corner [mean_clock_arrival clk $corner]
+}
+
+set port_pins {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scene slow \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+  set cell [get_property [get_property $path endpoint] instance]
+  if {[string match ICG* [get_property [get_property $cell liberty_cell] name]]} continue
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        dict set port_pins [[$iterm getNet] getName] [get_full_name $pin] 1
+      }
+    }
+  }
+}
+
+proc group_mid {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_mid [get_pins $pin] $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+puts $report "Port register clocks (mean at slow [format %.1f [dict get $mean slow]],\
+              fast [format %.1f [dict get $mean fast]] ps)"
+puts $report [format "  %-34s %5s %-22s %15s %15s" "leaf net" pins cell "before (s f)" "after (s f)"]
+set clock_cells [lreverse $::env(CTS_BUF_LIST)]
+set split 0
+dict for {net_name pins} $port_pins {
+  set pins [dict keys $pins]
+  set before [lmap corner {slow fast} { group_mid $pins $corner }]
+  if {[lindex $before 0] >= [dict get $mean slow] - $spread} continue
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+                     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]]
+  set inst [insert_buffer -buffer_cell [lindex $clock_cells 0] -load_pins [get_pins $pins] \
+              -location $location -buffer_name eco_port_clk -net_name eco_port_clknet]
+  set best      ""
+  set best_miss [expr {[dict get $mean slow] - [lindex $before 0]}]
+  foreach cell $clock_cells {
+    replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+    set slow_mid [group_mid $pins slow]
+    set fast_mid [group_mid $pins fast]
+    set miss [expr {abs([dict get $mean slow] - $slow_mid)}]
+    if {$fast_mid <= [dict get $mean fast] + $spread && $miss < $best_miss} {
+      set best      $cell
+      set best_miss $miss
+    }
+  }
+  if {$best eq ""} {
+    remove_buffers [list $inst]
+    continue
+  }
+  replace_cell $inst [lindex [get_lib_cells */$best] 0]
+  set after [lmap corner {slow fast} { group_mid $pins $corner }]
+  puts $report [format "  %-34s %5d %-22s %7.1f %7.1f %7.1f %7.1f" $net_name [llength $pins] $best \
+                  {*}$before {*}$after]
+  set db_inst [sta::sta_to_db_inst $inst]
+  lappend new_cells $db_inst
+  foreach iterm [$db_inst getITerms] {
+    touch [$iterm getNet]
+  }
+  incr split
+}
+puts $report "  $split leaf nets split\n"
+
+# -----------------------------------------------------------------------------
+# Hold buffers on port paths
+# -----------------------------------------------------------------------------
+# Hold repair before routing counted from a reference register picked on
+# estimated parasitics, and padded port paths that the routed clock no longer
+# needs padded. A hold buffer on a port path that misses setup is taken out
+# where every hold path through it keeps ECO_HOLD_MARGIN at every corner
+# without it.
+set margin $::env(ECO_HOLD_MARGIN)
+
+proc through_delay {inst corner} {
+  set output [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]
+  set paths [find_timing_paths -path_delay min -scene $corner -through $output]
+  if {![llength $paths]} {
+    return [list 1e30 0.0]
+  }
+  set path   [lindex $paths 0]
+  set arrive {}
+  foreach point [get_property $path points] {
+    dict set arrive [get_full_name [get_property $point pin]] [get_property $point arrival]
+  }
+  set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+  set delay [expr {[dict get $arrive [get_full_name $output]] - [dict get $arrive [get_full_name $input]]}]
+  return [list [get_property $path slack] $delay]
+}
+
+set candidates {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scene slow \
+                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin  [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set inst [get_property $pin instance]
+    if {[string match hold* [get_full_name $inst]] && [get_property [get_property $inst liberty_cell] is_buffer]} {
+      dict set candidates [get_full_name $inst] 1
+    }
+  }
+}
+
+set removed 0
+foreach name [dict keys $candidates] {
+  set inst [get_cells $name]
+  set keeps 1
+  foreach corner $corners {
+    lassign [through_delay $inst $corner] slack delay
+    if {$slack - $delay < $margin} {
+      set keeps 0
+      break
+    }
+  }
+  if {!$keeps} continue
+  set db_inst [sta::sta_to_db_inst $inst]
+  set nets    [lmap iterm [$db_inst getITerms] { $iterm getNet }]
+  set names   [lmap net $nets { expr {$net eq "NULL" ? "" : [$net getName]} }]
+  remove_buffers [list $inst]
+  foreach net_name $names {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      touch $net
+    }
+  }
+  incr removed
+}
+puts $report "Hold buffers on port paths that miss setup: [dict size $candidates], $removed taken out\n"
+
+# -----------------------------------------------------------------------------
+# Delay cells
+# -----------------------------------------------------------------------------
+# Each endpoint below ECO_HOLD_MARGIN at some corner gets a delay cell, the
+# smallest of ECO_HOLD_CELLS that lifts it to the margin, and more in a chain
+# where the largest is not enough. A cell that would take the slow corner's
+# setup slack below zero, or below what it was, moves back along the hold
+# path to a pin that the setup path does not need. The new nets are timed
+# without wire here.
+set cells     $::env(ECO_HOLD_CELLS)
+set max_chain 3
+
+proc delay_location {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# The endpoint first, then the input pins of its worst hold path from the end
+# back, so that a cell can go on a short branch that the setup path does not
+# share.
+proc delay_sites {pin} {
+  set sites [list $pin]
+  set paths [find_timing_paths -path_delay min -scene fast -to $pin]
+  if {![llength $paths]} {
+    return $sites
+  }
+  set points [lreverse [get_property [lindex $paths 0] points]]
+  foreach point [lrange $points 1 end] {
+    set site [get_property $point pin]
+    if {[get_property $site is_port] || [get_property $site direction] ne "input"} continue
+    if {[get_property $site is_register_clock]} break
+    lappend sites $site
+  }
+  return $sites
+}
+
+set endpoints {}
+foreach corner $corners {
+  foreach path [find_timing_paths -path_delay min -scene $corner -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    dict set endpoints [get_full_name $pin] 1
+  }
+}
+
+puts $report [format "  %-58s %-22s %21s %21s %8s" endpoint cells "hold before ([join $corners { }])" \
+                "hold after" "setup"]
+set fixed   0
+set unfixed {}
+foreach name [dict keys $endpoints] {
+  set pin    [get_pins $name]
+  set before [hold_slacks $pin]
+  set floor  [expr {min(0.0, [setup_slack $pin])}]
+  set chain  {}
+  set capped 0
+  while {!$capped && [worst [hold_slacks $pin]] < $margin && [llength $chain] < $max_chain} {
+    set inst ""
+    foreach site [delay_sites $pin] {
+      set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $site -location [delay_location $site] \
+                  -buffer_name eco_hold -net_name eco_hold_net]
+      if {[setup_slack $pin] >= $floor} break
+      remove_buffers [list $inst]
+      set inst ""
+    }
+    if {$inst eq ""} break
+    set kept [lindex $cells 0]
+    foreach cell [lrange $cells 1 end] {
+      if {[worst [hold_slacks $pin]] >= $margin} break
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      if {[setup_slack $pin] < $floor} {
+        replace_cell $inst [lindex [get_lib_cells */$kept] 0]
+        set capped 1
+        break
+      }
+      set kept $cell
+    }
+    lappend chain $inst
+  }
+
+  # A miss that no site can take without setup is closed at the endpoint all
+  # the same, to 0 ps, because hold fails at every clock and setup only at
+  # this one.
+  set gave_setup 0
+  while {[worst [hold_slacks $pin]] < 0 && [llength $chain] <= $max_chain} {
+    set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
+                -location [delay_location $pin] -buffer_name eco_hold -net_name eco_hold_net]
+    foreach cell [lrange $cells 1 end] {
+      if {[worst [hold_slacks $pin]] >= 0} break
+      replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+    }
+    lappend chain $inst
+    set gave_setup 1
+  }
+  set after [hold_slacks $pin]
+  if {[worst $after] < $margin} {
+    lappend unfixed $name
+  }
+  if {![llength $chain]} continue
+  set masters [lmap inst $chain { get_property [get_property $inst liberty_cell] name }]
+  puts $report [format "  %-58s %-22s %21s %21s %8.1f%s" $name [join $masters ,] \
+                  [join [lmap value $before { format %.1f $value }] { }] \
+                  [join [lmap value $after { format %.1f $value }] { }] [setup_slack $pin] \
+                  [expr {$gave_setup ? "  setup given up" : ""}]]
+  foreach inst $chain {
+    set db_inst [sta::sta_to_db_inst $inst]
+    lappend new_cells $db_inst
+    foreach iterm [$db_inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+  incr fixed
+}
+puts $report "\n  [dict size $endpoints] endpoints under the margin, $fixed given delay cells,\
+              [llength $unfixed] still under it"
+foreach name $unfixed {
+  puts $report "  under the margin: $name [join [lmap value [hold_slacks [get_pins $name]] { format %.1f $value }] { }]"
+}
+close $report
+
+# -----------------------------------------------------------------------------
+# Legalize new cells
+# -----------------------------------------------------------------------------
+# Every other cell is locked, so only the new cells move.
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reroute touched nets
+# -----------------------------------------------------------------------------
+foreach net_name [dict keys $::touched] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_timing: [dict size $::touched] nets to reroute, [llength $new_cells] new cells"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+# -----------------------------------------------------------------------------
+# Fill and supplies
+# -----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
