@@ -21,9 +21,9 @@ A bus is given as a chain of register stages. Each stage is named by its RTL
 register (``u_request.group_req_x``), by an engine or macro pin
 (``u_engine0/req_x``) or by a top port (``pix0_data``). Lengths are Manhattan
 distances in um. The plan is taken from the floorplan positions of section 4,
-bus centre to bus centre. The placed length is that of the worst bit of the
-hop in a placed database, as ``scripts/bus_lengths.tcl`` measures it from the
-tables of this document (section 7).
+bus centre to bus centre. The routed length is that of the worst bit of the
+hop in the routed database, as ``scripts/bus_lengths.tcl`` measures it from
+the tables of this document (section 7).
 
 2 Register Stages
 =================
@@ -77,7 +77,7 @@ Mesh station     ``u_meshE.station_*``                            Hub channel   
 Mesh queue       ``u_meshE.entries``, ``u_meshE.occupancy``       Return channel below engine E   c+3
 Mesh input       ``u_engineE/mesh_*``                             South edge of engine E          c+4
 Mesh ready       ``u_engineE/mesh_ready``                         South edge of engine E          d
-Mesh credit      ``u_meshE.pop_credit``                           Return channel                  d+1
+Mesh credit      ``u_meshE.pop_credit``                           Hub channel west of group E     d+1
 Credit station   ``u_meshE.station_credit``                       Hub channel                     d+2
 Port credits     ``u_meshE.credits``, ``u_meshE.south_ready``     South strip                     d+3
 Reset port       ``u_reset.port_rst_n``, ``u_reset.center_rst_n`` South strip, centre             E
@@ -146,8 +146,8 @@ Read   1.00          300              300        BUFx4_ASAP7_75t_R
 
 A hop at its limit takes at most 370 ps, which leaves 88 ps of the budget of
 section 3.1. The longest planned hops of the functional buses are the request
-of engine 3 to group 0 and the credit of group 3 to engine 0 (472 um on M6
-and M7), about 349 ps at the M6 rate, 109 ps inside the budget.
+of engine 3 to group 0 and the credit of group 3 to engine 0 (485 um on M6
+and M7), about 359 ps at the M6 rate, 99 ps inside the budget.
 Hops over 350 um use BUFx8, shorter ones BUFx4, and hops under 60 um need no
 repeater. The Repeater column of section 5 gives the cell by its drive.
 
@@ -157,10 +157,8 @@ repeater. The Repeater column of section 5 gives the cell by its drive.
 The positions from which the plan is measured are listed below, in um from
 the south-west corner of the die. The die is four columns of 239.76 um, and
 column C holds group C and engine C. The south strip and the hub channel are
-40 um tall (specification, section 9.1). The plan lengths of section 5 were
-taken when both were 30 um, so vertical hops across the hub or from the south
-strip are 10 to 20 um longer than listed, and the placed lengths are those of
-the run named in section 7.
+40 um tall (specification, section 9.1), and the plan lengths of section 5
+are measured from these positions.
 
 =================================== ============================ ============
 Position                            x (um)                       y (um)
@@ -174,8 +172,8 @@ Hub lane stations                                                238.62
 Registers of the return channel                                  433.28
 Engine south pins                                                453.33
 Engine north pins, north ports                                   567.27, 573.21
-Pin channel of pair P of a group    Column start + 43.77 +
-                                    50.716 P
+Pin channel of pair P of a group    Column start + 43.54 +
+                                    50.868 P
 Write data pins, lower, upper row                                102.5, 350.8
 Address pins, lower, upper row                                   54.6, 398.7
 Last read data pin                                               67.5 from the
@@ -222,7 +220,7 @@ The registers of a bus are assumed at the places below.
 
 The hop tables give, for each hop, the cycle in which its far register holds
 the data (section 2), the registers at both ends, the planned length, the
-layers, the repeater and the placed length of the run in section 7. The width
+layers, the repeater and the routed length of the run in section 7. The width
 is the number of bits of the first register stage after the source. A bus of
 several hops takes one row for each hop, and its width is given on the first.
 
@@ -236,40 +234,40 @@ has one station, and the request is in the group's queue in cycle 2. The
 request buses are listed below.
 
 ============= ===== ===== ========================= ================================= ========= ====== ======== ===========
-Bus           Width Cycle From                      To                                Plan (um) Layers Repeater Placed (um)
+Bus           Width Cycle From                      To                                Plan (um) Layers Repeater Routed (um)
 ============= ===== ===== ========================= ================================= ========= ====== ======== ===========
-request e0 g0 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         24        M6     none     44
-request e0 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[0]`` 202       M6, M7 BUFx4    269
-request e0 g1 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         229       M6     BUFx4    166
-request e0 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[0]`` 229       M6, M7 BUFx4    387
-request e0 g2 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         349       M6     BUFx4    283
-request e0 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[0]`` 349       M6, M7 BUFx4    378
-request e0 g3 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         469       M6     BUFx8    403
-request e0 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[0]`` 469       M6, M7 BUFx8    459
-request e1 g0 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         233       M6     BUFx4    162
-request e1 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[1]`` 233       M6, M7 BUFx4    263
-request e1 g1 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         24        M6     none     43
-request e1 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[1]`` 202       M6, M7 BUFx4    251
-request e1 g2 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         229       M6     BUFx4    162
-request e1 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[1]`` 229       M6, M7 BUFx4    295
-request e1 g3 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         349       M6     BUFx4    283
-request e1 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[1]`` 349       M6, M7 BUFx4    354
+request e0 g0 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         24        M6     none     45
+request e0 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[0]`` 215       M6, M7 BUFx4    282
+request e0 g1 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         229       M6     BUFx4    164
+request e0 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[0]`` 242       M6, M7 BUFx4    390
+request e0 g2 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         349       M6     BUFx4    284
+request e0 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[0]`` 362       M6, M7 BUFx4    353
+request e0 g3 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         469       M6     BUFx8    404
+request e0 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[0]`` 482       M6, M7 BUFx8    468
+request e1 g0 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         233       M6     BUFx4    164
+request e1 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[1]`` 246       M6, M7 BUFx4    247
+request e1 g1 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         24        M6     none     41
+request e1 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[1]`` 215       M6, M7 BUFx4    290
+request e1 g2 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         229       M6     BUFx4    160
+request e1 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[1]`` 242       M6, M7 BUFx4    234
+request e1 g3 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         349       M6     BUFx4    284
+request e1 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[1]`` 362       M6, M7 BUFx4    358
 request e2 g0 16    1     ``u_engine2/req_*``       ``u_request.group_req_*``         352       M6     BUFx8    287
-request e2 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[2]`` 353       M6, M7 BUFx8    353
-request e2 g1 16    1     ``u_engine2/req_*``       ``u_request.group_req_*``         233       M6     BUFx4    167
-request e2 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[2]`` 233       M6, M7 BUFx4    230
-request e2 g2 16    1     ``u_engine2/req_*``       ``u_request.group_req_*``         24        M6     none     43
-request e2 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[2]`` 202       M6, M7 BUFx4    265
+request e2 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[2]`` 366       M6, M7 BUFx8    352
+request e2 g1 16    1     ``u_engine2/req_*``       ``u_request.group_req_*``         233       M6     BUFx4    165
+request e2 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[2]`` 246       M6, M7 BUFx4    233
+request e2 g2 16    1     ``u_engine2/req_*``       ``u_request.group_req_*``         24        M6     none     46
+request e2 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[2]`` 215       M6, M7 BUFx4    293
 request e2 g3 16    1     ``u_engine2/req_*``       ``u_request.group_req_*``         229       M6     BUFx4    159
-request e2 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[2]`` 229       M6, M7 BUFx4    263
-request e3 g0 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         472       M6     BUFx8    406
-request e3 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[3]`` 472       M6, M7 BUFx8    465
-request e3 g1 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         352       M6     BUFx8    288
-request e3 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[3]`` 353       M6, M7 BUFx8    339
-request e3 g2 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         233       M6     BUFx4    170
-request e3 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[3]`` 233       M6, M7 BUFx4    325
-request e3 g3 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         24        M6     none     51
-request e3 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[3]`` 202       M6, M7 BUFx4    270
+request e2 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[2]`` 242       M6, M7 BUFx4    253
+request e3 g0 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         472       M6     BUFx8    409
+request e3 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[3]`` 485       M6, M7 BUFx8    465
+request e3 g1 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         352       M6     BUFx8    289
+request e3 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[3]`` 366       M6, M7 BUFx8    354
+request e3 g2 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         233       M6     BUFx4    172
+request e3 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[3]`` 246       M6, M7 BUFx4    385
+request e3 g3 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         24        M6     none     49
+request e3 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[3]`` 215       M6, M7 BUFx4    275
 ============= ===== ===== ========================= ================================= ========= ====== ======== ===========
 
 5.2 Credits
@@ -279,40 +277,40 @@ A grant returns one credit to its engine through a 1-bit station of the pair,
 and the engine samples it in cycle 5. The credit buses are listed below.
 
 ============ ===== ===== =================================== =============================== ========= ====== ======== ===========
-Bus          Width Cycle From                                To                              Plan (um) Layers Repeater Placed (um)
+Bus          Width Cycle From                                To                              Plan (um) Layers Repeater Routed (um)
 ============ ===== ===== =================================== =============================== ========= ====== ======== ===========
-credit g0 e0 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 202       M6, M7 BUFx4    260
-credit g0 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       24        M6     none     46
-credit g1 e0 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 233       M6, M7 BUFx4    404
-credit g1 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       232       M6     BUFx4    132
-credit g2 e0 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 352       M6, M7 BUFx8    415
-credit g2 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       352       M6     BUFx8    241
-credit g3 e0 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 472       M6, M7 BUFx8    485
-credit g3 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       472       M6     BUFx8    366
-credit g0 e1 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 229       M6, M7 BUFx4    236
+credit g0 e0 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 215       M6, M7 BUFx4    311
+credit g0 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       24        M6     none     20
+credit g1 e0 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 246       M6, M7 BUFx4    412
+credit g1 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       232       M6     BUFx4    152
+credit g2 e0 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 365       M6, M7 BUFx8    359
+credit g2 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       352       M6     BUFx8    280
+credit g3 e0 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 485       M6, M7 BUFx8    481
+credit g3 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       472       M6     BUFx8    369
+credit g0 e1 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 242       M6, M7 BUFx4    268
 credit g0 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       229       M6     BUFx4    118
-credit g1 e1 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 202       M6, M7 BUFx4    282
-credit g1 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       24        M6     none     24
-credit g2 e1 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 233       M6, M7 BUFx4    297
-credit g2 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       232       M6     BUFx4    123
-credit g3 e1 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 352       M6, M7 BUFx8    357
+credit g1 e1 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 215       M6, M7 BUFx4    296
+credit g1 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       24        M6     none     25
+credit g2 e1 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 246       M6, M7 BUFx4    230
+credit g2 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       232       M6     BUFx4    160
+credit g3 e1 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 365       M6, M7 BUFx8    360
 credit g3 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       352       M6     BUFx8    253
-credit g0 e2 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 349       M6, M7 BUFx4    324
-credit g0 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       349       M6     BUFx4    267
-credit g1 e2 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 229       M6, M7 BUFx4    248
-credit g1 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       229       M6     BUFx4    123
-credit g2 e2 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 202       M6, M7 BUFx4    257
-credit g2 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       24        M6     none     34
-credit g3 e2 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 233       M6, M7 BUFx4    249
-credit g3 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       232       M6     BUFx4    121
-credit g0 e3 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 469       M6, M7 BUFx8    476
+credit g0 e2 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 362       M6, M7 BUFx4    380
+credit g0 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       349       M6     BUFx4    243
+credit g1 e2 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 242       M6, M7 BUFx4    242
+credit g1 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       229       M6     BUFx4    119
+credit g2 e2 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 215       M6, M7 BUFx4    276
+credit g2 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       24        M6     none     24
+credit g3 e2 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 246       M6, M7 BUFx4    246
+credit g3 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       232       M6     BUFx4    124
+credit g0 e3 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 482       M6, M7 BUFx8    496
 credit g0 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       469       M6     BUFx8    360
-credit g1 e3 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 349       M6, M7 BUFx4    369
-credit g1 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       349       M6     BUFx4    239
-credit g2 e3 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 229       M6, M7 BUFx4    370
-credit g2 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       229       M6     BUFx4    123
-credit g3 e3 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 202       M6, M7 BUFx4    264
-credit g3 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       24        M6     none     35
+credit g1 e3 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 362       M6, M7 BUFx4    339
+credit g1 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       349       M6     BUFx4    263
+credit g2 e3 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 242       M6, M7 BUFx4    413
+credit g2 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       229       M6     BUFx4    124
+credit g3 e3 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 215       M6, M7 BUFx4    282
+credit g3 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       24        M6     none     29
 ============ ===== ===== =================================== =============================== ========= ====== ======== ===========
 
 5.3 Store Groups
@@ -325,14 +323,14 @@ directly and beat 1 through its hold register. The four groups are laid out
 alike, so each row below covers all four and gives the worst bit of any.
 
 ============= ======== ===== ============================== ================================ ========= ======== ======== ===========
-Bus           Width    Cycle From                           To                               Plan (um) Layers   Repeater Placed (um)
+Bus           Width    Cycle From                           To                               Plan (um) Layers   Repeater Routed (um)
 ============= ======== ===== ============================== ================================ ========= ======== ======== ===========
-bank address  4 x 224  4     ``u_group*.u_bank_address``    ``u_group*.g_bank[*].u_bank``    323       M6, M7   BUFx4    364
+bank address  4 x 224  4     ``u_group*.u_bank_address``    ``u_group*.g_bank[*].u_bank``    336       M6, M7   BUFx4    379
                              ``u_group*.u_arbiter.grant_*``
-read data     4 x 624  6     ``u_group*.u_macro/rd_out*``   ``u_group*.u_rotate.bank_word``  159       M4, Read BUFx4    145
-window beat 0 4 x 1156 8     ``u_group*.u_rotate.window_*`` ``u_group*.u_crossbar.launch_*`` 277       M6, M7   BUFx4    387
-window beat 1 4 x 292  8     ``u_group*.u_rotate.window_*`` ``u_group*.u_crossbar.hold_*``   10        M4       none     84
-window beat 1          9     ``u_group*.u_crossbar.hold_*`` ``u_group*.u_crossbar.launch_*`` 277       M6, M7   BUFx4    352
+read data     4 x 624  6     ``u_group*.u_macro/rd_out*``   ``u_group*.u_rotate.bank_word``  172       M4, Read BUFx4    161
+window beat 0 4 x 1156 8     ``u_group*.u_rotate.window_*`` ``u_group*.u_crossbar.launch_*`` 290       M6, M7   BUFx4    392
+window beat 1 4 x 292  8     ``u_group*.u_rotate.window_*`` ``u_group*.u_crossbar.hold_*``   10        M4       none     98
+window beat 1          9     ``u_group*.u_crossbar.hold_*`` ``u_group*.u_crossbar.launch_*`` 290       M6, M7   BUFx4    397
 ============= ======== ===== ============================== ================================ ========= ======== ======== ===========
 
 The read data hop is held to the Read row of section 3.2, because its cycle
@@ -353,32 +351,32 @@ beat 1 follows one cycle later. The last hop of a lane is listed once, on the
 rows of its far group. The lanes are listed below.
 
 ============= ===== ===== ================================ ========================= ========= ====== ======== ===========
-Bus           Width Cycle From                             To                        Plan (um) Layers Repeater Placed (um)
+Bus           Width Cycle From                             To                        Plan (um) Layers Repeater Routed (um)
 ============= ===== ===== ================================ ========================= ========= ====== ======== ===========
-lane e0 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return0_lane0.ret_*`` 330       M6     BUFx4    637
-lane e0 L0 g2       10    ``u_return0_lane0.ret_*``        ``u_engine0/ret0_*``      325       M6, M7 BUFx4    183
-lane e0 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return0_lane0.ret_*`` 128       M6     BUFx4    193
-lane e0 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return0_lane1.ret_*`` 330       M6     BUFx4    640
-lane e0 L1 g3       10    ``u_return0_lane1.ret_*``        ``u_engine0/ret1_*``      282       M4, M6 BUFx4    307
-lane e0 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return0_lane1.ret_*`` 150       M6     BUFx4    143
-lane e1 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return1_lane0.ret_*`` 165       M6     BUFx4    352
-lane e1 L0 g0       10    ``u_return1_lane0.ret_*``        ``u_engine1/ret0_*``      73        M4, M6 BUFx4    96
-lane e1 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return1_lane0.ret_*`` 165       M6     BUFx4    442
-lane e1 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return1_lane1.ret_*`` 330       M6     BUFx4    589
-lane e1 L1 g3       10    ``u_return1_lane1.ret_*``        ``u_engine1/ret1_*``      219       M6, M7 BUFx4    64
-lane e1 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return1_lane1.ret_*`` 22        M6     none     221
-lane e2 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return2_lane0.ret_*`` 330       M6     BUFx4    583
-lane e2 L0 g0       10    ``u_return2_lane0.ret_*``        ``u_engine2/ret0_*``      227       M6, M7 BUFx4    47
-lane e2 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return2_lane0.ret_*`` 22        M6     none     205
-lane e2 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return2_lane1.ret_*`` 165       M6     BUFx4    449
-lane e2 L1 g1       10    ``u_return2_lane1.ret_*``        ``u_engine2/ret1_*``      73        M4, M6 BUFx4    39
-lane e2 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return2_lane1.ret_*`` 165       M6     BUFx4    349
-lane e3 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return3_lane0.ret_*`` 330       M6     BUFx4    676
-lane e3 L0 g0       10    ``u_return3_lane0.ret_*``        ``u_engine3/ret0_*``      281       M4, M6 BUFx4    279
-lane e3 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return3_lane0.ret_*`` 150       M6     BUFx4    103
-lane e3 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return3_lane1.ret_*`` 330       M6     BUFx4    665
-lane e3 L1 g1       10    ``u_return3_lane1.ret_*``        ``u_engine3/ret1_*``      309       M6, M7 BUFx4    156
-lane e3 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return3_lane1.ret_*`` 128       M6     BUFx4    167
+lane e0 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return0_lane0.ret_*`` 330       M6     BUFx4    483
+lane e0 L0 g2       10    ``u_return0_lane0.ret_*``        ``u_engine0/ret0_*``      325       M6, M7 BUFx4    415
+lane e0 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return0_lane0.ret_*`` 128       M6     BUFx4    218
+lane e0 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return0_lane1.ret_*`` 330       M6     BUFx4    494
+lane e0 L1 g3       10    ``u_return0_lane1.ret_*``        ``u_engine0/ret1_*``      282       M4, M6 BUFx4    308
+lane e0 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return0_lane1.ret_*`` 150       M6     BUFx4    154
+lane e1 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return1_lane0.ret_*`` 165       M6     BUFx4    234
+lane e1 L0 g0       10    ``u_return1_lane0.ret_*``        ``u_engine1/ret0_*``      73        M4, M6 BUFx4    66
+lane e1 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return1_lane0.ret_*`` 165       M6     BUFx4    349
+lane e1 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return1_lane1.ret_*`` 330       M6     BUFx4    471
+lane e1 L1 g3       10    ``u_return1_lane1.ret_*``        ``u_engine1/ret1_*``      219       M6, M7 BUFx4    269
+lane e1 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return1_lane1.ret_*`` 22        M6     none     218
+lane e2 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return2_lane0.ret_*`` 330       M6     BUFx4    454
+lane e2 L0 g0       10    ``u_return2_lane0.ret_*``        ``u_engine2/ret0_*``      227       M6, M7 BUFx4    251
+lane e2 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return2_lane0.ret_*`` 22        M6     none     186
+lane e2 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return2_lane1.ret_*`` 165       M6     BUFx4    350
+lane e2 L1 g1       10    ``u_return2_lane1.ret_*``        ``u_engine2/ret1_*``      73        M4, M6 BUFx4    77
+lane e2 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return2_lane1.ret_*`` 165       M6     BUFx4    257
+lane e3 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return3_lane0.ret_*`` 330       M6     BUFx4    491
+lane e3 L0 g0       10    ``u_return3_lane0.ret_*``        ``u_engine3/ret0_*``      281       M4, M6 BUFx4    297
+lane e3 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return3_lane0.ret_*`` 150       M6     BUFx4    150
+lane e3 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return3_lane1.ret_*`` 330       M6     BUFx4    481
+lane e3 L1 g1       10    ``u_return3_lane1.ret_*``        ``u_engine3/ret1_*``      309       M6, M7 BUFx4    386
+lane e3 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return3_lane1.ret_*`` 128       M6     BUFx4    188
 ============= ===== ===== ================================ ========================= ========= ====== ======== ===========
 
 Two lanes have both sources one column away, lane 0 of engine 1 (groups 0 and
@@ -401,35 +399,35 @@ register beside the station in cycle p+5, and the port counters take it in
 cycle p+6. The fill buses are listed below.
 
 ============== ===== ===== ================================== =========================== ========= ====== ======== ===========
-Bus            Width Cycle From                               To                          Plan (um) Layers Repeater Placed (um)
+Bus            Width Cycle From                               To                          Plan (um) Layers Repeater Routed (um)
 ============== ===== ===== ================================== =========================== ========= ====== ======== ===========
-fill g0        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[0]``     360       M6     BUFx8    384
+fill g0        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[0]``     360       M6     BUFx8    394
                                                               ``u_fill.group_fill_valid``
-fill g0              p+3   ``u_fill.g_station[0]``            ``u_group0.*fill_entry``    392       M6, M7 BUFx8    430
+fill g0              p+3   ``u_fill.g_station[0]``            ``u_group0.*fill_entry``    407       M6, M7 BUFx8    444
                            ``u_fill.group_fill_valid``
-fill g1        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[1]``     120       M4, M6 BUFx4    274
+fill g1        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[1]``     120       M4, M6 BUFx4    277
                                                               ``u_fill.group_fill_valid``
-fill g1              p+3   ``u_fill.g_station[1]``            ``u_group1.*fill_entry``    392       M6, M7 BUFx8    413
+fill g1              p+3   ``u_fill.g_station[1]``            ``u_group1.*fill_entry``    407       M6, M7 BUFx8    363
                            ``u_fill.group_fill_valid``
-fill g2        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[2]``     120       M4, M6 BUFx4    228
+fill g2        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[2]``     120       M4, M6 BUFx4    234
                                                               ``u_fill.group_fill_valid``
-fill g2              p+3   ``u_fill.g_station[2]``            ``u_group2.*fill_entry``    392       M6, M7 BUFx8    357
+fill g2              p+3   ``u_fill.g_station[2]``            ``u_group2.*fill_entry``    407       M6, M7 BUFx8    394
                            ``u_fill.group_fill_valid``
-fill g3        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[3]``     360       M6     BUFx8    413
+fill g3        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[3]``     360       M6     BUFx8    452
                                                               ``u_fill.group_fill_valid``
-fill g3              p+3   ``u_fill.g_station[3]``            ``u_group3.*fill_entry``    392       M6, M7 BUFx8    432
+fill g3              p+3   ``u_fill.g_station[3]``            ``u_group3.*fill_entry``    407       M6, M7 BUFx8    455
                            ``u_fill.group_fill_valid``
-fill credit g0 1     p+5   ``u_group0.u_arbiter.grant_write`` ``u_fill.credit_return``    197       M5     BUFx4    212
-fill credit g0       p+6   ``u_fill.credit_return``           ``u_fill.credits``          360       M6     BUFx8    226
+fill credit g0 1     p+5   ``u_group0.u_arbiter.grant_write`` ``u_fill.credit_return``    199       M5     BUFx4    203
+fill credit g0       p+6   ``u_fill.credit_return``           ``u_fill.credits``          360       M6     BUFx8    221
                                                               ``u_fill.space``
-fill credit g1 1     p+5   ``u_group1.u_arbiter.grant_write`` ``u_fill.credit_return``    197       M5     BUFx4    213
-fill credit g1       p+6   ``u_fill.credit_return``           ``u_fill.credits``          120       M4, M6 BUFx4    12
+fill credit g1 1     p+5   ``u_group1.u_arbiter.grant_write`` ``u_fill.credit_return``    199       M5     BUFx4    222
+fill credit g1       p+6   ``u_fill.credit_return``           ``u_fill.credits``          120       M4, M6 BUFx4    14
                                                               ``u_fill.space``
-fill credit g2 1     p+5   ``u_group2.u_arbiter.grant_write`` ``u_fill.credit_return``    197       M5     BUFx4    241
-fill credit g2       p+6   ``u_fill.credit_return``           ``u_fill.credits``          120       M4, M6 BUFx4    94
+fill credit g2 1     p+5   ``u_group2.u_arbiter.grant_write`` ``u_fill.credit_return``    199       M5     BUFx4    224
+fill credit g2       p+6   ``u_fill.credit_return``           ``u_fill.credits``          120       M4, M6 BUFx4    78
                                                               ``u_fill.space``
-fill credit g3 1     p+5   ``u_group3.u_arbiter.grant_write`` ``u_fill.credit_return``    197       M5     BUFx4    205
-fill credit g3       p+6   ``u_fill.credit_return``           ``u_fill.credits``          360       M6     BUFx8    331
+fill credit g3 1     p+5   ``u_group3.u_arbiter.grant_write`` ``u_fill.credit_return``    199       M5     BUFx4    222
+fill credit g3       p+6   ``u_fill.credit_return``           ``u_fill.credits``          360       M6     BUFx8    314
                                                               ``u_fill.space``
 ============== ===== ===== ================================== =========================== ========= ====== ======== ===========
 
@@ -448,44 +446,44 @@ path. The vertical runs use M5 in the gap west of group E, where no macro
 blocks the lower layers. The mesh buses are listed below.
 
 ============== ===== ===== ========================== ========================== ========= ====== ======== ===========
-Bus            Width Cycle From                       To                         Plan (um) Layers Repeater Placed (um)
+Bus            Width Cycle From                       To                         Plan (um) Layers Repeater Routed (um)
 ============== ===== ===== ========================== ========================== ========= ====== ======== ===========
-mesh e0        65    c+2   ``u_mesh0.port_*``         ``u_mesh0.station_*``      197       M5     BUFx4    254
-mesh e0              c+3   ``u_mesh0.station_*``      ``u_mesh0.entries``        202       M5     BUFx4    113
+mesh e0        65    c+2   ``u_mesh0.port_*``         ``u_mesh0.station_*``      199       M5     BUFx4    249
+mesh e0              c+3   ``u_mesh0.station_*``      ``u_mesh0.entries``        215       M5     BUFx4    177
                                                       ``u_mesh0.occupancy``
-mesh e0              c+4   ``u_mesh0.entries``        ``u_engine0/mesh_*``       20        M4     none     195
+mesh e0              c+4   ``u_mesh0.entries``        ``u_engine0/mesh_*``       20        M4     none     253
                            ``u_mesh0.occupancy``
-mesh e1        65    c+2   ``u_mesh1.port_*``         ``u_mesh1.station_*``      197       M5     BUFx4    209
-mesh e1              c+3   ``u_mesh1.station_*``      ``u_mesh1.entries``        202       M5     BUFx4    115
+mesh e1        65    c+2   ``u_mesh1.port_*``         ``u_mesh1.station_*``      199       M5     BUFx4    185
+mesh e1              c+3   ``u_mesh1.station_*``      ``u_mesh1.entries``        215       M5     BUFx4    160
                                                       ``u_mesh1.occupancy``
-mesh e1              c+4   ``u_mesh1.entries``        ``u_engine1/mesh_*``       20        M4     none     247
+mesh e1              c+4   ``u_mesh1.entries``        ``u_engine1/mesh_*``       20        M4     none     224
                            ``u_mesh1.occupancy``
-mesh e2        65    c+2   ``u_mesh2.port_*``         ``u_mesh2.station_*``      197       M5     BUFx4    198
-mesh e2              c+3   ``u_mesh2.station_*``      ``u_mesh2.entries``        202       M5     BUFx4    125
+mesh e2        65    c+2   ``u_mesh2.port_*``         ``u_mesh2.station_*``      199       M5     BUFx4    202
+mesh e2              c+3   ``u_mesh2.station_*``      ``u_mesh2.entries``        215       M5     BUFx4    142
                                                       ``u_mesh2.occupancy``
-mesh e2              c+4   ``u_mesh2.entries``        ``u_engine2/mesh_*``       20        M4     none     245
+mesh e2              c+4   ``u_mesh2.entries``        ``u_engine2/mesh_*``       20        M4     none     266
                            ``u_mesh2.occupancy``
-mesh e3        65    c+2   ``u_mesh3.port_*``         ``u_mesh3.station_*``      197       M5     BUFx4    180
-mesh e3              c+3   ``u_mesh3.station_*``      ``u_mesh3.entries``        202       M5     BUFx4    152
+mesh e3        65    c+2   ``u_mesh3.port_*``         ``u_mesh3.station_*``      199       M5     BUFx4    213
+mesh e3              c+3   ``u_mesh3.station_*``      ``u_mesh3.entries``        215       M5     BUFx4    198
                                                       ``u_mesh3.occupancy``
-mesh e3              c+4   ``u_mesh3.entries``        ``u_engine3/mesh_*``       20        M4     none     253
+mesh e3              c+4   ``u_mesh3.entries``        ``u_engine3/mesh_*``       20        M4     none     217
                            ``u_mesh3.occupancy``
-mesh credit e0 1     d+2   ``u_mesh0.pop_credit``     ``u_mesh0.station_credit`` 202       M5     BUFx4    41
-mesh credit e0       d+3   ``u_mesh0.station_credit`` ``u_mesh0.credits``        197       M5     BUFx4    183
+mesh credit e0 1     d+2   ``u_mesh0.pop_credit``     ``u_mesh0.station_credit`` 10        M5     none     93
+mesh credit e0       d+3   ``u_mesh0.station_credit`` ``u_mesh0.credits``        199       M5     BUFx4    108
                                                       ``u_mesh0.south_ready``
-mesh credit e1 1     d+2   ``u_mesh1.pop_credit``     ``u_mesh1.station_credit`` 202       M5     BUFx4    27
-mesh credit e1       d+3   ``u_mesh1.station_credit`` ``u_mesh1.credits``        197       M5     BUFx4    125
+mesh credit e1 1     d+2   ``u_mesh1.pop_credit``     ``u_mesh1.station_credit`` 10        M5     none     81
+mesh credit e1       d+3   ``u_mesh1.station_credit`` ``u_mesh1.credits``        199       M5     BUFx4    112
                                                       ``u_mesh1.south_ready``
-mesh credit e2 1     d+2   ``u_mesh2.pop_credit``     ``u_mesh2.station_credit`` 202       M5     BUFx4    14
-mesh credit e2       d+3   ``u_mesh2.station_credit`` ``u_mesh2.credits``        197       M5     BUFx4    167
+mesh credit e2 1     d+2   ``u_mesh2.pop_credit``     ``u_mesh2.station_credit`` 10        M5     none     72
+mesh credit e2       d+3   ``u_mesh2.station_credit`` ``u_mesh2.credits``        199       M5     BUFx4    120
                                                       ``u_mesh2.south_ready``
-mesh credit e3 1     d+2   ``u_mesh3.pop_credit``     ``u_mesh3.station_credit`` 202       M5     BUFx4    26
-mesh credit e3       d+3   ``u_mesh3.station_credit`` ``u_mesh3.credits``        197       M5     BUFx4    102
+mesh credit e3 1     d+2   ``u_mesh3.pop_credit``     ``u_mesh3.station_credit`` 10        M5     none     90
+mesh credit e3       d+3   ``u_mesh3.station_credit`` ``u_mesh3.credits``        199       M5     BUFx4    106
                                                       ``u_mesh3.south_ready``
-mesh ready e0  1     d+1   ``u_engine0/mesh_ready``   ``u_mesh0``                20        M4     none     200
-mesh ready e1  1     d+1   ``u_engine1/mesh_ready``   ``u_mesh1``                20        M4     none     274
-mesh ready e2  1     d+1   ``u_engine2/mesh_ready``   ``u_mesh2``                20        M4     none     248
-mesh ready e3  1     d+1   ``u_engine3/mesh_ready``   ``u_mesh3``                20        M4     none     300
+mesh ready e0  1     d+1   ``u_engine0/mesh_ready``   ``u_mesh0``                240       M4     BUFx4    253
+mesh ready e1  1     d+1   ``u_engine1/mesh_ready``   ``u_mesh1``                240       M4     BUFx4    250
+mesh ready e2  1     d+1   ``u_engine2/mesh_ready``   ``u_mesh2``                240       M4     BUFx4    255
+mesh ready e3  1     d+1   ``u_engine3/mesh_ready``   ``u_mesh3``                240       M4     BUFx4    247
 ============== ===== ===== ========================== ========================== ========= ====== ======== ===========
 
 5.7 Reset
@@ -498,37 +496,37 @@ unit, which for an engine is its own reset register. Every unit therefore
 resets its registers from edge E+4. The reset buses are listed below.
 
 =========== ===== ===== ============================ ============================ ========= ====== ======== ===========
-Bus         Width Cycle From                         To                           Plan (um) Layers Repeater Placed (um)
+Bus         Width Cycle From                         To                           Plan (um) Layers Repeater Routed (um)
 =========== ===== ===== ============================ ============================ ========= ====== ======== ===========
-reset c0    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      360       M6     BUFx8    401
+reset c0    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      360       M6     BUFx8    298
                         ``u_reset.center_rst_n``
-reset c0          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     197       M5     BUFx4    308
-reset c0          E+3   ``u_reset.column_rst_n``     ``u_engine0/rst_n``          229       M5     BUFx4    236
-reset c1    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      120       M6     BUFx4    231
+reset c0          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     199       M5     BUFx4    175
+reset c0          E+3   ``u_reset.column_rst_n``     ``u_engine0/rst_n``          242       M5     BUFx4    351
+reset c1    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      120       M6     BUFx4    86
                         ``u_reset.center_rst_n``
-reset c1          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     197       M5     BUFx4    2
-reset c1          E+3   ``u_reset.column_rst_n``     ``u_engine1/rst_n``          229       M5     BUFx4    332
-reset c2    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      120       M6     BUFx4    383
+reset c1          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     199       M5     BUFx4    210
+reset c1          E+3   ``u_reset.column_rst_n``     ``u_engine1/rst_n``          242       M5     BUFx4    288
+reset c2    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      120       M6     BUFx4    50
                         ``u_reset.center_rst_n``
-reset c2          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     197       M5     BUFx4    1
-reset c2          E+3   ``u_reset.column_rst_n``     ``u_engine2/rst_n``          229       M5     BUFx4    197
-reset c3    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      360       M6     BUFx8    542
+reset c2          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     199       M5     BUFx4    202
+reset c2          E+3   ``u_reset.column_rst_n``     ``u_engine2/rst_n``          242       M5     BUFx4    319
+reset c3    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      360       M6     BUFx8    290
                         ``u_reset.center_rst_n``
-reset c3          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     197       M5     BUFx4    151
-reset c3          E+3   ``u_reset.column_rst_n``     ``u_engine3/rst_n``          229       M5     BUFx4    169
-reset units 20    E+3   ``u_reset.column_rst_n``     ``u_reset.group_rst_n``      327       M6, M7 BUFx4    325
+reset c3          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     199       M5     BUFx4    194
+reset c3          E+3   ``u_reset.column_rst_n``     ``u_engine3/rst_n``          242       M5     BUFx4    318
+reset units 20    E+3   ``u_reset.column_rst_n``     ``u_reset.group_rst_n``      340       M6, M7 BUFx4    468
                                                      ``u_reset.lane_rst_n``
                                                      ``u_reset.mesh_rst_n``
                                                      ``u_reset.request_rst_n``
-reset units       E+4   ``u_reset.group_rst_n``      ``u_group*``                 327       M6, M7 BUFx4    410
+reset units       E+4   ``u_reset.group_rst_n``      ``u_group*``                 340       M6, M7 BUFx4    367
                         ``u_reset.lane_rst_n``       ``u_return*``
                         ``u_reset.mesh_rst_n``       ``u_mesh*``
                         ``u_reset.request_rst_n``    ``u_request``
-reset fill  1     E+1   ``u_reset.port_rst_n``       ``u_reset.fill_south_rst_n`` 10        M4     none     11
+reset fill  1     E+1   ``u_reset.port_rst_n``       ``u_reset.fill_south_rst_n`` 10        M4     none     65
                         ``u_reset.center_rst_n``
-reset fill        E+2   ``u_reset.fill_south_rst_n`` ``u_reset.fill_rst_ahead_n`` 10        M4     none     5
+reset fill        E+2   ``u_reset.fill_south_rst_n`` ``u_reset.fill_rst_ahead_n`` 10        M4     none     3
 reset fill        E+3   ``u_reset.fill_rst_ahead_n`` ``u_reset.fill_rst_n``       10        M4     none     1
-reset fill        E+4   ``u_reset.fill_rst_n``       ``u_fill``                   360       M6     BUFx8    384
+reset fill        E+4   ``u_reset.fill_rst_n``       ``u_fill``                   360       M6     BUFx8    449
 =========== ===== ===== ============================ ============================ ========= ====== ======== ===========
 
 5.8 Pixel and Scan Ports
@@ -542,7 +540,7 @@ north edge. The top chains start and end at the south edge. The port buses
 are listed below.
 
 ================= ===== ===== ======================= ======================= ========= ====== ======== ===========
-Bus               Width Cycle From                    To                      Plan (um) Layers Repeater Placed (um)
+Bus               Width Cycle From                    To                      Plan (um) Layers Repeater Routed (um)
 ================= ===== ===== ======================= ======================= ========= ====== ======== ===========
 pixel e0          34          ``u_engine0/pix_*``     ``pix0_*``              6         M5     none     6
                               ``pix0_ready``          ``u_engine0/pix_ready``
@@ -560,12 +558,12 @@ engine chains e2  16          ``u_engine2/scan_out*`` ``scan_out*``           6 
                               ``scan_in*``            ``u_engine2/scan_in*``
 engine chains e3  16          ``u_engine3/scan_out*`` ``scan_out*``           6         M5     none     6
                               ``scan_in*``            ``u_engine3/scan_in*``
-scan_en e0        1           ``scan_en``             ``u_engine0/scan_en``   916       Shift  BUFx4    916
-scan_en e1        1           ``scan_en``             ``u_engine1/scan_en``   676       Shift  BUFx4    676
-scan_en e2        1           ``scan_en``             ``u_engine2/scan_en``   658       Shift  BUFx4    658
-scan_en e3        1           ``scan_en``             ``u_engine3/scan_en``   898       Shift  BUFx4    898
-top chain inputs  12          ``scan_in*``            ``*/SI``                453       Shift  BUFx4    132
-top chain outputs 12          ``u_*``                 ``scan_out*``           453       Shift  BUFx4    219
+scan_en e0        1           ``scan_en``             ``u_engine0/scan_en``   916       Shift  BUFx4    935
+scan_en e1        1           ``scan_en``             ``u_engine1/scan_en``   676       Shift  BUFx4    696
+scan_en e2        1           ``scan_en``             ``u_engine2/scan_en``   658       Shift  BUFx4    677
+scan_en e3        1           ``scan_en``             ``u_engine3/scan_en``   898       Shift  BUFx4    917
+top chain inputs  12          ``scan_in*``            ``*/SI``                453       Shift  BUFx4    335
+top chain outputs 12          ``u_*``                 ``scan_out*``           453       Shift  BUFx4    221
 ================= ===== ===== ======================= ======================= ========= ====== ======== ===========
 
 6 Window Latency
@@ -582,22 +580,22 @@ listed below with its longest planned hop on the request path and on the lane.
 ====== ===== ==== ================ ============= ================ ============= ================
 Engine Group Lane Request stations Lane stations Request hop (um) Lane hop (um) Latency (cycles)
 ====== ===== ==== ================ ============= ================ ============= ================
-0      0     0    1                1             202              148           11
-0      1     1    1                1             229              282           11
-0      2     0    1                1             349              330           11
-0      3     1    1                1             469              330           11
-1      0     0    1                1             233              165           11
-1      1     1    1                1             202              42            11
-1      2     0    1                1             229              165           11
-1      3     1    1                1             349              330           11
-2      0     0    1                1             353              330           11
-2      1     1    1                1             233              165           11
-2      2     0    1                1             202              42            11
-2      3     1    1                1             229              165           11
-3      0     0    1                1             472              330           11
-3      1     1    1                1             353              330           11
-3      2     0    1                1             233              281           11
-3      3     1    1                1             202              148           11
+0      0     0    1                1             215              148           11
+0      1     1    1                1             242              282           11
+0      2     0    1                1             362              330           11
+0      3     1    1                1             482              330           11
+1      0     0    1                1             246              165           11
+1      1     1    1                1             215              42            11
+1      2     0    1                1             242              165           11
+1      3     1    1                1             362              330           11
+2      0     0    1                1             366              330           11
+2      1     1    1                1             246              165           11
+2      2     0    1                1             215              42            11
+2      3     1    1                1             242              165           11
+3      0     0    1                1             485              330           11
+3      1     1    1                1             366              330           11
+3      2     0    1                1             246              281           11
+3      3     1    1                1             215              148           11
 ====== ===== ==== ================ ============= ================ ============= ================
 
 The window latency is 11 cycles for all 16 pairs, against the limit of 13.
@@ -638,55 +636,47 @@ line of ``expected.txt``, and it does so when run as below.
    DEF_FILE=tests/cases/bus_lengths/station_far.def \
    openroad -no_init -exit scripts/bus_lengths.tcl
 
-7.1 Placed Run
+7.1 Routed Run
 --------------
 
-The placed lengths of section 5 were measured on the top placed by
-``make place-top`` on commit 50060d5, with the top's floorplan and placement
-scripts (``flow/wallowa``, with its placement regions) as they stood, not yet
-committed, in that checkout. The DEF has the SHA-256 prefix bfbcba9a. The
-check fails on it, and three lines of its report are quoted below.
+The routed lengths of section 5 were measured by ``make check-buses-routed``
+on the top of run K3 after its timing ECO, with the scripts of commit
+fa7a173 and the ECO stage. The check fails on it, and two lines of its
+report are quoted below.
 
 .. code-block:: text
 
-   FAIL lane e3 L0 g0       289 bits  placed 676/279  ...: hop 1 is 676 um, over the 500 um of M6
-   FAIL reset c3              1 bits  placed 542/151/169  ...: hop 1 is 542 um, over the 500 um of M6
-   bus_lengths: 7 of 92 buses fail in build/flow/wallowa/placed.def
+   FAIL reset c0              1 bits  placed 298/175/351     plan 360/199/242     limit 500/350/350: ...
+   bus_lengths: 1 of 92 buses fail in build/flow/wallowa/eco.def
 
 The results are listed below by kind of bus.
 
 ======== ===== ==== ==== ======================== =========== ==========
-Buses    Count Pass Fail Longest placed hop       Length (um) Limit (um)
+Buses    Count Pass Fail Longest routed hop       Length (um) Limit (um)
 ======== ===== ==== ==== ======================== =========== ==========
-Request  16    16   0    request e3 g0, hop 2     465         500
-Credit   16    16   0    credit g3 e0, hop 1      485         500
-Group    4     4    0    window beat 0            387         500
-Lane     16    10   6    lane e3 L0 g0, hop 1     676         500
-Fill     8     8    0    fill g3, hop 2           432         500
-Mesh     12    12   0    mesh ready e3            300         350
-Reset    6     5    1    reset c3, hop 1          542         500
-Ports    14    14   0    scan_en e0               916         1,000
-Total    92    85   7
+Request  16    16   0    request e0 g3, hop 2     468         500
+Credit   16    16   0    credit g0 e3, hop 1      496         500
+Group    4     4    0    window beat 1, hop 2     397         500
+Lane     16    16   0    lane e0 L1 g3, hop 1     494         500
+Fill     8     8    0    fill g3, hop 2           455         500
+Mesh     12    12   0    mesh e2, hop 3           266         350
+Reset    6     5    1    reset units, hop 1       468         500
+Ports    14    14   0    scan_en e0               935         1,000
+Total    92    91   1
 ======== ===== ==== ==== ======================== =========== ==========
 
-Every request, credit, group, fill and mesh bus holds. The longest of their
-hops, 485 um from the grant of group 3 to the credit station of engine 0,
-takes about 359 ps at the M6 rate, 99 ps inside the budget of section 3.1.
+The reset stage of column 0 (``u_reset.column_rst_n[0]``) may stand anywhere
+in the hub of its group, and in K3 it stood 351 um from the engine's
+``rst_n`` pin, 1 um over the 350 um of M5. The plan puts it at the centre of
+the column, 242 um from the pin. The mesh-ready hops are 247 to 255 um,
+since ``pop_credit`` stands in the hub channel beside the credit station
+against a plan of 240 um. The plan put ``pop_credit`` under the mesh pins,
+20 um from ``mesh_ready``, until run K2 showed that this pulls each mesh
+clock gate away from its port, whose enable then misses setup by about 45 ps
+more (review finding R23). It stands in the hub channel, beside the credit
+station that it feeds, until the gate enables are mended.
 
-The six failing lanes are those whose far group is two or three columns from
-the engine, and each fails on the hop from the far launch register to the
-merge station (583 to 676 um). The placement region of the launch registers
-spans the whole group, and that of a merge station lies under its engine, so
-the far launch register of a lane can stand at the far end of its group. The
-plan of section 4 puts the launch register of a far group at the end of its
-column that faces the engine, and the merge station at the end of the near
-column that faces the far group, which gives 330 um.
-
-The reset stage under column 3 is held by no region and stands about 150 um
-above the south strip, 542 um from the reset root. The plan puts it in the
-south strip under its column, 360 um from the root.
-
-The placed DEF has no wires, so the check measures placement only. The layers
-of section 5 are the plan for the router and were not checked, and the delays
-of section 3.2 are estimates. Lengths end at the engine pins, and the wire
-inside an engine is left to the engine's port budgets.
+Lengths end at the engine pins, and the wire inside an engine is left to the
+engine's port budgets. The check measures register positions, not the
+routes, so a detour of the router is not counted, and the layers of section
+5 were not checked.
