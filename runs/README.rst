@@ -40,6 +40,11 @@ F4  engine tree at 9db35c3 sign-off     +4.1     0          +0.2      0        0
 F6  engine tree at ec9d6e9 sign-off     +4.1     0          +0.2      0        0   16,190     ``engine_signoff_3.rst``
 F5  top    T14 database    sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
 F7  top    tree at ec9d6e9 sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
+K1  top    scratch         global route -108.5   -3,002     +0.9      0.0%     --  --         ``top_closure_1.rst``
+K2  top    scratch         final        -122.5   -13,202    +4.3      0.0%     0   344,156    ``top_closure_1.rst``
+K3  top    tree at 04c45ea final        -73.8    -4,623     +0.5      0.0%     0   344,225    ``top_closure_1.rst``
+K3  top    tree at 04c45ea eco          -73.8    -2,250     +0.4      --       0   344,202    ``top_closure_1.rst``
+K4  top    K3 ECO database sign-off     -86.1    -2,869     +1.8      --       --  --         ``top_closure_1.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 Runs I1 to I4 are grid trials for the top's static drop, with no timing:
@@ -47,6 +52,9 @@ the project's trial on five grids (I1, on F5's powers, and I2, two of them on
 F7's) and the sign-off command's power and ir checks on two trial grids (I3
 and I4, from the tree at 82a49d3). Their drops stand in ``top_signoff_2.rst``,
 section 7.
+
+Run K4 ran only the sign-off command's slack and electrical checks. "scratch"
+means that the run's scripts changed before they were committed.
 
 "tree at" names the commit whose working tree the run was made from, and
 "before" the commit that first held the run's scripts, which were then still
