@@ -210,11 +210,13 @@ are listed below.
 |      | top clock tree the lane, group and mesh gate |          |                                          |                        |
 |      | enables missed setup by up to 170 ps.        |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
-| R24  | Neighbouring SRAM pairs stand back to back   | Minor    | None yet. The SRAM abstracts have no     | Run T14, open items    |
-|      | 0.028 um apart over the full 166.6 um        |          | layout of their own, so the markers are  |                        |
-|      | height, below the M4 spacing between their   |          | listed; the pairs must abut or stand at  |                        |
-|      | obstructions. The router left 24 markers,    |          | the M4 spacing in the next floorplan.    |                        |
-|      | one at each such seam.                       |          |                                          |                        |
+| R24  | Neighbouring SRAM pairs stand back to back   | Minor    | The slot of each SRAM is its width plus  | Runs K2 and K3         |
+|      | 0.028 um apart over the full 166.6 um        |          | the 0.072 um M4 spacing of wide metal,   |                        |
+|      | height, below the M4 spacing between their   |          | rounded up to a site, so neighbouring    |                        |
+|      | obstructions. The router left 24 markers,    |          | pairs stand 0.082 um apart               |                        |
+|      | one at each such seam.                       |          | (specification, section 9.2). The flow's |                        |
+|      |                                              |          | router check finds no marker in runs K2  |                        |
+|      |                                              |          | and K3.                                  |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | R25  | In the shift mode the top's scan enable      | Serious  | None yet. The enable needs a planned     | Flat timing trial,     |
 |      | reaches the engines through the repair's     |          | tree with its own branch to each engine, | open items             |
@@ -234,13 +236,18 @@ F5 and of run F3, whose figures F5 and F7 repeat exactly.
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by             |
 +======+==============================================+==========+==========================================+========================+
-| R26  | 401 of the 619 functional setup misses at SS | Serious  | None yet. The port registers need the    | Runs F3, F5 and F7,    |
-|      | (TNS -4.68 of -7.61 ns, worst -63.4 ps) are  |          | latency that the budgets count from (a   | open items             |
-|      | fill port inputs. The budgets count from the |          | later leaf, or a smaller spread of the   |                        |
-|      | mean clock arrival, taken at a register      |          | tree, whose late end is group 2), and    |                        |
-|      | clocked at 623 ps, while the fill input      |          | hold repair must see the budgets that    |                        |
-|      | register is clocked at 538 ps; hold repair   |          | sign-off gives.                          |                        |
-|      | also left two buffers (57 ps) before its D.  |          |                                          |                        |
+| R26  | 401 of the 619 functional setup misses at SS | Serious  | The timing ECO of the top splits input   | Runs K3 and K4, open   |
+|      | (TNS -4.68 of -7.61 ns, worst -63.4 ps) are  |          | port registers that lead the mean clock  | items                  |
+|      | fill port inputs. The budgets count from the |          | arrival off their leaf with a clock      |                        |
+|      | mean clock arrival, taken at a register      |          | buffer, and takes out hold buffers that  |                        |
+|      | clocked at 623 ps, while the fill input      |          | port paths missing setup no longer need  |                        |
+|      | register is clocked at 538 ps; hold repair   |          | (340 in run K3), both judged on          |                        |
+|      | also left two buffers (57 ps) before its D.  |          | sign-off's extraction. In run K4, 38     |                        |
+|      |                                              |          | fill port inputs miss setup, worst -45.5 |                        |
+|      |                                              |          | ps (TNS -0.82 ns), against 401 in F7.    |                        |
+|      |                                              |          | The clock tree still puts the fill input |                        |
+|      |                                              |          | register about 20 ps ahead of the mean   |                        |
+|      |                                              |          | before the ECO.                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | R27  | The static drop is 149 mV (21%) at each      | Serious  | None yet. Denser straps alone fall short | Runs F3, F5 and F7,    |
 |      | engine's supply node and 108 mV at the top's |          | in sign-off: M8 and M9 every 25 um give  | grid trials I1 to I4,  |
@@ -253,11 +260,15 @@ F5 and of run F3, whose figures F5 and F7 repeat exactly.
 |      |                                              |          | grid, and the real bump positions as     |                        |
 |      |                                              |          | sources, need their own study.           |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
-| R28  | 184 of the 190 functional hold misses at FF  | Serious  | None yet. The tree should tap the SRAM   | Runs F3, F5 and F7,    |
-|      | lie on the fill path into the SRAMs (fill    |          | clock a level earlier, and a scripted    | open items             |
-|      | station to fill entry, and fill entry to     |          | hold repair must run after routing at    |                        |
-|      | write data), worst -19.0 ps, mostly in group |          | the top, as it does at the engine.       |                        |
-|      | 2, whose registers are clocked latest        |          |                                          |                        |
-|      | (median 599 ps at SS, against 579 ps for all |          |                                          |                        |
-|      | top registers).                              |          |                                          |                        |
+| R28  | 184 of the 190 functional hold misses at FF  | Serious  | Each SRAM clock hangs on its bank's      | Runs K3 and K4         |
+|      | lie on the fill path into the SRAMs (fill    |          | branch, up to two levels above the leaf, |                        |
+|      | station to fill entry, and fill entry to     |          | so that it leads the bank registers      |                        |
+|      | write data), worst -19.0 ps, mostly in group |          | where that reach allows (22 of 64 SRAMs  |                        |
+|      | 2, whose registers are clocked latest        |          | by 5 ps in run K3). A timing ECO stage   |                        |
+|      | (median 599 ps at SS, against 579 ps for all |          | on the routed top, timed on OpenROAD's   |                        |
+|      | top registers).                              |          | extraction, which gives sign-off's       |                        |
+|      |                                              |          | slacks, puts delay cells before every    |                        |
+|      |                                              |          | endpoint under 5 ps of hold. Sign-off's  |                        |
+|      |                                              |          | functional hold at FF is +1.8 ps with no |                        |
+|      |                                              |          | endpoint failing (run K4).               |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+

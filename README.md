@@ -51,9 +51,9 @@ with F5 and again on F6 with F7, with equal results.
 |---|---|---|---|---|
 | Setup at SS, engine | 678 ps | +4.1 ps routed (func; TT +46.4, FF +65.9) | F2 | met |
 | Hold, engine | >= 0 at SS and FF | func +0.2 / +5.7 ps; shift met after the ECO | F2 | met |
-| Setup at SS, top | 678 ps | -63.7 ps routed, 498 endpoints; sign-off -65.2 ps, 619 endpoints, 401 of them fill port inputs clocked 85 ps ahead of the budgets' reference (R26), gate enables (R23), crossbar launch data | T14, F5, F7 | open |
-| Hold, top | >= 0 at SS and FF | func -3.8 ps at FF in the flow, -19.0 ps at FF in sign-off (190 endpoints, 184 on the fill path into the SRAMs, R28); shift -47 ps (scan enable) | T14, F5, F7 | open |
-| Routing, top | M1 to M7, no violations | sign-off: no routing violation, open or short, and no deck marker in a judged rule on the 1,114 sampled windows; LVS passes. The flow's router counts 24 M4 spacing markers between back-to-back SRAM abstracts | T14, F5, F7 | met in sign-off; flow markers open |
+| Setup at SS, top | 678 ps | -73.8 ps routed after the timing ECO, 169 endpoints; sign-off -86.1 ps, 140 endpoints: crossbar launch data, 38 fill port inputs, fill station hops, bank address, gate enables (R23) | K3, K4 | open |
+| Hold, top | >= 0 at SS and FF | func met at every corner in sign-off after the timing ECO (+1.8 ps at FF; -19.0 ps in F7); shift -63.6 ps at SS (scan enable into one register, R25) | K4, F7 | open |
+| Routing, top | M1 to M7, no violations | sign-off: no routing violation, open or short, and no deck marker in a judged rule on the 1,114 sampled windows; LVS passes (T14). The flow's router check finds no marker since the SRAM pairs stand 0.082 um apart; routing, drc and LVS of sign-off were not run on K3 | T14, F5, F7, K3 | met in sign-off on T14 |
 | Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | bench `workload` | met |
 | Window latency, every pair | <= 13 cycles | 11 on all 16 pairs; every lane hop within its limit on the routed top | bench `latency`, T14 | met |
 | Engine insertion delay | <= 280 ps at SS | 224 ps, skew 21.9 ps | F2 | met |
