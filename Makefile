@@ -274,10 +274,10 @@ bus-lengths:
 check-buses: $(BUILD)/wallowa/place.done
 	@$(MAKE) --no-print-directory bus-lengths
 
-# The same check on the routed top, whose repair and hold buffers stand in the
-# hops as well.
-check-buses-routed: $(BUILD)/wallowa/final.done
-	@$(MAKE) --no-print-directory bus-lengths BUS_DEF=$(BUILD)/wallowa/final.def
+# The same check on the routed top after its ECO, whose repair and hold
+# buffers stand in the hops as well.
+check-buses-routed: $(BUILD)/wallowa/eco.done
+	@$(MAKE) --no-print-directory bus-lengths BUS_DEF=$(BUILD)/wallowa/eco.def
 
 bus_case_make = $(MAKE) --no-print-directory bus-lengths BUS_TABLE=$(bus_case)/bus_table.rst \
                   BUS_LEFS="$(call synthesis_lefs,wallowa)"
@@ -319,15 +319,15 @@ ci-function-top:
 	$(SIGNOFF) run signoff/wallowa.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(CI_OUT)/wallowa.function
 
-# Both levels through detailed routing at full size, the engine with its hold
-# ECO and the top on the views written from it. Each project check runs under
+# Both levels through detailed routing at full size, each with its ECO, and
+# the top on the views written from the engine. Each project check runs under
 # scripts/own_check.sh alone, so that a miss cannot hide a check after it.
 ci-layout:
 	$(CI_MAKE) test-own-check
 	$(CI_MAKE) test-route-gate
 	$(CI_MAKE) eco-engine
 	$(CI_MAKE) views-engine
-	$(CI_MAKE) final-top
+	$(CI_MAKE) eco-top
 	$(SIGNOFF) run signoff/warp_engine.toml --early $(BUILD)/warp_engine/placed.def \
 	  -j $(CI_CORES) --out $(CI_OUT)/warp_engine.early
 	$(SIGNOFF) run signoff/wallowa.toml --early $(BUILD)/wallowa/placed.def \
@@ -439,7 +439,7 @@ scan-enable-top: scan-enable-wallowa
 FIGURES            = build/figures
 FIGURES_ENGINE_FLOORPLAN_DEF ?= $(BUILD)/warp_engine/floorplan.def
 FIGURES_ENGINE_DEF ?= $(BUILD)/warp_engine/eco.def
-FIGURES_TOP_DEF    ?= $(firstword $(wildcard $(BUILD)/wallowa/final.def) $(BUILD)/wallowa/placed.def)
+FIGURES_TOP_DEF    ?= $(firstword $(wildcard $(BUILD)/wallowa/eco.def) $(BUILD)/wallowa/placed.def)
 FIGURES_LEFS       ?= $(call synthesis_lefs,warp_engine) \
                       $(filter-out $(call synthesis_lefs,warp_engine),$(call synthesis_lefs,wallowa)) \
                       $(wallowa_LAYOUT_LEFS)
@@ -795,7 +795,7 @@ equiv_build      = build/equiv
 equivalence_libs = $(slow_cell_libs) $(foreach macro,$($1_MACROS),$(LIB_DIR)/$(macro).lib)
 
 warp_engine_EQUIV_NETLIST = $(call eco_results,warp_engine)/6_final.v
-wallowa_EQUIV_NETLIST     = $(call results,wallowa)/6_final.v
+wallowa_EQUIV_NETLIST     = $(call eco_results,wallowa)/6_final.v
 
 equiv-%:
 	$(call prove_equivalence,$*,$(or $(EQUIV_NETLIST),$($*_EQUIV_NETLIST)),$(or $(EQUIV_WORK),$(equiv_build)/$*)); \
@@ -858,7 +858,7 @@ signoff-engine:
 
 signoff-top:
 	$(MAKE) --no-print-directory views-engine
-	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory eco-top
 	$(SIGNOFF) run signoff/wallowa.toml -j $(SIGNOFF_CORES_TOP) --out build/signoff/wallowa
 
 signoff-checks:
@@ -885,8 +885,8 @@ signoff-checks:
 # item fails beyond its rows of signoff/gates (GATE_FIGURES). A slack item is
 # held to each negative worst slack and the total beside it, any other item
 # to its count. The gate exits 1 for a miss, and 2 for a missing or unreadable
-# input. The engine is read after its hold ECO, whose router report joins that
-# of the first route.
+# input. Each level is read after its ECO, whose router report joins that of the
+# first route.
 GATE_OUT     ?= build/gate
 GATE_PENDING ?= signoff/pending
 GATE_FIGURES ?= $(GATES_FILE)
@@ -900,9 +900,10 @@ warp_engine_GATE_REPORTS ?= $(call eco_reports,warp_engine)/func/final_report.rp
 warp_engine_GATE_SDC     ?= constraints/warp_engine.func.sdc
 warp_engine_GATE_LIBS     =
 
-wallowa_GATE_ODB     ?= $(call results,wallowa)/6_final.odb
-wallowa_GATE_DRC     ?= $(call reports,wallowa)/5_route_drc.rpt
-wallowa_GATE_REPORTS ?= $(BUILD)/wallowa/final_report.rpt
+wallowa_GATE_ODB     ?= $(call eco_results,wallowa)/6_final.odb
+wallowa_GATE_DRC     ?= $(call reports,wallowa)/5_route_drc.rpt \
+                        $(BUILD)/wallowa/reports/asap7/wallowa/eco/5_route_drc.rpt
+wallowa_GATE_REPORTS ?= $(call eco_reports,wallowa)/func/final_report.rpt
 wallowa_GATE_SDC     ?= constraints/wallowa.func.sdc
 wallowa_GATE_LIBS     = $(engine_views)/warp_engine_slow.lib
 

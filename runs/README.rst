@@ -46,6 +46,11 @@ N1  top    tree at 0fb6102 final        -133.0   -25,394    -1.0      0.0%     2
 N2  top    tree at 14b46da final        -84.3    -4,773     -0.6      0.0%     24  344,905    ``top_scan_enable.rst``
 N3  top    N2 database     sign-off     --       --         --        --       --  --         ``top_scan_enable.rst``
 N4  top    N2 database     sign-off     -97.3    -7,069     -0.6      --       --  --         ``top_scan_enable.rst``
+K1  top    scratch         global route -108.5   -3,002     +0.9      0.0%     --  --         ``top_closure_1.rst``
+K2  top    scratch         final        -122.5   -13,202    +4.3      0.0%     0   344,156    ``top_closure_1.rst``
+K3  top    tree at 04c45ea final        -73.8    -4,623     +0.5      0.0%     0   344,225    ``top_closure_1.rst``
+K3  top    tree at 04c45ea eco          -73.8    -2,250     +0.4      --       0   344,202    ``top_closure_1.rst``
+K4  top    K3 ECO database sign-off     -86.1    -2,869     +1.8      --       --  --         ``top_closure_1.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 The runs of the registered clock gate enables, an RTL change under the
@@ -71,6 +76,9 @@ them.
 
 Run N3 ended in error when the disk filled, and N4 repeats it. Both ran only
 the slack and electrical checks.
+
+Run K4 ran only the sign-off command's slack and electrical checks. "scratch"
+means that the run's scripts changed before they were committed.
 
 "tree at" names the commit whose working tree the run was made from, and
 "before" the commit that first held the run's scripts, which were then still
