@@ -18,7 +18,7 @@ VIEW_MODES    = func shift
 # the ones that the flow writes beside it. The kit's extraction rules hold a
 # single model, so the parasitics of every corner are that one file.
 views_source_warp_engine ?= $(call eco_results,warp_engine)/6_final.odb
-views_source_wallowa     ?= $(call results,wallowa)/6_final.odb
+views_source_wallowa     ?= $(call eco_results,wallowa)/6_final.odb
 
 views_gds  = $(basename $(views_source_$1)).gds
 views_spef = $(basename $(views_source_$1)).spef
