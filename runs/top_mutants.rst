@@ -80,7 +80,9 @@ at time zero and set by the lane's reset. The flag and the assertion stand in
 a region that synthesis skips, so the netlist, the mutant draw and the
 Yosys-read RTL of the checks are unchanged. The twelve bench runs pass in
 Verilator with the assertion compiled in, from a start of zeros, of ones and
-of random values (36 runs), and in the four-state simulator. ``make test-merge-exclusive`` passes from an
+of random values (36 runs), and in the four-state simulator, both at commit
+1f52afc and on the merged tree of M5 beside main's new gate enable
+assertions. ``make test-merge-exclusive`` passes from an
 unknown and from a random start, with both launch registers full before the
 reset, and fails on a double launch after the reset.
 
