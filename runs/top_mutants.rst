@@ -23,17 +23,17 @@ gate enables of the top (43c5050) were merged.
 M1 draws the same mutants as F7 and leaves the same twelve survivors, nine in
 the overall draw and three in control. M5 draws anew in the top modules that
 main changed and leaves eleven, eight and three. Survivors 0, 3, 5, 14, 23,
-25, 26 and 27 stay, the lane and bank-write gate terms (17 and 99 of M1)
-leave the draw, and a group gate term (97) comes in, while the frame height
-and the requester reset move from 97 and 104 to 98 and 103. None of them
-changes a value at a port of the top. The sign-off bench cannot reach them by other means: it may not
-name signals inside ``dut`` nor bind into it, and its mutant runs simulate a
-flat netlist that Yosys writes from the mutated RTL, with the assertions
-dropped. A white-box check of gate enables in standby or of SRAM address pins
-would therefore fail the design check, and would find no signal to read in
-the mutant runs. Each survivor was instead read against the specification
-(sections 3, 4.4, 5.2, 8.2, 8.4 and 10.3) to decide whether it is
-equivalent.
+25, 26 and 27 stay, the lane and bank-write gate terms (17 and 99 of M1) leave
+the draw, and a group gate term (97) comes in, while the frame height and the
+requester reset move from 97 and 104 to 98 and 103. None of them changes a
+value at a port of the top. The sign-off bench cannot reach them by other
+means: it may not name signals inside ``dut`` nor bind into it, and its mutant
+runs simulate a flat netlist that Yosys writes from the mutated RTL, with the
+assertions dropped. A white-box check of gate enables in standby or of SRAM
+address pins would therefore fail the design check, and would find no signal
+to read in the mutant runs. Each survivor was instead read against the
+specification (sections 3, 4.4, 5.2, 8.2, 8.4 and 10.3) to decide whether it
+is equivalent.
 
 Three survivors are proved equivalent. In survivor 3 only bits 9:8 of the
 row filter's low byte are read, and forcing bit 2 of a sum to 1 never
@@ -55,11 +55,11 @@ as the lines below from ``make test-prove-survivors`` show.
    SBY [build/flow/survivors/filter_step_bad] DONE (FAIL, rc=2)
    SBY [build/flow/survivors/fold_bad] DONE (FAIL, rc=2)
 
-The other survivors are not proved, eight in M5, and ``signoff/pending``
-gives for each the reason that no port sees it. The sign-off check's own search for
-differences that no output uses, which would set aside survivor 23 (an
-address bit inverted at every access) and survivor 26 (reads of the ring
-while idle), reports that the design is too large for it.
+The other survivors are not proved, eight in M5, and ``signoff/pending`` gives
+for each the reason that no port sees it. The sign-off check's own search for
+differences that no output uses, which would set aside survivor 23 (an address
+bit inverted at every access) and survivor 26 (reads of the ring while idle),
+reports that the design is too large for it.
 
 2 Lane Merge Assertion
 ======================
