@@ -51,6 +51,11 @@ K2  top    scratch         final        -122.5   -13,202    +4.3      0.0%     0
 K3  top    tree at 04c45ea final        -73.8    -4,623     +0.5      0.0%     0   344,225    ``top_closure_1.rst``
 K3  top    tree at 04c45ea eco          -73.8    -2,250     +0.4      --       0   344,202    ``top_closure_1.rst``
 K4  top    K3 ECO database sign-off     -86.1    -2,869     +1.8      --       --  --         ``top_closure_1.rst``
+M1  top    tree at 235d018 function     --       --         --        --       --  --         ``top_mutants.rst``
+M2  top    tree at 1f52afc function     --       --         --        --       --  --         ``top_mutants.rst``
+M3  engine tree at 1f52afc gate sim     --       --         --        --       --  --         ``top_mutants.rst``
+M4  engine tree at 1f52afc function     --       --         --        --       --  --         ``top_mutants.rst``
+M5  top    tree at 9acb46a function     --       --         --        --       --  --         ``top_mutants.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 The runs of the registered clock gate enables, an RTL change under the
@@ -62,6 +67,10 @@ Run    Level  Source          Stage        WNS (ps) TNS (ps)   Hold (ps) Overflo
 gates1 top    tree at ecf5ae3 synthesis    --       --         --        --       --  --         ``gate_enables.rst``
 gates2 top    tree at d31d456 placement    -29.8    -132.4     -6.4      --       --  342,906    ``gate_enables.rst``
 ====== ====== =============== ============ ======== ========== ========= ======== === ========== ========================
+
+Runs M1 to M5 ran the sign-off command's function checks alone, so they
+give no layout figure. Their mutant scores and times stand in
+``top_mutants.rst``.
 
 Runs I1 to I4 are grid trials for the top's static drop, with no timing:
 the project's trial on five grids (I1, on F5's powers, and I2, two of them on
