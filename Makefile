@@ -199,11 +199,11 @@ picture-%: $(BUILD)/%/place.done
 	openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
 # The README's picture, from the routed top at a small size
-readme-picture: $(BUILD)/wallowa/final.done
+readme-picture: $(BUILD)/wallowa/eco.done
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=900 \
 	LEF_FILES="$(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)" \
-	DEF_FILE=$(BUILD)/wallowa/final.def \
+	DEF_FILE=$(BUILD)/wallowa/eco.def \
 	IMAGE_FILE=doc/images/wallowa_routed.png \
 	openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/wallowa/readme_picture.log 2>&1
 
@@ -318,9 +318,9 @@ ci-function-engine:
 ci-function-top:
 	$(SIGNOFF) run signoff/wallowa.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(CI_OUT)/wallowa.function
-	$(MAKE) --no-print-directory test-merge-exclusive
-	$(MAKE) --no-print-directory prove-survivors
-	$(MAKE) --no-print-directory test-prove-survivors
+	$(CI_MAKE) test-merge-exclusive
+	$(CI_MAKE) prove-survivors
+	$(CI_MAKE) test-prove-survivors
 
 # Both levels through detailed routing at full size, each with its ECO, and
 # the top on the views written from the engine. Each project check runs under
