@@ -39,6 +39,7 @@ export FOOTPRINT_TCL       = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(DESIGN_DIR)/pdn_pins.tcl
 
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
@@ -47,6 +48,11 @@ export SCAN_CHAINS         = 8
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
+
+# Supply pins are pads on the M6 straps, one under each of the top's M7
+# straps, so the top's M7 pitch over the engines is this pitch.
+export SUPPLY_PAD_PITCH  = 10.8
+export SUPPLY_PAD_LENGTH = 1.088
 
 # -----------------------------------------------------------------------------
 # Placement

@@ -13,8 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Rails follow the rows on M1 and M2. M5 straps every 5.4 um keep a rail
 # segment short enough for the 1.0% drop that the engine may take. The M6
-# straps, every 10.8 um, are the engine's supply pins, which the top's M7
-# straps cross at any x.
+# straps, every 10.8 um, carry the supply pads that pdn_pins.tcl makes.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
