@@ -52,6 +52,13 @@ export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Bumps of each supply stand on a square lattice on M9. BUMP_ORIGIN is the
+# first VDD bump (x y, um), and each VSS bump stands half a pitch east of a
+# VDD bump, so that both supplies have a row near each die edge.
+export BUMP_PITCH  = 50
+export BUMP_ORIGIN = 17.02 15
+export BUMP_SIZE   = 16
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
