@@ -396,6 +396,15 @@ test-ir-total:
 
 .PHONY: layout-figures test-layout-figures ir-total test-ir-total
 
+# The top's bumps as sign-off feed points, read from the routed top's straps.
+# The include is committed and must be made again whenever the grid changes.
+BUMP_DEF ?= $(BUILD)/wallowa/final.def
+
+bump-sources:
+	python3 scripts/bump_sources.py flow/wallowa/config.mk $(BUMP_DEF) signoff/wallowa.bumps.toml
+
+.PHONY: bump-sources
+
 # Grid trials for the top's drop: the routed top with its grid rebuilt at
 # other strap pitches, the cell powers of the top's sign-off run and each
 # engine at its own run's power. A trial, not a check: it prints the drops.

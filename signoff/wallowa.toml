@@ -2,7 +2,7 @@
 # wallowa.toml
 # Sign-off configuration of the top level
 # ---------------------------------------------------------------------------
-include  = "signoff/wallowa.limits.toml"
+include  = ["signoff/wallowa.limits.toml", "signoff/wallowa.bumps.toml"]
 design   = "designs/wallowa.json"
 patience = 3
 
