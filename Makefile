@@ -416,6 +416,8 @@ ir_trial_pitch_m89_25         = M8 25 M9 25
 ir_trial_pitch_m7_10.8        = M7 10.8
 ir_trial_pitch_m7_10.8_m89_25 = M7 10.8 M8 25 M9 25
 ir_trial_pitch_m7_10.8_m89_20 = M7 10.8 M8 20 M9 20
+# The grid script reads these settings of the top's layout from its environment.
+wallowa_setting = $(shell sed -n 's/^export $1 *= *//p' flow/wallowa/config.mk)
 ir_trial_libs = $(call view_cell_libs,TT) $(call view_macro_libs,wallowa) \
                 $(engine_views)/warp_engine_typical.lib
 
@@ -430,7 +432,9 @@ $(IR_TRIAL_OUT)/%.done: FORCE
 	  { echo "ir-grid-trial: no $(IR_TOP_RUN)/power/instances.tsv"; exit 1; }
 	rm -rf $(IR_TRIAL_OUT)/$* $@
 	mkdir -p $(IR_TRIAL_OUT)/$*
-	TRIAL_LIBS="$(ir_trial_libs)" TRIAL_ODB=$(call results,wallowa)/6_final.odb \
+	MACRO_ROWS_HALO_Y=$(call wallowa_setting,MACRO_ROWS_HALO_Y) BUMP_PITCH=$(call wallowa_setting,BUMP_PITCH) \
+	  BUMP_ORIGIN="$(call wallowa_setting,BUMP_ORIGIN)" \
+	  TRIAL_LIBS="$(ir_trial_libs)" TRIAL_ODB=$(call results,wallowa)/6_final.odb \
 	  TRIAL_POWERS=$(IR_TOP_RUN)/power/instances.tsv TRIAL_ENGINE_MW=$(IR_TRIAL_ENGINE_MW) \
 	  TRIAL_OUT=$(IR_TRIAL_OUT)/$* TRIAL_PITCH="$(ir_trial_pitch_$*)" \
 	  TRIAL_DEF=$(IR_TRIAL_OUT)/$*/final.def \
