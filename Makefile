@@ -405,6 +405,23 @@ bump-sources:
 
 .PHONY: bump-sources
 
+# The top's power, ir and grid checks, with each engine at the power of an
+# engine run made with --only. Such a run lists no GDS among its inputs, by
+# which sign-off finds the engine's own run, so the power is given in a copy
+# of the configuration ('make ir-signoff-top IR_ENGINE_RUN=...').
+IR_SIGNOFF_OUT ?= build/signoff_power/top
+
+ir-signoff-top:
+	@test -s $(IR_ENGINE_RUN)/report.json || { echo "ir-signoff-top: no $(IR_ENGINE_RUN)/report.json"; exit 1; }
+	rm -rf $(IR_SIGNOFF_OUT).config
+	mkdir -p $(IR_SIGNOFF_OUT).config
+	{ cat signoff/wallowa.toml && printf '\n[power]\nmacro_mw.warp_engine = %s\n' \
+	    "$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	        $(IR_ENGINE_RUN)/report.json)"; } > $(IR_SIGNOFF_OUT).config/wallowa.toml
+	$(SIGNOFF) run $(IR_SIGNOFF_OUT).config/wallowa.toml --only power,ir,grid -j 4 --out $(IR_SIGNOFF_OUT)
+
+.PHONY: ir-signoff-top
+
 # Grid trials for the top's drop: the routed top with its grid rebuilt at
 # other strap pitches, the cell powers of the top's sign-off run and each
 # engine at its own run's power. A trial, not a check: it prints the drops.
