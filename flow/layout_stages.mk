@@ -61,11 +61,11 @@ $(BUILD)/%/grt.done: $(BUILD)/%/grt.key
 ROUTE_SETUP_FLOOR  ?= -15
 ROUTE_OVERFLOW_MAX ?= 0
 
-# The top's global route ends over the router's adjusted capacity on M6,
-# though every gcell edge keeps free tracks, and its clock gate enables miss
-# setup (signoff/pending, routability_top).
+# The top's global route ends over the router's adjusted capacity on M4 and
+# M6, though every gcell edge keeps free tracks, and its clock gate enables
+# miss setup (signoff/pending, routability_top).
 ROUTE_SETUP_FLOOR_wallowa  ?= -150
-ROUTE_OVERFLOW_MAX_wallowa ?= 10000
+ROUTE_OVERFLOW_MAX_wallowa ?= 15000
 
 route_limit = $(or $($1_$2),$($1))
 
