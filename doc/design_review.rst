@@ -99,7 +99,7 @@ The minor findings are listed below.
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | R11  | M6 and M8 are both horizontal, so via stacks | Minor    | Narrow vertical M7 straps at a coarse    | signoff grid and IR    |
 |      | form only where straps happen to overlap,    |          | pitch cross the engine M6 pins (section  | checks at the top      |
-|      | and a misaligned engine gets no connection.  |          | 10.1).                                   |                        |
+|      | and a misaligned engine gets no connection.  |          | 10.3).                                   |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | R12  | With strict priority for fill, a refill of   | Minor    | Fill is a fifth requester of the round-  | fill_burst             |
 |      | one block row (128 beats) stops every read   |          | robin arbiter and holds 2 write credits  |                        |
@@ -242,16 +242,17 @@ F5 and of run F3, whose figures F5 and F7 repeat exactly.
 |      | register is clocked at 538 ps; hold repair   |          | sign-off gives.                          |                        |
 |      | also left two buffers (57 ps) before its D.  |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
-| R27  | The static drop is 149 mV (21%) at each      | Serious  | None yet. Denser straps alone fall short | Runs F3, F5 and F7,    |
-|      | engine's supply node and 108 mV at the top's |          | in sign-off: M8 and M9 every 25 um give  | grid trials I1 to I4,  |
-|      | worst cell, in the north strip; the median   |          | 13.1% and 14.7% (I3), with M7 every      | open items             |
-|      | cell drops 19 mV (2.7%), against 2% for the  |          | 10.8 um too 10.0% and 8.8% (I4), the     |                        |
-|      | top. Each engine draws about 94 mA through   |          | worst node still at an engine, while the |                        |
-|      | M7 straps every 21.6 um.                     |          | top's cells drop at most 2.3% (VDD) and  |                        |
-|      |                                              |          | 4.9% (VSS) in I4. The path from the      |                        |
-|      |                                              |          | top's grid into each engine's pins and   |                        |
-|      |                                              |          | grid, and the real bump positions as     |                        |
-|      |                                              |          | sources, need their own study.           |                        |
+| R27  | The static drop is 149 mV (21%) at each      | Serious  | The solver draws an engine's current at  | Runs F7, P1 and P2,    |
+|      | engine's supply node and 108 mV at the top's |          | the centres of its pin shapes, which     | make ir-total          |
+|      | worst cell, in the north strip; the median   |          | were whole M6 straps. The pins are now   |                        |
+|      | cell drops 19 mV (2.7%), against 2% for the  |          | pads under the top's M7 straps, the      |                        |
+|      | top. Each engine draws about 94 mA through   |          | engine's macro grid lines those straps   |                        |
+|      | M7 straps every 21.6 um.                     |          | up with them, M8 and M9 are a mesh fed   |                        |
+|      |                                              |          | at 228 bumps per supply, and the north   |                        |
+|      |                                              |          | strip has an M6 pair (section 10). Runs  |                        |
+|      |                                              |          | P1 and P2: engine 0.76% and 0.96%, top   |                        |
+|      |                                              |          | 1.20% and 1.35%, 1.18% and 1.35% over    |                        |
+|      |                                              |          | both levels.                             |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | R28  | 184 of the 190 functional hold misses at FF  | Serious  | None yet. The tree should tap the SRAM   | Runs F3, F5 and F7,    |
 |      | lie on the fill path into the SRAMs (fill    |          | clock a level earlier, and a scripted    | open items             |
@@ -260,4 +261,60 @@ F5 and of run F3, whose figures F5 and F7 repeat exactly.
 |      | 2, whose registers are clocked latest        |          |                                          |                        |
 |      | (median 599 ps at SS, against 579 ps for all |          |                                          |                        |
 |      | top registers).                              |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+
+6 Review of the Supply Path
+===========================
+
+The supply path of specification section 10 changes the power plan, so it was
+worked through the cases that it can break: area, the routing tracks that the
+straps take at both levels, the via rules, and the hold of the engine's
+routing. Neither level changes its area or outline, and the engine's straps
+and routing tracks are the same as before. The findings are listed below,
+with the runs that measured them. A review by reviewers without part in the
+plan has not been held for this change.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by             |
++======+==============================================+==========+==========================================+========================+
+| R29  | Core M7 every 10.8 um takes 12 of the 169 M7 | Minor    | The gate allows 15,000 tracks. After     | Run P2, open items     |
+|      | tracks in each 10.8 um (7.1%, from 3.6%),    |          | repair 2,919 tracks were over (T14:      |                        |
+|      | and the engine M7 straps 20 (11.9%) over the |          | 1,192), and the detailed route closed    |                        |
+|      | engines. The first global route of the top   |          | with the 24 markers of R24. P2 ran on 4  |                        |
+|      | in run P2 was 13,997 tracks over the         |          | threads and T14 on 8, which alone        |                        |
+|      | router's adjusted capacity, against 1,731 in |          | changed the engine's tree and repair, so |                        |
+|      | T14 and the 10,000 of the route gate, mostly |          | the grid's share of the overflow is not  |                        |
+|      | on M4 and M6 in the south strip and the hub  |          | known.                                   |                        |
+|      | channel. M7 itself was 137 over, and the     |          |                                          |                        |
+|      | horizontal layers lost no capacity.          |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R30  | The top's own V6 arrays, where two 0.288 um  | Minor    | None. These arrays passed the deck in    | Run P2                 |
+|      | straps cross, take the wide-strap rule's     |          | run F7, and the other arrays of the new  |                        |
+|      | four bar cuts, 2.05 ohm. At the fill input   |          | grid use the cut pitches that passed     |                        |
+|      | cells that is 1.4 mV of the 11.8 mV expected |          | there (section 10.3). The fill input     |                        |
+|      | in the top.                                  |          | cells dropped 5.8 mV (VDD) and 6.9 mV    |                        |
+|      |                                              |          | (VSS) in P2.                             |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R31  | The engine's straps and tracks are           | Minor    | Sign-off slack of run P1 meets all 36    | Run P1                 |
+|      | unchanged, but it was rebuilt on 4 threads   |          | items: setup +3.2 ps and hold +0.7 ps at |                        |
+|      | against 8, which changed its clock tree and  |          | SS.                                      |                        |
+|      | repair from placement on (35 more cells,     |          |                                          |                        |
+|      | SLVT 8.4% against 6.6%). Its functional hold |          |                                          |                        |
+|      | at SS had 0.2 ps to spare.                   |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R32  | With the pads as feed points, the engine's   | Minor    | None yet. The engine meets its share by  | Run P1                 |
+|      | worst VSS node is the mesh SRAM at its west  |          | 0.3 mV. A VSS pad column at the west end |                        |
+|      | end (0.96% in run P1, against 1.0%). The VSS |          | of the straps needs an M7 strap of the   |                        |
+|      | pad columns stand 5.4 um east of the VDD     |          | top there as well.                       |                        |
+|      | ones, so only one of them lies over the 16.7 |          |                                          |                        |
+|      | um wide SRAM, and none west of x = 11.4 um.  |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R33  | The solver ties an engine's pads into one    | Minor    | None in the grid. The top's drop at the  | Run P2                 |
+|      | node, so the top's drop at an engine is a    |          | engines is 0.42% at most, against 2.0%,  |                        |
+|      | mean over its pads, and the engine's own run |          | which leaves room for the spread between |                        |
+|      | feeds every pad at one voltage. In run P2    |          | pads.                                    |                        |
+|      | the V6 arrays of engine 0 carry 0.16 to 0.98 |          |                                          |                        |
+|      | mA each, so a pad far from the bumps sits    |          |                                          |                        |
+|      | lower than the figure that the two runs add  |          |                                          |                        |
+|      | up.                                          |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+

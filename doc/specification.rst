@@ -917,6 +917,22 @@ figure at an engine is a mean over its pads rather than the worst pad. A
 feed point stands for the V9 cuts of a bump, which the layout does not draw,
 since M9 is the top metal of the grid.
 
+The measured drops of runs P1 (engine) and P2 (top, fed at the bumps) are
+listed below.
+
+=========================== ========= ========= =========
+Figure                      VDD       VSS       Limit
+=========================== ========= ========= =========
+Engine, worst node          0.76%     0.96%     1.0%
+Top, worst node             1.20%     1.35%     2.0%
+Top at the engine pins      0.42%     0.39%     2.0%
+Both levels                 1.18%     1.35%     3.0%
+=========================== ========= ========= =========
+
+The top's worst nodes are clock buffers in the pin channels of the macro
+rows (8.4 and 9.5 mV), and the engine's are the pins of its mesh SRAM, whose
+west end has one VSS pad column over it.
+
 10.5 Standby
 ------------
 

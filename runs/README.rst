@@ -40,13 +40,18 @@ F4  engine tree at 9db35c3 sign-off     +4.1     0          +0.2      0        0
 F6  engine tree at ec9d6e9 sign-off     +4.1     0          +0.2      0        0   16,190     ``engine_signoff_3.rst``
 F5  top    T14 database    sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
 F7  top    tree at ec9d6e9 sign-off     -65.2    -7,611     -19.0     --       0   --         ``top_signoff_2.rst``
+P1  engine before d6ce7db  sign-off     +3.2     0          +0.7      0        0   16,984     ``power_grid.rst``
+P2  top    before 4689a59  final        -96.8    -2,911     -11.0     0.0%     24  344,565    ``power_grid.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 Runs I1 to I4 are grid trials for the top's static drop, with no timing:
 the project's trial on five grids (I1, on F5's powers, and I2, two of them on
 F7's) and the sign-off command's power and ir checks on two trial grids (I3
 and I4, from the tree at 82a49d3). Their drops stand in ``top_signoff_2.rst``,
-section 7.
+section 7. Runs P1 and P2 rebuild both levels with the supply path of the
+specification's section 10 and run the sign-off command's power, ir and grid
+checks on them (and slack at the engine); their record is
+``power_grid.rst``.
 
 "tree at" names the commit whose working tree the run was made from, and
 "before" the commit that first held the run's scripts, which were then still

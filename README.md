@@ -32,7 +32,12 @@ constraint checks, and misses setup and hold, slew on the scan enable tree,
 IR drop and the overall mutant score
 ([runs/top_signoff_2.rst](runs/top_signoff_2.rst)). The return lanes are
 split between the two macro rows, half launching and merging in the hub
-channel (review finding R18). Every open item stands in
+channel (review finding R18). The supply path of both levels was since
+redesigned (engine pins as pads under the top's straps, a bump-fed M8 and M9
+mesh), and runs P1 and P2 meet the static drop limits of both levels in the
+sign-off command's power and ir checks
+([runs/power_grid.rst](runs/power_grid.rst)); neither level has had a whole
+run on it yet. Every open item stands in
 [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and Results
@@ -62,7 +67,7 @@ with F5 and again on F6 with F7, with equal results.
 | Engine utilization | 64% | 66.9% routed (layout figures), 63.1% floorplan | F2 | met (within 3 points) |
 | Channels between engines | <= 12 um | 11.664 um | T14 | met |
 | SLVT share | <= 35% | flat 8.3% of 524,879 cells; engine 6.6%, top 13.0% | F2, T14 | met |
-| Static IR drop | 3% per rail over both levels | engine 0.59%; top 21.35% at the engines' supply nodes; 21.95% (VDD) and 21.81% (VSS) over both levels; the top at 10.03% with M7 to M9 straps doubled, a trial grid (R27) | F4 to F7, `make ir-total`, I4 | open |
+| Static IR drop | 3% per rail over both levels, 1.0% engine, 2.0% top | engine 0.76% (VDD) and 0.96% (VSS); top 1.20% and 1.35% at its worst cells, fed at 228 bumps per supply; 1.18% and 1.35% over both levels (F7: 21.95% and 21.81%) | P1, P2, `make ir-total` | met (sign-off's power and ir checks only) |
 | Idle standard-cell power | <= 15% of full load at TT | 1.91% (11.7 of 613.7 mW), routed netlists of both levels | T14, `make idle-power` | met |
 | Flat timing across both levels | sign-off | func setup -65.2 ps at SS, hold -18.8 ps at FF; shift setup -2,575.8 ps (scan enable) | F4 with F5, F6 with F7, `make flat-timing` | open |
 | Scan shift, every chain | all chains shift and read back | engine 8 chains (R2), top 12 chains of 2,160 to 2,161 flops on the routed netlist | T14, `make scan-shift-top` | met |
