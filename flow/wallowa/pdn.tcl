@@ -26,7 +26,6 @@ proc pitch_offset {position origin pitch} {
 # and the rows of pad pairs are read from its abstract.
 set engine      [$block findInst u_engine0]
 set engine_box  [$engine getBBox]
-set engine_x    [expr {[$engine_box xMin] / double($dbu)}]
 set engine_y    [expr {[$engine_box yMin] / double($dbu)}]
 set engine_top  [expr {[$engine_box yMax] / double($dbu)}]
 set pad_columns {}
