@@ -565,6 +565,32 @@ test-ir-total:
 
 .PHONY: layout-figures test-layout-figures ir-total test-ir-total
 
+# The top's bumps as sign-off feed points, read from the routed top's straps.
+# The include is committed and must be made again whenever the grid changes.
+BUMP_DEF ?= $(BUILD)/wallowa/final.def
+
+bump-sources:
+	python3 scripts/bump_sources.py flow/wallowa/config.mk $(BUMP_DEF) signoff/wallowa.bumps.toml
+
+.PHONY: bump-sources
+
+# The top's power, ir and grid checks, with each engine at the power of an
+# engine run made with --only. Such a run lists no GDS among its inputs, by
+# which sign-off finds the engine's own run, so the power is given in a copy
+# of the configuration ('make ir-signoff-top IR_ENGINE_RUN=...').
+IR_SIGNOFF_OUT ?= build/signoff_power/top
+
+ir-signoff-top:
+	@test -s $(IR_ENGINE_RUN)/report.json || { echo "ir-signoff-top: no $(IR_ENGINE_RUN)/report.json"; exit 1; }
+	rm -rf $(IR_SIGNOFF_OUT).config
+	mkdir -p $(IR_SIGNOFF_OUT).config
+	{ cat signoff/wallowa.toml && printf '\n[power]\nmacro_mw.warp_engine = %s\n' \
+	    "$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	        $(IR_ENGINE_RUN)/report.json)"; } > $(IR_SIGNOFF_OUT).config/wallowa.toml
+	$(SIGNOFF) run $(IR_SIGNOFF_OUT).config/wallowa.toml --only power,ir,grid -j 4 --out $(IR_SIGNOFF_OUT)
+
+.PHONY: ir-signoff-top
+
 # Grid trials for the top's drop: the routed top with its grid rebuilt at
 # other strap pitches, the cell powers of the top's sign-off run and each
 # engine at its own run's power. A trial, not a check: it prints the drops.
@@ -576,6 +602,8 @@ ir_trial_pitch_m89_25         = M8 25 M9 25
 ir_trial_pitch_m7_10.8        = M7 10.8
 ir_trial_pitch_m7_10.8_m89_25 = M7 10.8 M8 25 M9 25
 ir_trial_pitch_m7_10.8_m89_20 = M7 10.8 M8 20 M9 20
+# The grid script reads these settings of the top's layout from its environment.
+wallowa_setting = $(shell sed -n 's/^export $1 *= *//p' flow/wallowa/config.mk)
 ir_trial_libs = $(call view_cell_libs,TT) $(call view_macro_libs,wallowa) \
                 $(engine_views)/warp_engine_typical.lib
 
@@ -590,7 +618,9 @@ $(IR_TRIAL_OUT)/%.done: FORCE
 	  { echo "ir-grid-trial: no $(IR_TOP_RUN)/power/instances.tsv"; exit 1; }
 	rm -rf $(IR_TRIAL_OUT)/$* $@
 	mkdir -p $(IR_TRIAL_OUT)/$*
-	TRIAL_LIBS="$(ir_trial_libs)" TRIAL_ODB=$(call results,wallowa)/6_final.odb \
+	MACRO_ROWS_HALO_Y=$(call wallowa_setting,MACRO_ROWS_HALO_Y) BUMP_PITCH=$(call wallowa_setting,BUMP_PITCH) \
+	  BUMP_ORIGIN="$(call wallowa_setting,BUMP_ORIGIN)" \
+	  TRIAL_LIBS="$(ir_trial_libs)" TRIAL_ODB=$(call results,wallowa)/6_final.odb \
 	  TRIAL_POWERS=$(IR_TOP_RUN)/power/instances.tsv TRIAL_ENGINE_MW=$(IR_TRIAL_ENGINE_MW) \
 	  TRIAL_OUT=$(IR_TRIAL_OUT)/$* TRIAL_PITCH="$(ir_trial_pitch_$*)" \
 	  TRIAL_DEF=$(IR_TRIAL_OUT)/$*/final.def \

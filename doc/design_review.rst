@@ -99,7 +99,7 @@ The minor findings are listed below.
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | R11  | M6 and M8 are both horizontal, so via stacks | Minor    | Narrow vertical M7 straps at a coarse    | signoff grid and IR    |
 |      | form only where straps happen to overlap,    |          | pitch cross the engine M6 pins (section  | checks at the top      |
-|      | and a misaligned engine gets no connection.  |          | 10.1).                                   |                        |
+|      | and a misaligned engine gets no connection.  |          | 10.3).                                   |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | R12  | With strict priority for fill, a refill of   | Minor    | Fill is a fifth requester of the round-  | fill_burst             |
 |      | one block row (128 beats) stops every read   |          | robin arbiter and holds 2 write credits  |                        |
@@ -256,16 +256,17 @@ F5 and of run F3, whose figures F5 and F7 repeat exactly.
 |      |                                              |          | register about 20 ps ahead of the mean   |                        |
 |      |                                              |          | before the ECO.                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
-| R27  | The static drop is 149 mV (21%) at each      | Serious  | None yet. Denser straps alone fall short | Runs F3, F5 and F7,    |
-|      | engine's supply node and 108 mV at the top's |          | in sign-off: M8 and M9 every 25 um give  | grid trials I1 to I4,  |
-|      | worst cell, in the north strip; the median   |          | 13.1% and 14.7% (I3), with M7 every      | open items             |
-|      | cell drops 19 mV (2.7%), against 2% for the  |          | 10.8 um too 10.0% and 8.8% (I4), the     |                        |
-|      | top. Each engine draws about 94 mA through   |          | worst node still at an engine, while the |                        |
-|      | M7 straps every 21.6 um.                     |          | top's cells drop at most 2.3% (VDD) and  |                        |
-|      |                                              |          | 4.9% (VSS) in I4. The path from the      |                        |
-|      |                                              |          | top's grid into each engine's pins and   |                        |
-|      |                                              |          | grid, and the real bump positions as     |                        |
-|      |                                              |          | sources, need their own study.           |                        |
+| R27  | The static drop is 149 mV (21%) at each      | Serious  | The solver draws an engine's current at  | Runs F7, P1 and P2,    |
+|      | engine's supply node and 108 mV at the top's |          | the centres of its pin shapes, which     | make ir-total          |
+|      | worst cell, in the north strip; the median   |          | were whole M6 straps. The pins are now   |                        |
+|      | cell drops 19 mV (2.7%), against 2% for the  |          | pads under the top's M7 straps, the      |                        |
+|      | top. Each engine draws about 94 mA through   |          | engine's macro grid lines those straps   |                        |
+|      | M7 straps every 21.6 um.                     |          | up with them, M8 and M9 are a mesh fed   |                        |
+|      |                                              |          | at 228 bumps per supply, and the north   |                        |
+|      |                                              |          | strip has an M6 pair (section 10). Runs  |                        |
+|      |                                              |          | P1 and P2: engine 0.76% and 0.96%, top   |                        |
+|      |                                              |          | 1.20% and 1.35%, 1.18% and 1.35% over    |                        |
+|      |                                              |          | both levels.                             |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+
 | R28  | 184 of the 190 functional hold misses at FF  | Serious  | Each SRAM clock hangs on its bank's      | Runs K3 and K4         |
 |      | lie on the fill path into the SRAMs (fill    |          | branch, up to two levels above the leaf, |                        |
@@ -297,4 +298,107 @@ below in the top's pin plan.
 |      | chip must bring the fill bus and the mesh    |          |                                          |                        |
 |      | stream of engine 2 side by side into one     |          |                                          |                        |
 |      | stretch of the edge.                         |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+
+7 Review of the Supply Path
+===========================
+
+The supply path of specification section 10 changes the power plan, so it was
+worked through the cases that it can break: area, the routing tracks that the
+straps take at both levels, the via rules, and the hold of the engine's
+routing. Neither level changes its area or outline, and the engine's straps
+and routing tracks are the same as before. The findings are listed below,
+with the runs that measured them.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by             |
++======+==============================================+==========+==========================================+========================+
+| R30  | Core M7 every 10.8 um takes 12 of the 169 M7 | Minor    | The gate allows 15,000 tracks. After     | Run P2, open items     |
+|      | tracks in each 10.8 um (7.1%, from 3.6%),    |          | repair 2,919 tracks were over (T14:      |                        |
+|      | and the engine M7 straps 20 (11.9%) over the |          | 1,192), and the detailed route closed    |                        |
+|      | engines. The first global route of the top   |          | with the 24 markers of R24. P2 ran on 4  |                        |
+|      | in run P2 was 13,997 tracks over the         |          | threads and T14 on 8, which alone        |                        |
+|      | router's adjusted capacity, against 1,731 in |          | changed the engine's tree and repair, so |                        |
+|      | T14 and the 10,000 of the route gate, mostly |          | the grid's share of the overflow is not  |                        |
+|      | on M4 and M6 in the south strip and the hub  |          | known.                                   |                        |
+|      | channel. M7 itself was 137 over, and the     |          |                                          |                        |
+|      | horizontal layers lost no capacity.          |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R31  | The top's own V6 arrays, where two 0.288 um  | Minor    | None. These arrays passed the deck in    | Run P2                 |
+|      | straps cross, take the wide-strap rule's     |          | run F7, and the other arrays of the new  |                        |
+|      | four bar cuts, 2.05 ohm. At the fill input   |          | grid use the cut pitches that passed     |                        |
+|      | cells that is 1.4 mV of the 11.8 mV expected |          | there (section 10.3). The fill input     |                        |
+|      | in the top.                                  |          | cells dropped 5.8 mV (VDD) and 6.9 mV    |                        |
+|      |                                              |          | (VSS) in P2.                             |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R32  | The engine's straps and tracks are           | Minor    | Sign-off slack of run P1 meets all 36    | Run P1                 |
+|      | unchanged, but it was rebuilt on 4 threads   |          | items: setup +3.2 ps and hold +0.7 ps at |                        |
+|      | against 8, which changed its clock tree and  |          | SS.                                      |                        |
+|      | repair from placement on (35 more cells,     |          |                                          |                        |
+|      | SLVT 8.4% against 6.6%). Its functional hold |          |                                          |                        |
+|      | at SS had 0.2 ps to spare.                   |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R33  | With the pads as feed points, the engine's   | Minor    | None yet. The engine meets its share by  | Run P1                 |
+|      | worst VSS node is the mesh SRAM at its west  |          | 0.3 mV. A VSS pad column at the west end |                        |
+|      | end (0.96% in run P1, against 1.0%). The VSS |          | of the straps needs an M7 strap of the   |                        |
+|      | pad columns stand 5.4 um east of the VDD     |          | top there as well.                       |                        |
+|      | ones, so only one of them lies over the 16.7 |          |                                          |                        |
+|      | um wide SRAM, and none west of x = 11.4 um.  |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R34  | The solver ties an engine's pads into one    | Minor    | None in the grid. The top's drop at the  | Run P2                 |
+|      | node, so the top's drop at an engine is a    |          | engines is 0.42% at most, against 2.0%,  |                        |
+|      | mean over its pads, and the engine's own run |          | which leaves room for the spread between |                        |
+|      | feeds every pad at one voltage. In run P2    |          | pads.                                    |                        |
+|      | the V6 arrays of engine 0 carry 0.16 to 0.98 |          |                                          |                        |
+|      | mA each, so a pad far from the bumps sits    |          |                                          |                        |
+|      | lower than the figure that the two runs add  |          |                                          |                        |
+|      | up.                                          |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+
+The plan of commit 116ded6 was then reviewed independently, in a pass that
+had no part in it. That pass read the plan, the kit's technology LEF, the
+ir folders of runs F6, F7 and I4 and the routed F7 database, solved its own
+resistor model of the M8 and M9 mesh and counted the signal wires of F7. It
+made no layout or sign-off run. It found the plan sound on area, on the
+tracks of M6, M8 and M9 and on the fit of every via array, and raised the
+findings below. The fix column gives what runs P1 and P2 measured since.
+
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                  | Covered by             |
++======+==============================================+==========+==========================================+========================+
+| R35  | The expected drop at the fill input cells    | Serious  | Sign-off's ir check with the bump feed   | Run P2                 |
+|      | (11.8 mV) is optimistic. Each 10.8 um M7     |          | measured 5.8 mV (VDD) and 6.9 mV (VSS)   |                        |
+|      | segment feeds one V6 crossing 4.4 um from    |          | there, and the top's worst node is 1.20% |                        |
+|      | its end, so it drops 0.24 I R rather than    |          | and 1.35%, on clock buffers in the pin   |                        |
+|      | I R / 8, and the clock root and fill input   |          | channels, against 2.0%. The south strip  |                        |
+|      | registers reach 10.7 uA/um2 over a 10.8 um   |          | was not widened.                         |                        |
+|      | square near x = 510 um, against 5.9 in the   |          |                                          |                        |
+|      | plan. Trial I4 read 2.28% at a clock buffer  |          |                                          |                        |
+|      | there.                                       |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R36  | The last bump column of each supply stands   | Minor    | The top's drop at the engines' pads is   | Run P2                 |
+|      | 42 um from the east or west edge, so the     |          | 0.42% (VDD) and 0.39% (VSS) in P2. The   |                        |
+|      | pads of engine 3's east end may sit near     |          | solver's mean over the pads still hides  |                        |
+|      | 9.0 mV (1.29%), which the solver's mean over |          | the worst pad (R34).                     |                        |
+|      | the pads hides.                              |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R37  | The top's V6 arrays on two 0.288 um straps   | Minor    | None yet. As R31.                        | Run P2                 |
+|      | are four bars, 2.05 ohm, where 16 square     |          |                                          |                        |
+|      | cuts at 0.078 um would give 0.51 ohm.        |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R38  | The core's own M7 straps over the engines    | Minor    | None checked yet. The strap count of the | Run P2                 |
+|      | could collide with the engine M7 straps,     |          | built grid has not been compared with    |                        |
+|      | whose phase differs for each engine, and the |          | the plan.                                |                        |
+|      | north M8 pair's VDD strap ends within 0.04   |          |                                          |                        |
+|      | um of the core's top edge.                   |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R39  | A changed engine grid reruns the engine's    | Minor    | The engine was rebuilt whole and its     | Runs P1 and P2         |
+|      | flow, which keeps neither its routing nor    |          | slack check passes (hold +0.7 ps at SS). |                        |
+|      | its +0.2 ps of functional hold at SS. The    |          | The coupling to the top's M7 is not      |                        |
+|      | top's M7 now covers 10% of the engine,       |          | extracted at either level.               |                        |
+|      | against 2.7% before.                         |          |                                          |                        |
++------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R40  | The loads of section 10.1 add up to 829.0 mW | Minor    | None yet. The difference is 0.6% of the  | Run F7                 |
+|      | rather than 834.3 mW, and F7 gives 7.43 mW   |          | current.                                 |                        |
+|      | for each SRAM rather than 7.35 mW.           |          |                                          |                        |
 +------+----------------------------------------------+----------+------------------------------------------+------------------------+

@@ -56,6 +56,8 @@ M2  top    tree at 1f52afc function     --       --         --        --       -
 M3  engine tree at 1f52afc gate sim     --       --         --        --       --  --         ``top_mutants.rst``
 M4  engine tree at 1f52afc function     --       --         --        --       --  --         ``top_mutants.rst``
 M5  top    tree at 9acb46a function     --       --         --        --       --  --         ``top_mutants.rst``
+P1  engine before d6ce7db  sign-off     +3.2     0          +0.7      0        0   16,984     ``power_grid.rst``
+P2  top    before 4689a59  final        -96.8    -2,911     -11.0     0.0%     24  344,565    ``power_grid.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 The runs of the registered clock gate enables, an RTL change under the
@@ -76,7 +78,10 @@ Runs I1 to I4 are grid trials for the top's static drop, with no timing:
 the project's trial on five grids (I1, on F5's powers, and I2, two of them on
 F7's) and the sign-off command's power and ir checks on two trial grids (I3
 and I4, from the tree at 82a49d3). Their drops stand in ``top_signoff_2.rst``,
-section 7.
+section 7. Runs P1 and P2 rebuild both levels with the supply path of the
+specification's section 10 and run the sign-off command's power, ir and grid
+checks on them (and slack at the engine); their record is
+``power_grid.rst``.
 
 Run V1 wrote and checked the hand-off views of both levels from the
 databases that F6 and F7 judged. Its slacks are those of the top's

@@ -32,7 +32,7 @@ runs simulate a flat netlist that Yosys writes from the mutated RTL, with the
 assertions dropped. A white-box check of gate enables in standby or of SRAM
 address pins would therefore fail the design check, and would find no signal
 to read in the mutant runs. Each survivor was instead read against the
-specification (sections 3, 4.4, 5.2, 8.2, 8.4 and 10.3) to decide whether it
+specification (sections 3, 4.4, 5.2, 8.2, 8.4 and 10.5) to decide whether it
 is equivalent.
 
 Three survivors are proved equivalent. In survivor 3 only bits 9:8 of the
