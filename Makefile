@@ -328,6 +328,7 @@ ci-function-top:
 ci-layout:
 	$(CI_MAKE) test-own-check
 	$(CI_MAKE) test-route-gate
+	$(CI_MAKE) test-eco-gate
 	$(CI_MAKE) eco-engine
 	$(CI_MAKE) views-engine
 	$(CI_MAKE) eco-top

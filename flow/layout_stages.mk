@@ -198,7 +198,8 @@ $(BUILD)/%/eco.done: $(BUILD)/%/eco.key
 # the mean clock arrival, takes out hold buffers that port paths missing setup
 # no longer need, and puts delay cells before the endpoints under the hold
 # margin. Its gate asks for functional hold at every corner only, because the
-# top's setup misses stand in signoff/pending.
+# top's setup misses stand in signoff/pending. While hold at the fast corner
+# is a listed miss too, the gate holds it to its row of signoff/gates.
 TOP_ECO_CELLS       ?= $(ECO_HOLD_CELLS)
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_PORT_SPREAD ?= 5
@@ -210,12 +211,28 @@ top_eco_lefs   = $(call synthesis_lefs,wallowa) $(wallowa_LAYOUT_LEFS)
 top_eco_libs   = TYPICAL_LIB_FILES="$(call view_cell_libs,TT) $(call view_macro_libs,wallowa) \
                    $(engine_views)/warp_engine_typical.lib"
 
-# Every hold figure of the functional report must be at least 0 ps.
-top_eco_gate = awk '$$1 ~ /^hold_wns_/ { count++; if ($$2 < 0) { print FILENAME ": " $$0; bad = 1 } } \
+# Every hold figure of the functional report must be at least 0 ps, or at
+# least the floor of its row in signoff/gates.
+top_eco_gate = awk 'FILENAME == ARGV[1] { if ($$1 == "slack_wallowa" && $$2 ~ /^hold_wns_/) { \
+      margin = $$5; if (margin ~ /%$$/) { sub(/%$$/, "", margin); margin = -$$4 * margin / 100 } \
+      floor[$$2] = $$4 - margin } next } \
+  $$1 ~ /^hold_wns_/ { count++; least = ($$1 in floor) ? floor[$$1] : 0; \
+    if ($$2 < least) { printf "%s: %s below %.1f\n", FILENAME, $$0, least; bad = 1 } } \
   END { \
-    if (count < 2) { printf "eco gate: %d hold figures found\n", count; exit 1 } \
-    if (!bad) print "eco gate: functional hold met at every corner"; \
-    exit bad }' $(call eco_reports,wallowa)/func/final_report.rpt
+    if (count < 2) { printf "eco gate: %d hold figures found\n", count; exit 2 } \
+    if (!bad) print "eco gate: functional hold met at every corner, or within its gate"; \
+    exit bad }' $1 $2
+
+# The case's fast hold of -4.9 ps passes within a floor of -6.0 ps, misses
+# against -3.0 ps and against no row, and a report without hold figures
+# cannot be judged.
+eco_gate_case = tests/cases/eco_gate
+
+test-eco-gate:
+	$(call top_eco_gate,$(eco_gate_case)/gates_within,$(eco_gate_case)/final_report.rpt)
+	$(call expect_exit,1,$(call top_eco_gate,$(eco_gate_case)/gates_over,$(eco_gate_case)/final_report.rpt))
+	$(call expect_exit,1,$(call top_eco_gate,/dev/null,$(eco_gate_case)/final_report.rpt))
+	$(call expect_exit,2,$(call top_eco_gate,$(eco_gate_case)/gates_within,$(eco_gate_case)/short_report.rpt))
 
 $(BUILD)/wallowa/eco.key: FORCE $(BUILD)/wallowa/final.done
 	$(call stamp,$(BUILD)/wallowa/final.key $(top_eco_inputs),\
@@ -243,7 +260,7 @@ $(BUILD)/wallowa/eco.done: $(BUILD)/wallowa/eco.key
 	$(call eco_orfs,wallowa) do-gds $(final_gds_wallowa)
 	test -s $(call eco_results,wallowa)/6_final.gds
 	$(call eco_report,wallowa,func)
-	$(top_eco_gate)
+	$(call top_eco_gate,$(GATES_FILE),$(call eco_reports,wallowa)/func/final_report.rpt)
 	$(call write_def,$(call eco_results,wallowa)/6_final.odb,$(BUILD)/wallowa/eco.def)
 	touch $@
 
@@ -272,4 +289,4 @@ final-top:          final-wallowa
 eco-top:            eco-wallowa
 
 .PHONY: cts-engine grt-engine route-gate-engine route-engine final-engine eco-engine
-.PHONY: cts-top grt-top route-gate-top route-top final-top eco-top test-route-gate
+.PHONY: cts-top grt-top route-gate-top route-top final-top eco-top test-route-gate test-eco-gate
