@@ -79,6 +79,41 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+# Repair after placement can take out the buffer of an input port, which then
+# drives logic straight from its pin. Each such load gets the port buffer
+# again, beside the pin.
+set port_buffer [lindex [get_lib_cells */$::env(PORT_BUFFER_CELL)] 0]
+set buffered 0
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {[llength [get_clocks -quiet $name]]} continue
+  set bterm [$block findBTerm $name]
+  set net   [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set cell   [lindex [get_lib_cells -quiet */[$master getName]] 0]
+    if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
+    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  if {![llength $loads]} continue
+  set box  [$bterm getBBox]
+  set inst [insert_buffer -buffer_cell $port_buffer -load_pins [get_pins $loads] \
+              -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+              -buffer_name eco_port_in -net_name eco_port_in_net]
+  set db_inst [sta::sta_to_db_inst $inst]
+  lappend new_cells $db_inst
+  foreach iterm [$db_inst getITerms] {
+    touch [$iterm getNet]
+  }
+  incr buffered
+}
+puts $report "Input ports given their buffer again: $buffered\n"
+
+# -----------------------------------------------------------------------------
 # Port register clocks
 # -----------------------------------------------------------------------------
 # The port budgets count from the mean clock arrival at the registers, at each
