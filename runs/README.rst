@@ -58,6 +58,10 @@ M4  engine tree at 1f52afc function     --       --         --        --       -
 M5  top    tree at 9acb46a function     --       --         --        --       --  --         ``top_mutants.rst``
 P1  engine before d6ce7db  sign-off     +3.2     0          +0.7      0        0   16,984     ``power_grid.rst``
 P2  top    before 4689a59  final        -96.8    -2,911     -11.0     0.0%     24  344,565    ``power_grid.rst``
+T15 top    before 65e1d01  eco          -72.7    -2,468     -4.9      --       0   --         ``top_integration_1.rst``
+T16 top    tree at 829b855 eco          -72.7    -2,468     -4.9      --       0   344,440    ``top_integration_1.rst``
+F9  engine tree at 829b855 sign-off     +3.2     0          +0.7      --       0   --         ``top_integration_1.rst``
+K5  top    T16 ECO database sign-off     -75.1    -2,910     -0.3      --       --  --         ``top_integration_1.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 The runs of the registered clock gate enables, an RTL change under the

@@ -17,33 +17,28 @@ to a 30-bit pixel stream for its projector.
 
 ![Routed top level](doc/images/wallowa_routed.png)
 
-The picture is the routed top of run T14 (M3 and M4 shown, with the macro and
-engine outlines; `make readme-picture` draws it from the routed database). The
-design is not signed off as a whole. Both levels are routed to GDS at full
-size on their designed floorplans with the specification's clock, and the RTL
-is frozen (specification, section 1.1). The engine's whole sign-off run ends
-in SIGNOFF PASS at its own level (runs F2, F4 and F6). The top's whole
-sign-off runs F5 and F7, on the T14 layout rebuilt from commits 9db35c3 and
-ec9d6e9, ran every check, and F7 ends in SIGNOFF OPEN: all that fails is
-listed in signoff/pending, and the top is not signed off. The top passes drc
-(no marker in a judged rule), routing, LVS, equivalence, gate-level
-simulation, coverage, the level check against the engine's run and the
-constraint checks, and misses setup and hold, slew on the scan enable tree,
-IR drop and the overall mutant score
-([runs/top_signoff_2.rst](runs/top_signoff_2.rst)). The scan enable now has
-a planned tree of its own (specification, section 8.5), and on the top
-routed with it (run N2) sign-off's slack and electrical checks (run N4) find
-the shift mode met but for 0.6 ps of hold on paths that do not start at
-scan_en, and no slew miss on the tree
-([runs/top_scan_enable.rst](runs/top_scan_enable.rst)). The return lanes are
-split between the two macro rows, half launching and merging in the hub
-channel (review finding R18). The supply path of both levels was since
-redesigned (engine pins as pads under the top's straps, a bump-fed M8 and M9
-mesh), and runs P1 and P2 meet the static drop limits of both levels in the
-sign-off command's power and ir checks
-([runs/power_grid.rst](runs/power_grid.rst)); neither level has had a whole
-run on it yet. Every open item stands in
-[signoff/pending](signoff/pending) with its figure.
+The picture is the routed top of run T15 after its timing ECO (M3 and M4
+shown, with the macro and engine outlines; `make readme-picture` draws it from
+the ECO database). The design is not signed off as a whole, and release 1.0
+has not been made. Both levels are routed to GDS at full size on their
+designed floorplans with the specification's clock, and the RTL is frozen
+(specification, section 1.1).
+
+Closed: the engine, rebuilt with the supply pads of the redesigned power path,
+ends its whole sign-off run in SIGNOFF PASS at its own level (run F9, commit
+829b855). At the top, the sign-off command's power and ir checks pass on run
+T16 (run K5). Equivalence and scan shift through every chain passed at both
+levels on T15, before the ECO's port buffers of T16.
+
+Open at the top (each stands in [signoff/pending](signoff/pending) with its
+figure): functional setup at SS (-75.1 ps, 145 endpoints), hold at FF
+(-0.27 ps, one endpoint), slew on 15 return lane repeater pins (up to
+364.7 ps against 320), the top's mutant score (22 of 30 against 26), three
+bus hops 1 to 6 um over 500 um, and flat timing. The top's whole sign-off run
+has not been made on the layout of T15 or T16; the last one (F7, on T14) ended
+in SIGNOFF OPEN ([runs/top_signoff_2.rst](runs/top_signoff_2.rst)). The
+latest runs are recorded in
+[runs/top_integration_1.rst](runs/top_integration_1.rst).
 
 ## Targets and Results
 
@@ -55,14 +50,16 @@ run T14 (layout of commit e8ab14a, rebuilt by the same flow scripts at
 9db35c3 and ec9d6e9) and its whole sign-off runs F5 and F7 at those
 commits, whose verdicts and failing items are equal (F7's figures in
 runs/signoff.csv). The project checks ran on F4
-with F5 and again on F6 with F7, with equal results.
+with F5 and again on F6 with F7, with equal results. Rows that name runs
+F9, T16 and K5 come from commit 829b855
+([runs/top_integration_1.rst](runs/top_integration_1.rst)).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup at SS, engine | 678 ps | +4.1 ps routed (func; TT +46.4, FF +65.9) | F2 | met |
-| Hold, engine | >= 0 at SS and FF | func +0.2 / +5.7 ps; shift met after the ECO | F2 | met |
-| Setup at SS, top | 678 ps | -73.8 ps routed after the timing ECO, 169 endpoints; sign-off -86.1 ps, 140 endpoints: crossbar launch data, 38 fill port inputs, fill station hops, bank address, gate enables (R23) | K3, K4 | open |
-| Hold, top | >= 0 at SS and FF | func met at every corner in sign-off after the timing ECO (+1.8 ps at FF; -19.0 ps in F7); shift -63.6 ps at SS (scan enable into one register, R25) | K4, F7 | open |
+| Setup at SS, engine | 678 ps | +3.2 ps in sign-off (func) | F9 | met |
+| Hold, engine | >= 0 at SS and FF | +0.7 ps in sign-off | F9 | met |
+| Setup at SS, top | 678 ps | -72.7 ps routed after the timing ECO, 132 endpoints; sign-off -75.1 ps, 145 endpoints, worst bank address column into the word address | T16, K5 | open |
+| Hold, top | >= 0 at SS and FF | -4.9 ps at FF after the ECO in its own report; sign-off -0.27 ps at one endpoint (fill_data[22]), both modes; shift setup met | T16, K5 | open |
 | Routing, top | M1 to M7, no violations | sign-off: no routing violation, open or short, and no deck marker in a judged rule on the 1,114 sampled windows; LVS passes (T14). The flow's router check finds no marker since the SRAM pairs stand 0.082 um apart; routing, drc and LVS of sign-off were not run on K3 | T14, F5, F7, K3 | met in sign-off on T14 |
 | Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | bench `workload` | met |
 | Window latency, every pair | <= 13 cycles | 11 on all 16 pairs; every lane hop within its limit on the routed top | bench `latency`, T14 | met |
@@ -81,6 +78,8 @@ with F5 and again on F6 with F7, with equal results.
 | Mutants, engine | 85% and 70% | 96.7% and 85% | F2 | met |
 | Mutants, top | 85% and 70% | 73.3% (22 of 30) and 85%; no survivor changes a port, 3 of the 11 are proved equivalent (`make prove-survivors`) | M5 | open |
 | Cells, engine | about 85,000 (specification, section 11.8) | 85,089 synthesized | F2 | met |
+| Slew, top | 320 ps at every corner | 15 pins over at SS, worst 364.7 ps, all on return lane repeater nets | K5 | open |
+| Power, top | sign-off's power check | 834.8 mW at TT (pass) | K5 | met |
 | Cells, top | about 79,000 (specification, section 11.8) | 78,948 synthesized (sign-off's count 78,880), 142,175 routed | T10, T14, F7 | met |
 
 The die is 959.040 x 573.210 um (0.550 mm2, 1.67 to 1) and the engine
