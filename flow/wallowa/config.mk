@@ -96,14 +96,18 @@ export LANE_LAYERS      = M4-M7
 export BUS_MIN_LENGTH   = 350
 export BUS_LAYERS_TCL   = $(DESIGN_DIR)/../../tools/bus_layers.tcl
 
-# Each lane hop is driven by one strong buffer beside its register, with a
-# repeater every LANE_SEGMENT um in the macro gaps: in the upper row for the
-# return channel's hops and in the lower row for the hub channel's, from the
-# channel's edge down to LANE_REPEATER_DEPTH um into the row.
+# Each lane hop is driven by one strong buffer beside its register, with
+# repeaters in the macro gaps: in the upper row for the return channel's hops
+# and in the lower row for the hub channel's, from the channel's edge down to
+# LANE_REPEATER_DEPTH um into the row. No planned segment, from one cell to
+# the next along the way into and out of the gaps, is longer than
+# LANE_SEGMENT um; a hop takes up to LANE_EXTRA_STAGES more repeaters than
+# its reach alone asks for to keep to it.
 export LANE_DRIVER         = BUFx12f_ASAP7_75t_R
 export LANE_INVERTER       = INVx11_ASAP7_75t_R
-export LANE_SEGMENT        = 180
+export LANE_SEGMENT        = 220
 export LANE_REPEATER_DEPTH = 120
+export LANE_EXTRA_STAGES   = 6
 
 # -----------------------------------------------------------------------------
 # Clock tree

@@ -19,7 +19,6 @@ set dbu   $layout::dbu
 set hop_registers {^u_group\d\.u_crossbar\.launch_data|^u_return\d_lane\d\.ret_data}
 set driver_master   [$db findMaster $::env(LANE_DRIVER)]
 set inverter_master [$db findMaster $::env(LANE_INVERTER)]
-set segment         [expr {$::env(LANE_SEGMENT) * $dbu}]
 set small_inverter  [$db findMaster INVx2_ASAP7_75t_R]
 
 # A sink this close to its register stays on the register's own net.
@@ -108,13 +107,14 @@ set ::lane_gap_use {}
 # The slot for a repeater at (x, y) of a hop. It takes the gap nearest to x,
 # within 30 um, that holds the fewest. A hop of the return channel puts its
 # repeaters in the upper row and a hop along the hub channel in the lower
-# row, from the channel's edge down to LANE_REPEATER_DEPTH into the row: each
-# new repeater of a gap goes a little deeper, so that the lanes spread over
-# the row's M6 instead of crowding the channel's edge. Successive ones step
-# 1.35 um across and 2.43 um down, which leaves the legalizer little to move.
-# A hop up to an engine keeps the height asked for, and one in the south
-# strip stands where it is asked for.
-proc repeater_slot {x y kind} {
+# row, each at its hop's depth below the channel's edge: successive hops go
+# 2.43 um deeper, down to LANE_REPEATER_DEPTH um into the row, so that the
+# lanes spread over the row's M6 instead of crowding the channel's edge, and
+# the wire between two repeaters of one hop stays level. Successive
+# repeaters in a gap step 1.35 um across, which leaves the legalizer little
+# to move. A hop up to an engine keeps the height asked for, and one in the
+# south strip stands where it is asked for.
+proc repeater_slot {x y kind depth} {
   set dbu $layout::dbu
   if {$kind eq "south"} {
     return [list [expr {round($x)}] [expr {round($y)}]]
@@ -136,12 +136,57 @@ proc repeater_slot {x y kind} {
   dict incr ::lane_gap_use $row,$x0
   set count  [dict get $::lane_gap_use $row,$x0]
   set slot_x [expr {$x0 + ($count * 1350) % max(1, $x1 - $x0 - 1400)}]
-  set depth  [expr {3 + fmod($count * 2.43, $::env(LANE_REPEATER_DEPTH))}]
   switch $kind {
     return  { set y [expr {($layout::return_y - $depth) * $dbu}] }
     hub     { set y [expr {($layout::hub_y - $depth) * $dbu}] }
   }
   return [list $slot_x [expr {round($y)}]]
+}
+
+# The repeater slots of one hop from (x, y) to its sink. A slot sits in a
+# macro gap, up to LANE_REPEATER_DEPTH um into the row, so the wire of a
+# segment runs across to the gap and down into it: its planned length is the
+# Manhattan distance from the cell before it, not the share of the hop's own
+# reach. The hop starts with one repeater every LANE_SEGMENT um of reach and
+# takes one more at a time until no planned segment is longer than
+# LANE_SEGMENT, at most LANE_EXTRA_STAGES more. A hop that still has a longer
+# segment tries again at half its depth, and one that has it at the
+# channel's edge is an error, since its slew would miss the limit.
+proc repeater_slots {x y sink_x sink_y reach kind} {
+  set dbu     $layout::dbu
+  set segment [expr {$::env(LANE_SEGMENT) * $dbu}]
+  set first   [expr {int(ceil(double($reach) / $segment))}]
+  set use     $::lane_gap_use
+  set depth   [expr {3 + fmod([incr ::lane_hop_serial] * 2.43, $::env(LANE_REPEATER_DEPTH))}]
+  while 1 {
+    for {set stages $first} {$stages <= $first + $::env(LANE_EXTRA_STAGES)} {incr stages} {
+      set ::lane_gap_use $use
+      set slots   {}
+      set longest 0
+      set last_x  $x
+      set last_y  $y
+      for {set stage 1} {$stage < $stages} {incr stage} {
+        set slot [repeater_slot [expr {$x + ($sink_x - $x) * double($stage) / $stages}] \
+                    [expr {$y + ($sink_y - $y) * double($stage) / $stages}] $kind $depth]
+        lassign $slot slot_x slot_y
+        set longest [expr {max($longest, abs($slot_x - $last_x) + abs($slot_y - $last_y))}]
+        lappend slots $slot
+        set last_x $slot_x
+        set last_y $slot_y
+      }
+      set longest [expr {max($longest, abs($sink_x - $last_x) + abs($sink_y - $last_y))}]
+      if {$longest <= $segment} {
+        incr ::lane_extra_stages [expr {$stages - $first}]
+        return $slots
+      }
+    }
+    if {$depth <= 3} break
+    set depth [expr {max(3, $depth / 2)}]
+    incr ::lane_shallower
+  }
+  error [format "place_lanes: a %s hop of %.1f um from (%.1f, %.1f) keeps a segment of %.1f um\
+    with %d repeaters" $kind [expr {$reach / double($dbu)}] [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] [expr {$longest / double($dbu)}] [expr {$stages - 2}]]
 }
 
 # The kind of a hop from the heights of its two ends
@@ -164,6 +209,9 @@ proc hop_kind {y sink_y} {
 # -----------------------------------------------------------------------------
 set ::lane_nets  {}
 set ::lane_cells {}
+set ::lane_extra_stages 0
+set ::lane_hop_serial   0
+set ::lane_shallower    0
 set hops     0
 set removed  0
 set drivers  0
@@ -254,12 +302,11 @@ foreach inst $registers {
     lappend ::lane_nets $net
     incr drivers
     lassign [$iterm getAvgXY] found sink_x sink_y
-    set stages [expr {int(ceil(double($reach) / $segment))}]
-    for {set stage 1} {$stage < $stages} {incr stage} {
-      lassign [repeater_slot [expr {$x + ($sink_x - $x) * double($stage) / $stages}] \
-                 [expr {$y + ($sink_y - $y) * double($stage) / $stages}] \
-                 [hop_kind $y $sink_y]] slot_x slot_y
-      set net [add_cell $driver_master ${name}_$stage $slot_x $slot_y $net]
+    set slots [repeater_slots $cell_x $cell_y $sink_x $sink_y $reach [hop_kind $y $sink_y]]
+    set stage 0
+    foreach slot $slots {
+      lassign $slot slot_x slot_y
+      set net [add_cell $driver_master ${name}_[incr stage] $slot_x $slot_y $net]
       lappend ::lane_nets $net
       incr inserted
     }
@@ -271,4 +318,5 @@ set_dont_touch [lmap net $::lane_nets {$net getName}]
 set_dont_touch [lmap inst $::lane_cells {$inst getName}]
 
 puts "place_lanes: $hops hops, $removed repeaters removed, $drivers drivers,\
-      $inserted repeaters"
+      $inserted repeaters, $::lane_extra_stages of them for the way into the rows,\
+      $::lane_shallower hops raised nearer the channel"
