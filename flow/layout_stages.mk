@@ -196,13 +196,16 @@ $(BUILD)/%/eco.done: $(BUILD)/%/eco.key
 # router's own extraction put some SRAM clocks 25 ps earlier at FF than
 # sign-off does. On those parasitics it brings the input port registers to
 # the mean clock arrival, takes out hold buffers that port paths missing setup
-# no longer need, and puts delay cells before the endpoints under the hold
-# margin. Its gate asks for functional hold at every corner only, because the
+# no longer need, sizes the cells of the paths under TOP_ECO_SETUP_MARGIN ps
+# of setup at the slow corner (flow/wallowa/eco_setup.tcl), and puts delay
+# cells before the endpoints under the hold margin. Its gate asks for functional hold at every corner only, because the
 # top's setup misses stand in signoff/pending. While hold at the fast corner
 # is a listed miss too, the gate holds it to its row of signoff/gates.
 TOP_ECO_CELLS       ?= $(ECO_HOLD_CELLS)
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_PORT_SPREAD ?= 5
+TOP_ECO_SETUP_MARGIN ?= 5
+TOP_ECO_SETUP_PASSES ?= 3
 
 top_eco_inputs = $(call level_sdc,wallowa) flow/common/report_layout.tcl flow/common/write_def.tcl \
                  $(call stage_hooks,wallowa,eco) $(final_inputs_wallowa)
@@ -236,7 +239,8 @@ test-eco-gate:
 
 $(BUILD)/wallowa/eco.key: FORCE $(BUILD)/wallowa/final.done
 	$(call stamp,$(BUILD)/wallowa/final.key $(top_eco_inputs),\
-	  $(PNR_VERSION) $(TOP_ECO_CELLS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_SPREAD))
+	  $(PNR_VERSION) $(TOP_ECO_CELLS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_SPREAD) \
+	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_PASSES))
 
 $(BUILD)/wallowa/eco.done: $(BUILD)/wallowa/eco.key
 	rm -rf $(call eco_results,wallowa) $(BUILD)/wallowa/logs/asap7/wallowa/eco \
@@ -254,7 +258,8 @@ $(BUILD)/wallowa/eco.done: $(BUILD)/wallowa/eco.key
 	  ECO_SOURCE_DIR=$(CURDIR)/$(call results,wallowa) ECO_SPEF=$(CURDIR)/$(top_eco_spef) \
 	  ECO_SDC=$(CURDIR)/constraints/wallowa.func.sdc $(top_eco_libs) \
 	  ECO_HOLD_CELLS='$(TOP_ECO_CELLS)' ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_PORT_SPREAD=$(TOP_ECO_PORT_SPREAD) ECO_REPORT=$(CURDIR)/$(call eco_reports,wallowa)/eco_timing.rpt
+	  ECO_PORT_SPREAD=$(TOP_ECO_PORT_SPREAD) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) ECO_REPORT=$(CURDIR)/$(call eco_reports,wallowa)/eco_timing.rpt
 	test -s $(call eco_results,wallowa)/6_1_fill.odb
 	$(call eco_orfs,wallowa) do-6_report
 	$(call eco_orfs,wallowa) do-gds $(final_gds_wallowa)

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # eco_timing.tcl
-# Port clocks and functional hold ECO on the routed top
+# Port clocks, setup sizing and functional hold ECO on the routed top
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------
@@ -263,6 +263,11 @@ foreach name [dict keys $candidates] {
   incr removed
 }
 puts $report "Hold buffers on port paths that miss setup: [dict size $candidates], $removed taken out\n"
+
+# -----------------------------------------------------------------------------
+# Setup sizing
+# -----------------------------------------------------------------------------
+source $::env(DESIGN_DIR)/eco_setup.tcl
 
 # -----------------------------------------------------------------------------
 # Delay cells
