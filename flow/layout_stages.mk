@@ -196,9 +196,11 @@ $(BUILD)/%/eco.done: $(BUILD)/%/eco.key
 # router's own extraction put some SRAM clocks 25 ps earlier at FF than
 # sign-off does. On those parasitics it brings the input port registers to
 # the mean clock arrival, takes out hold buffers that port paths missing setup
-# no longer need, sizes the cells of the paths under TOP_ECO_SETUP_MARGIN ps
-# of setup at the slow corner (flow/wallowa/eco_setup.tcl), and puts delay
-# cells before the endpoints under the hold margin. Its gate asks for functional hold at every corner only, because the
+# no longer need, splits lane nets whose slew is over TOP_ECO_SLEW_LIMIT ps
+# with one more lane driver, sizes the cells of the paths under
+# TOP_ECO_SETUP_MARGIN ps of setup at the slow corner
+# (flow/wallowa/eco_setup.tcl), and puts delay cells before the endpoints
+# under the hold margin. Its gate asks for functional hold at every corner only, because the
 # top's setup misses stand in signoff/pending. While hold at the fast corner
 # is a listed miss too, the gate holds it to its row of signoff/gates.
 TOP_ECO_CELLS       ?= $(ECO_HOLD_CELLS)
@@ -206,6 +208,7 @@ TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_PORT_SPREAD ?= 5
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_SETUP_PASSES ?= 3
+TOP_ECO_SLEW_LIMIT   ?= 300
 
 top_eco_inputs = $(call level_sdc,wallowa) flow/common/report_layout.tcl flow/common/write_def.tcl \
                  $(call stage_hooks,wallowa,eco) $(final_inputs_wallowa)
@@ -240,7 +243,7 @@ test-eco-gate:
 $(BUILD)/wallowa/eco.key: FORCE $(BUILD)/wallowa/final.done
 	$(call stamp,$(BUILD)/wallowa/final.key $(top_eco_inputs),\
 	  $(PNR_VERSION) $(TOP_ECO_CELLS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_SPREAD) \
-	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_PASSES))
+	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_PASSES) $(TOP_ECO_SLEW_LIMIT))
 
 $(BUILD)/wallowa/eco.done: $(BUILD)/wallowa/eco.key
 	rm -rf $(call eco_results,wallowa) $(BUILD)/wallowa/logs/asap7/wallowa/eco \
@@ -259,7 +262,7 @@ $(BUILD)/wallowa/eco.done: $(BUILD)/wallowa/eco.key
 	  ECO_SDC=$(CURDIR)/constraints/wallowa.func.sdc $(top_eco_libs) \
 	  ECO_HOLD_CELLS='$(TOP_ECO_CELLS)' ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_PORT_SPREAD=$(TOP_ECO_PORT_SPREAD) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	  ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) ECO_REPORT=$(CURDIR)/$(call eco_reports,wallowa)/eco_timing.rpt
+	  ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_REPORT=$(CURDIR)/$(call eco_reports,wallowa)/eco_timing.rpt
 	test -s $(call eco_results,wallowa)/6_1_fill.odb
 	$(call eco_orfs,wallowa) do-6_report
 	$(call eco_orfs,wallowa) do-gds $(final_gds_wallowa)

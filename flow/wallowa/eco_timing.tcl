@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # eco_timing.tcl
-# Port clocks, setup sizing and functional hold ECO on the routed top
+# Port clocks, lane slew, setup sizing and functional hold ECO on the routed top
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------
@@ -263,6 +263,69 @@ foreach name [dict keys $candidates] {
   incr removed
 }
 puts $report "Hold buffers on port paths that miss setup: [dict size $candidates], $removed taken out\n"
+
+# -----------------------------------------------------------------------------
+# Lane slew
+# -----------------------------------------------------------------------------
+# The lane plan keeps each planned segment within LANE_SEGMENT um, but a
+# routed segment can run longer, and its driver and repeaters are dont_touch,
+# so no repair mends its slew. A lane net whose slew at any load is over
+# ECO_SLEW_LIMIT ps at any corner gets one more LANE_DRIVER, midway between
+# its driver and its loads, and both halves stay dont_touch.
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+set slew_limit $::env(ECO_SLEW_LIMIT)
+set lane_split 0
+puts $report "Lane slew (limit $slew_limit ps)"
+foreach net [$block getNets] {
+  set net_name [$net getName]
+  if {![regexp {^lane\d+(_\d+)?_net$} $net_name]} continue
+  set driver ""
+  set loads  {}
+  set worst  0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets $net_name]] {
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } elseif {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+      set worst [expr {max($worst, [pin_slew $pin])}]
+    }
+  }
+  if {$driver eq "" || ![llength $loads] || $worst <= $slew_limit} continue
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x0 y0
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x1 [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set y1 [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  unset_dont_touch [get_nets $net_name]
+  set inst [insert_buffer -buffer_cell $::env(LANE_DRIVER) -load_pins $loads \
+              -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+              -buffer_name eco_lane -net_name eco_lane_net]
+  set db_inst [sta::sta_to_db_inst $inst]
+  set nets {}
+  foreach iterm [$db_inst getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+      lappend nets [$pin_net getName]
+      touch $pin_net
+    }
+  }
+  set_dont_touch [get_nets $nets]
+  set_dont_touch $inst
+  lappend new_cells $db_inst
+  set after [worst [lmap load $loads { expr {-[pin_slew $load]} }]]
+  puts $report [format "  %-24s %3d loads %7.1f ps, split by %s (%.1f ps at the loads after)" $net_name \
+                  [llength $loads] $worst [get_full_name $inst] [expr {-$after}]]
+  incr lane_split
+}
+puts $report "  $lane_split lane nets split\n"
 
 # -----------------------------------------------------------------------------
 # Setup sizing
