@@ -206,6 +206,7 @@ $(BUILD)/%/eco.done: $(BUILD)/%/eco.key
 TOP_ECO_CELLS       ?= $(ECO_HOLD_CELLS)
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_PORT_SPREAD ?= 5
+TOP_ECO_PORT_LATE   ?= 20
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_SETUP_PASSES ?= 3
 TOP_ECO_SLEW_LIMIT   ?= 300
@@ -243,7 +244,7 @@ test-eco-gate:
 $(BUILD)/wallowa/eco.key: FORCE $(BUILD)/wallowa/final.done
 	$(call stamp,$(BUILD)/wallowa/final.key $(top_eco_inputs),\
 	  $(PNR_VERSION) $(TOP_ECO_CELLS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_SPREAD) \
-	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_PASSES) $(TOP_ECO_SLEW_LIMIT))
+	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_PASSES) $(TOP_ECO_SLEW_LIMIT) $(TOP_ECO_PORT_LATE))
 
 $(BUILD)/wallowa/eco.done: $(BUILD)/wallowa/eco.key
 	rm -rf $(call eco_results,wallowa) $(BUILD)/wallowa/logs/asap7/wallowa/eco \
@@ -261,7 +262,7 @@ $(BUILD)/wallowa/eco.done: $(BUILD)/wallowa/eco.key
 	  ECO_SOURCE_DIR=$(CURDIR)/$(call results,wallowa) ECO_SPEF=$(CURDIR)/$(top_eco_spef) \
 	  ECO_SDC=$(CURDIR)/constraints/wallowa.func.sdc $(top_eco_libs) \
 	  ECO_HOLD_CELLS='$(TOP_ECO_CELLS)' ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_PORT_SPREAD=$(TOP_ECO_PORT_SPREAD) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_PORT_SPREAD=$(TOP_ECO_PORT_SPREAD) ECO_PORT_LATE=$(TOP_ECO_PORT_LATE) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_REPORT=$(CURDIR)/$(call eco_reports,wallowa)/eco_timing.rpt
 	test -s $(call eco_results,wallowa)/6_1_fill.odb
 	$(call eco_orfs,wallowa) do-6_report

@@ -120,7 +120,9 @@ puts $report "Input ports given their buffer again: $buffered\n"
 # corner. Input port registers that the tree clocks more than ECO_PORT_SPREAD
 # ps ahead of the mean at the slow corner are split off their leaf by one
 # clock buffer, of the size that brings them nearest the mean without putting
-# them more than ECO_PORT_SPREAD ps after it at the fast corner.
+# them more than ECO_PORT_SPREAD ps after it at the fast corner. A leaf whose
+# port registers are more than ECO_PORT_LATE ps after the mean at the slow
+# corner gets the leaf buffer size that brings them nearest the mean.
 set spread $::env(ECO_PORT_SPREAD)
 set mean   {}
 foreach corner {slow fast} {
@@ -155,9 +157,54 @@ puts $report "Port register clocks (mean at slow [format %.1f [dict get $mean sl
 puts $report [format "  %-34s %5s %-22s %15s %15s" "leaf net" pins cell "before (s f)" "after (s f)"]
 set clock_cells [lreverse $::env(CTS_BUF_LIST)]
 set split 0
+# The farthest of the corners' mid arrivals from their means
+proc mean_miss {mids} {
+  global mean
+  return [expr {max(abs([lindex $mids 0] - [dict get $mean slow]), abs([lindex $mids 1] - [dict get $mean fast]))}]
+}
+
+set late_limit $::env(ECO_PORT_LATE)
+set resized 0
 dict for {net_name pins} $port_pins {
   set pins [dict keys $pins]
   set before [lmap corner {slow fast} { group_mid $pins $corner }]
+
+  # A leaf whose port registers the tree clocks more than ECO_PORT_LATE ps
+  # after the mean at the slow corner, such as one whose buffer stands far
+  # from the net that drives it, gets the size of leaf buffer that brings them
+  # nearest the mean at both corners.
+  if {[lindex $before 0] > [dict get $mean slow] + $late_limit} {
+    set leaf_buffer ""
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_buffer [get_cells [[$iterm getInst] getName]]
+      }
+    }
+    if {$leaf_buffer eq ""} continue
+    set old_cell  [get_property [get_property $leaf_buffer liberty_cell] name]
+    set best      $old_cell
+    set best_miss [mean_miss $before]
+    foreach cell $clock_cells {
+      replace_cell $leaf_buffer [lindex [get_lib_cells */$cell] 0]
+      set miss [mean_miss [lmap corner {slow fast} { group_mid $pins $corner }]]
+      if {$miss < $best_miss} {
+        set best      $cell
+        set best_miss $miss
+      }
+    }
+    replace_cell $leaf_buffer [lindex [get_lib_cells */$best] 0]
+    if {$best eq $old_cell} continue
+    set after [lmap corner {slow fast} { group_mid $pins $corner }]
+    puts $report [format "  %-34s %5d %-22s %7.1f %7.1f %7.1f %7.1f" $net_name [llength $pins] \
+                    "$old_cell to $best" {*}$before {*}$after]
+    set db_inst [sta::sta_to_db_inst $leaf_buffer]
+    lappend new_cells $db_inst
+    foreach iterm [$db_inst getITerms] {
+      touch [$iterm getNet]
+    }
+    incr resized
+    continue
+  }
   if {[lindex $before 0] >= [dict get $mean slow] - $spread} continue
   set xs {}
   set ys {}
@@ -197,7 +244,7 @@ dict for {net_name pins} $port_pins {
   }
   incr split
 }
-puts $report "  $split leaf nets split\n"
+puts $report "  $split leaf nets split, $resized leaf buffers resized\n"
 
 # -----------------------------------------------------------------------------
 # Hold buffers on port paths
