@@ -61,7 +61,18 @@ P2  top    before 4689a59  final        -96.8    -2,911     -11.0     0.0%     2
 T15 top    before 65e1d01  eco          -72.7    -2,468     -4.9      --       0   --         ``top_integration_1.rst``
 T16 top    tree at 829b855 eco          -72.7    -2,468     -4.9      --       0   344,440    ``top_integration_1.rst``
 F9  engine tree at 829b855 sign-off     +3.2     0          +0.7      --       0   --         ``top_integration_1.rst``
-K5  top    T16 ECO database sign-off     -75.1    -2,910     -0.3      --       --  --         ``top_integration_1.rst``
+K5  top    T16 ECO         sign-off     -75.1    -2,910     -0.3      --       --  --         ``top_integration_1.rst``
+F10 engine tree at cd73c9a sign-off     +3.2     0          +0.7      --       0   --         ``top_closure_2.rst``
+E1  top    T16, scratch    eco          -46.6    -678       -4.9      --       0   --         ``top_closure_2.rst``
+K6  top    E1 database     sign-off     -45.0    -745       +0.2      --       --  --         ``top_closure_2.rst``
+L1  top    scratch         global route -26.4    -1,008     --        0.0%     --  --         ``top_closure_2.rst``
+L2  top    scratch         global route -21.8    -685       -3.5      0.0%     --  344,752    ``top_closure_2.rst``
+T17 top    L2, scratch     eco          -53.9    -3,582     +3.9      --       0   --         ``top_closure_2.rst``
+K7  top    T17 database    sign-off     -38.1    -1,338     +1.2      --       --  --         ``top_closure_2.rst``
+T18 top    tree at a510d00 eco          -53.9    -3,583     +3.9      --       0   344,989    ``top_closure_2.rst``
+F11 top    T18 ECO         sign-off     -38.3    -1,348     +1.0      --       --  --         ``top_closure_2.rst``
+T19 top    tree at 91f7ab9 eco          -44.4    -3,341     +3.9      --       0   344,990    ``top_closure_2.rst``
+K8  top    T19 ECO         sign-off     -38.3    -1,223     +1.4      --       --  --         ``top_closure_2.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 The runs of the registered clock gate enables, an RTL change under the

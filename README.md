@@ -17,28 +17,29 @@ to a 30-bit pixel stream for its projector.
 
 ![Routed top level](doc/images/wallowa_routed.png)
 
-The picture is the routed top of run T15 after its timing ECO (M3 and M4
+The picture is the routed top of run T18 after its timing ECO (M3 and M4
 shown, with the macro and engine outlines; `make readme-picture` draws it from
 the ECO database). The design is not signed off as a whole, and release 1.0
 has not been made. Both levels are routed to GDS at full size on their
 designed floorplans with the specification's clock, and the RTL is frozen
 (specification, section 1.1).
 
-Closed: the engine, rebuilt with the supply pads of the redesigned power path,
-ends its whole sign-off run in SIGNOFF PASS at its own level (run F9, commit
-829b855). At the top, the sign-off command's power and ir checks pass on run
-T16 (run K5). Equivalence and scan shift through every chain passed at both
-levels on T15, before the ECO's port buffers of T16.
+Closed: the engine ends its whole sign-off run in SIGNOFF PASS at its own
+level (run F10, commit cd73c9a, as F9). The top's whole sign-off run F11 (on
+T18, commit a510d00) passes drc, LVS, routing, levels, power, ir, grid,
+electrical (no slew miss since the new lane plan), hold in both modes and
+every corner, and shift setup; its port skew miss on one leaf of mesh1 port
+registers (40.4 ps against 33.9) passes on T19 after the ECO's leaf buffer
+resize (run K8, commit 91f7ab9). Equivalence and scan shift through every
+chain pass at both levels, and IR drop over both levels is 1.18% (VDD) and
+1.35% (VSS) against 3%.
 
 Open at the top (each stands in [signoff/pending](signoff/pending) with its
-figure): functional setup at SS (-75.1 ps, 145 endpoints), hold at FF
-(-0.27 ps, one endpoint), slew on 15 return lane repeater pins (up to
-364.7 ps against 320), the top's mutant score (22 of 30 against 26), three
-bus hops 1 to 6 um over 500 um, and flat timing. The top's whole sign-off run
-has not been made on the layout of T15 or T16; the last one (F7, on T14) ended
-in SIGNOFF OPEN ([runs/top_signoff_2.rst](runs/top_signoff_2.rst)). The
-latest runs are recorded in
-[runs/top_integration_1.rst](runs/top_integration_1.rst).
+figure and cause): functional setup at SS on input port paths (F11: -38.3 ps,
+61 endpoints; K8 on T19 the same, 59 endpoints), the top's mutant score (22 of 30 against 26), three bus
+hops 1 to 6 um over 500 um, and flat timing (-40.7 ps at SS across the
+levels, -2.9 ps hold at FF). The latest runs and the attempts on each miss
+are recorded in [runs/top_closure_2.rst](runs/top_closure_2.rst).
 
 ## Targets and Results
 
@@ -52,15 +53,17 @@ commits, whose verdicts and failing items are equal (F7's figures in
 runs/signoff.csv). The project checks ran on F4
 with F5 and again on F6 with F7, with equal results. Rows that name runs
 F9, T16 and K5 come from commit 829b855
-([runs/top_integration_1.rst](runs/top_integration_1.rst)).
+([runs/top_integration_1.rst](runs/top_integration_1.rst)); rows that name
+F10, F11, T18, T19 and K8 come from commits cd73c9a to 91f7ab9
+([runs/top_closure_2.rst](runs/top_closure_2.rst)).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| Setup at SS, engine | 678 ps | +3.2 ps in sign-off (func) | F9 | met |
-| Hold, engine | >= 0 at SS and FF | +0.7 ps in sign-off | F9 | met |
-| Setup at SS, top | 678 ps | -72.7 ps routed after the timing ECO, 132 endpoints; sign-off -75.1 ps, 145 endpoints, worst bank address column into the word address | T16, K5 | open |
-| Hold, top | >= 0 at SS and FF | -4.9 ps at FF after the ECO in its own report; sign-off -0.27 ps at one endpoint (fill_data[22]), both modes; shift setup met | T16, K5 | open |
-| Routing, top | M1 to M7, no violations | sign-off: no routing violation, open or short, and no deck marker in a judged rule on the 1,114 sampled windows; LVS passes (T14). The flow's router check finds no marker since the SRAM pairs stand 0.082 um apart; routing, drc and LVS of sign-off were not run on K3 | T14, F5, F7, K3 | met in sign-off on T14 |
+| Setup at SS, engine | 678 ps | +3.2 ps in sign-off (func) | F9, F10 | met |
+| Hold, engine | >= 0 at SS and FF | +0.7 ps in sign-off | F9, F10 | met |
+| Setup at SS, top | 678 ps | sign-off -38.3 ps, 61 endpoints, all input ports into their port registers (K5 on T16: -75.1 ps, 145); K8 on T19 -38.3 ps, 59 endpoints; -44.4 ps in T19's own report after the ECO | F11, K8, T19 | open |
+| Hold, top | >= 0 at SS and FF | sign-off +0.96 ps, both modes, every corner; +3.9 ps at FF in T19's own report | F11, T19 | met |
+| Routing, top | M1 to M7, no violations | sign-off: no routing violation, open or short, no deck marker in a judged rule on the 1,114 sampled windows, LVS passes; no router marker after the ECO | F11, T19 | met in sign-off on T18 |
 | Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | bench `workload` | met |
 | Window latency, every pair | <= 13 cycles | 11 on all 16 pairs; every lane hop within its limit on the routed top | bench `latency`, T14 | met |
 | Engine insertion delay | <= 280 ps at SS | 224 ps, skew 21.9 ps | F2 | met |
@@ -69,17 +72,18 @@ F9, T16 and K5 come from commit 829b855
 | Engine utilization | 64% at the floorplan (specification, section 9.4) | 63.7% at the floorplan; 66.9% routed, reported only | F6, `make layout-figures` | met |
 | Channels between engines | <= 12 um | 11.664 um | T14 | met |
 | SLVT share | <= 35% | flat 8.3% of 524,879 cells; engine 6.6%, top 13.0% | F2, T14 | met |
-| Static IR drop | 3% per rail over both levels, 1.0% engine, 2.0% top | engine 0.76% (VDD) and 0.96% (VSS); top 1.20% and 1.35% at its worst cells, fed at 228 bumps per supply; 1.18% and 1.35% over both levels (F7: 21.95% and 21.81%) | P1, P2, `make ir-total` | met (sign-off's power and ir checks only) |
+| Static IR drop | 3% per rail over both levels, 1.0% engine, 2.0% top | engine 0.76% (VDD) and 0.96% (VSS); top 0.42% and 0.39% at the engine pins; 1.18% and 1.35% over both levels | F10, F11, `make ir-total` | met |
 | Idle standard-cell power | <= 15% of full load at TT | 1.91% (11.7 of 613.7 mW), routed netlists of both levels | T14, `make idle-power` | met |
-| Flat timing across both levels | sign-off | func setup -65.2 ps at SS, hold -18.8 ps at FF; shift setup -2,575.8 ps (scan enable). With the planned scan enable: func setup -98.0 ps at SS, hold -3.5 ps at FF in both modes; shift setup +1,449.7 ps at SS | F4 with F5, F6 with F7, F6 with N4, `make flat-timing` | open |
-| Scan shift, every chain | all chains shift and read back | engine 8 chains (R2), top 12 chains of 2,160 to 2,161 flops on the routed netlist | T14, `make scan-shift-top` | met |
-| Equivalence, last netlists | proved | both levels equal to their RTL | `make equiv-engine equiv-top` | met |
+| Flat timing across both levels | sign-off | func setup at SS -32.8 ps in the top (input ports) and -40.7 ps across the levels (engine pixel outputs to the north ports); hold at FF -2.9 ps (15 endpoints) and -1.8 ps (1); shift met | F10 with F11, `make flat-timing` | open |
+| Scan shift, every chain | all chains shift and read back | engine 21,752 flops on 8 chains, top 25,950 flops on 12 chains, routed netlists | T19, `make scan-shift-engine scan-shift-top` | met |
+| Equivalence, last netlists | proved | both levels' ECO netlists equal to their RTL | T19, `make equiv-engine equiv-top` | met |
+| Bus lengths | longest hop of each layer (bus table) | 89 of 92 buses within; credit g3 e0 and g0 e3 506 um, lane e0 L1 g3 501 um against 500 | T18, T19, `make check-buses-routed` | open |
 | Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F2, CI | met |
 | Mutants, engine | 85% and 70% | 96.7% and 85% | F2 | met |
 | Mutants, top | 85% and 70% | 73.3% (22 of 30) and 85%; no survivor changes a port, 3 of the 11 are proved equivalent (`make prove-survivors`) | M5 | open |
 | Cells, engine | about 85,000 (specification, section 11.8) | 85,089 synthesized | F2 | met |
-| Slew, top | 320 ps at every corner | 15 pins over at SS, worst 364.7 ps, all on return lane repeater nets | K5 | open |
-| Power, top | sign-off's power check | 834.8 mW at TT (pass) | K5 | met |
+| Slew, top | 320 ps at every corner | no pin over the limit in either mode (K5 on T16: 15 lane repeater pins, up to 364.7 ps) | F11 | met |
+| Power, top | sign-off's power check | 833.2 mW at TT (pass) | F11 | met |
 | Cells, top | about 79,000 (specification, section 11.8) | 78,948 synthesized (sign-off's count 78,880), 142,175 routed | T10, T14, F7 | met |
 
 The die is 959.040 x 573.210 um (0.550 mm2, 1.67 to 1) and the engine
