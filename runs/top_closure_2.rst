@@ -231,6 +231,7 @@ Scan shift, top          25,950 flops on 12 chains                              
 Layout figures           SLVT 10.2% flat (engine 8.4%, top 14.8%), utilization 63.7%,    pass
                          channels 11.664 um
 IR drop over both levels VDD 1.18%, VSS 1.35% against 3%                                 pass
+Idle power               2.28% of full load (13.98 of 613.18 mW), T18's final netlist      pass
 Bus lengths              3 of 92 buses over (506, 506 and 501 um against 500)            open
 Flat timing              setup at SS -32.8 ps in the top (61), -40.7 ps across the       open
                          levels (109); hold at FF -2.9 ps (15) and -1.8 ps (1)

@@ -73,7 +73,7 @@ F10, F11, T18, T19 and K8 come from commits cd73c9a to 91f7ab9
 | Channels between engines | <= 12 um | 11.664 um | T14 | met |
 | SLVT share | <= 35% | flat 8.3% of 524,879 cells; engine 6.6%, top 13.0% | F2, T14 | met |
 | Static IR drop | 3% per rail over both levels, 1.0% engine, 2.0% top | engine 0.76% (VDD) and 0.96% (VSS); top 0.42% and 0.39% at the engine pins; 1.18% and 1.35% over both levels | F10, F11, `make ir-total` | met |
-| Idle standard-cell power | <= 15% of full load at TT | 1.91% (11.7 of 613.7 mW), routed netlists of both levels | T14, `make idle-power` | met |
+| Idle standard-cell power | <= 15% of full load at TT | 2.28% (13.98 of 613.18 mW), final netlists of both levels before the top's ECO | T18, `make idle-power` | met |
 | Flat timing across both levels | sign-off | func setup at SS -32.8 ps in the top (input ports) and -40.7 ps across the levels (engine pixel outputs to the north ports); hold at FF -2.9 ps (15 endpoints) and -1.8 ps (1); shift met | F10 with F11, `make flat-timing` | open |
 | Scan shift, every chain | all chains shift and read back | engine 21,752 flops on 8 chains, top 25,950 flops on 12 chains, routed netlists | T19, `make scan-shift-engine scan-shift-top` | met |
 | Equivalence, last netlists | proved | both levels' ECO netlists equal to their RTL | T19, `make equiv-engine equiv-top` | met |
