@@ -6,10 +6,10 @@ wallowa,core_area_um2,5.4643e+05
 wallowa,die_area_um2,5.4973e+05
 wallowa,excepted_endpoints,0
 wallowa,exceptions,1
-wallowa,hold_slack_ns,0.00096
+wallowa,hold_slack_ns,0.001427
 wallowa,period_ns,0.678
 wallowa,power_mw,833.19
-wallowa,setup_slack_ns,-0.038342
+wallowa,setup_slack_ns,-0.03833
 wallowa,synth_cells,79347
 wallowa,timed_endpoints,1.4209e+05
 wallowa,wire_length_um,5.0821e+06
