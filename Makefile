@@ -288,6 +288,46 @@ test-bus-lengths:
 	$(call expect_check,error,bus_lengths,$(BUILD)/bus_lengths_missing.log,-,\
 	  $(bus_case_make) BUS_DEF=$(bus_case)/missing.def)
 
+# The Routed (um) column of the bus table's hop tables, rewritten in place
+# from BUS_REPORT, the saved output of a run of the check such as
+# check-buses-routed. BUS_REPORT has no default, so that no old report is
+# taken by mistake. The script changes only those cells, widening a column's
+# rulers where a length needs it, and writes nothing unless the report and
+# the table hold the same buses with the same number of hops.
+BUS_REPORT ?=
+
+bus_table_routed = python3 scripts/bus_table_routed.py
+
+bus-table-routed:
+	@test -n "$(BUS_REPORT)" || \
+	  { echo "bus-table-routed: set BUS_REPORT to a report of the bus length check"; exit 2; }
+	$(bus_table_routed) --report $(BUS_REPORT) --table $(BUS_TABLE)
+
+# The script on the case's table. A report with a bus missing, a bus
+# unmeasured, a bus of the wrong hop count and a bus that the table lacks
+# must fail (1) with each line of the expected list and leave the table as
+# it was, a missing report cannot be read (2) and writes nothing, and the
+# good report must give the expected table byte for byte, with the port
+# table's routed column widened.
+bus_routed_case = tests/cases/bus_table_routed
+bus_routed_test = $(BUILD)/bus_table_routed
+
+test-bus-table-routed:
+	rm -rf $(bus_routed_test)
+	mkdir -p $(bus_routed_test)
+	cp $(bus_routed_case)/bus_table.rst $(bus_routed_test)/mismatch.rst
+	$(call expect_exit,1,$(bus_table_routed) --report $(bus_routed_case)/mismatch.log \
+	  --table $(bus_routed_test)/mismatch.rst > $(bus_routed_test)/cases.log 2>&1)
+	cmp $(bus_routed_case)/bus_table.rst $(bus_routed_test)/mismatch.rst
+	$(call expect_exit,2,$(bus_table_routed) --report $(bus_routed_case)/missing.log \
+	  --table $(bus_routed_case)/bus_table.rst --out $(bus_routed_test)/missing.rst \
+	  >> $(bus_routed_test)/cases.log 2>&1)
+	test ! -e $(bus_routed_test)/missing.rst
+	$(call expect_lines,$(bus_routed_case)/expected.txt,$(bus_routed_test)/cases.log)
+	$(bus_table_routed) --report $(bus_routed_case)/report.log --table $(bus_routed_case)/bus_table.rst \
+	  --out $(bus_routed_test)/bus_table.rst
+	cmp $(bus_routed_case)/expected/bus_table.rst $(bus_routed_test)/bus_table.rst
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
@@ -344,6 +384,7 @@ ci-layout:
 	$(CI_MAKE) test-check-floorplan
 	scripts/own_check.sh bus_lengths $(CI_MAKE) check-buses
 	$(CI_MAKE) test-bus-lengths
+	$(CI_MAKE) test-bus-table-routed
 	scripts/own_check.sh layout_figures $(CI_MAKE) layout-figures
 	$(CI_MAKE) test-layout-figures
 	$(CI_MAKE) test-ir-total
@@ -367,8 +408,8 @@ test-own-check:
 	$(call expect_check,error,own_check,$(own_check_test)/silent.log,-,false)
 	$(call expect_check,error,own_check,$(own_check_test)/after.log,-,sh -c 'scripts/verdict.sh case 0 && exit 2')
 
-.PHONY: bus-lengths check-buses check-buses-routed test-bus-lengths ci ci-function ci-function-engine \
-        ci-function-top ci-layout test-own-check
+.PHONY: bus-lengths check-buses check-buses-routed test-bus-lengths bus-table-routed test-bus-table-routed \
+        ci ci-function ci-function-engine ci-function-top ci-layout test-own-check
 
 # -----------------------------------------------------------------------------
 # Lane merge check
