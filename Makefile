@@ -469,7 +469,8 @@ test-prove-survivors:
 # -----------------------------------------------------------------------------
 # Scan shift
 # -----------------------------------------------------------------------------
-# Every chain of a level's final netlist traced and shifted in simulation.
+# Every chain of a level's final netlist, the one that its ECO writes, traced
+# and shifted in simulation.
 # SCAN_NETLIST names another netlist of the level, SCAN_CHAINS another number
 # of chains and SCAN_WORK another folder.
 scan_case   = tests/cases/scan_shift
@@ -483,7 +484,7 @@ scan_shift = python3 scripts/scan_shift.py --netlist $1 --work $3 \
                --models $(scan_models) --simulate "$(SCAN_SIMULATE)"
 
 scan-shift-%:
-	$(call scan_shift,$(or $(SCAN_NETLIST),$(call results,$*)/6_final.v),$*,$(or $(SCAN_WORK),build/scan/$*)) \
+	$(call scan_shift,$(or $(SCAN_NETLIST),$(call eco_results,$*)/6_final.v),$*,$(or $(SCAN_WORK),build/scan/$*)) \
 	  --chains $(or $(SCAN_CHAINS),$(call scan_chains,$*)); $(verdict) $$?
 
 scan-shift-engine: scan-shift-warp_engine
