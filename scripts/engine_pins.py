@@ -67,9 +67,11 @@ def read_config(path):
     path = Path(path)
     config = tomllib.loads(path.read_text())
     modes, ports = [], []
-    include = config.get("include")
-    if include:
-        modes, ports = read_config(include)
+    include = config.get("include", [])
+    for name in [include] if isinstance(include, str) else include:
+        more_modes, more_ports = read_config(name)
+        modes += more_modes
+        ports += more_ports
     modes += [mode["name"] for mode in config.get("mode", [])]
     ports += config.get("timing", {}).get("port", [])
     return modes, ports
