@@ -236,36 +236,36 @@ request buses are listed below.
 ============= ===== ===== ========================= ================================= ========= ====== ======== ===========
 Bus           Width Cycle From                      To                                Plan (um) Layers Repeater Routed (um)
 ============= ===== ===== ========================= ================================= ========= ====== ======== ===========
-request e0 g0 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         24        M6     none     45
-request e0 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[0]`` 215       M6, M7 BUFx4    282
-request e0 g1 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         229       M6     BUFx4    164
-request e0 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[0]`` 242       M6, M7 BUFx4    390
-request e0 g2 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         349       M6     BUFx4    284
-request e0 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[0]`` 362       M6, M7 BUFx4    353
-request e0 g3 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         469       M6     BUFx8    404
-request e0 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[0]`` 482       M6, M7 BUFx8    468
-request e1 g0 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         233       M6     BUFx4    164
-request e1 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[1]`` 246       M6, M7 BUFx4    247
-request e1 g1 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         24        M6     none     41
-request e1 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[1]`` 215       M6, M7 BUFx4    290
-request e1 g2 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         229       M6     BUFx4    160
-request e1 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[1]`` 242       M6, M7 BUFx4    234
-request e1 g3 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         349       M6     BUFx4    284
-request e1 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[1]`` 362       M6, M7 BUFx4    358
-request e2 g0 16    1     ``u_engine2/req_*``       ``u_request.group_req_*``         352       M6     BUFx8    287
-request e2 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[2]`` 366       M6, M7 BUFx8    352
-request e2 g1 16    1     ``u_engine2/req_*``       ``u_request.group_req_*``         233       M6     BUFx4    165
+request e0 g0 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         24        M6     none     46
+request e0 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[0]`` 215       M6, M7 BUFx4    274
+request e0 g1 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         229       M6     BUFx4    163
+request e0 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[0]`` 242       M6, M7 BUFx4    385
+request e0 g2 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         349       M6     BUFx4    283
+request e0 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[0]`` 362       M6, M7 BUFx4    351
+request e0 g3 16    1     ``u_engine0/req_*``       ``u_request.group_req_*``         469       M6     BUFx8    403
+request e0 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[0]`` 482       M6, M7 BUFx8    469
+request e1 g0 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         233       M6     BUFx4    160
+request e1 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[1]`` 246       M6, M7 BUFx4    251
+request e1 g1 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         24        M6     none     39
+request e1 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[1]`` 215       M6, M7 BUFx4    281
+request e1 g2 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         229       M6     BUFx4    163
+request e1 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[1]`` 242       M6, M7 BUFx4    241
+request e1 g3 16    1     ``u_engine1/req_*``       ``u_request.group_req_*``         349       M6     BUFx4    283
+request e1 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[1]`` 362       M6, M7 BUFx4    361
+request e2 g0 16    1     ``u_engine2/req_*``       ``u_request.group_req_*``         352       M6     BUFx8    264
+request e2 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[2]`` 366       M6, M7 BUFx8    378
+request e2 g1 16    1     ``u_engine2/req_*``       ``u_request.group_req_*``         233       M6     BUFx4    168
 request e2 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[2]`` 246       M6, M7 BUFx4    233
 request e2 g2 16    1     ``u_engine2/req_*``       ``u_request.group_req_*``         24        M6     none     46
-request e2 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[2]`` 215       M6, M7 BUFx4    293
-request e2 g3 16    1     ``u_engine2/req_*``       ``u_request.group_req_*``         229       M6     BUFx4    159
-request e2 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[2]`` 242       M6, M7 BUFx4    253
-request e3 g0 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         472       M6     BUFx8    409
-request e3 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[3]`` 485       M6, M7 BUFx8    465
-request e3 g1 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         352       M6     BUFx8    289
-request e3 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[3]`` 366       M6, M7 BUFx8    354
-request e3 g2 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         233       M6     BUFx4    172
-request e3 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[3]`` 246       M6, M7 BUFx4    385
+request e2 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[2]`` 215       M6, M7 BUFx4    276
+request e2 g3 16    1     ``u_engine2/req_*``       ``u_request.group_req_*``         229       M6     BUFx4    161
+request e2 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[2]`` 242       M6, M7 BUFx4    244
+request e3 g0 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         472       M6     BUFx8    410
+request e3 g0       2     ``u_request.group_req_*`` ``u_group0.u_arbiter.g_queue[3]`` 485       M6, M7 BUFx8    471
+request e3 g1 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         352       M6     BUFx8    288
+request e3 g1       2     ``u_request.group_req_*`` ``u_group1.u_arbiter.g_queue[3]`` 366       M6, M7 BUFx8    351
+request e3 g2 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         233       M6     BUFx4    168
+request e3 g2       2     ``u_request.group_req_*`` ``u_group2.u_arbiter.g_queue[3]`` 246       M6, M7 BUFx4    386
 request e3 g3 16    1     ``u_engine3/req_*``       ``u_request.group_req_*``         24        M6     none     49
 request e3 g3       2     ``u_request.group_req_*`` ``u_group3.u_arbiter.g_queue[3]`` 215       M6, M7 BUFx4    275
 ============= ===== ===== ========================= ================================= ========= ====== ======== ===========
@@ -279,38 +279,38 @@ and the engine samples it in cycle 5. The credit buses are listed below.
 ============ ===== ===== =================================== =============================== ========= ====== ======== ===========
 Bus          Width Cycle From                                To                              Plan (um) Layers Repeater Routed (um)
 ============ ===== ===== =================================== =============================== ========= ====== ======== ===========
-credit g0 e0 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 215       M6, M7 BUFx4    311
-credit g0 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       24        M6     none     20
-credit g1 e0 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 246       M6, M7 BUFx4    412
-credit g1 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       232       M6     BUFx4    152
-credit g2 e0 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 365       M6, M7 BUFx8    359
-credit g2 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       352       M6     BUFx8    280
-credit g3 e0 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 485       M6, M7 BUFx8    481
-credit g3 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       472       M6     BUFx8    369
-credit g0 e1 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 242       M6, M7 BUFx4    268
-credit g0 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       229       M6     BUFx4    118
-credit g1 e1 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 215       M6, M7 BUFx4    296
-credit g1 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       24        M6     none     25
-credit g2 e1 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 246       M6, M7 BUFx4    230
-credit g2 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       232       M6     BUFx4    160
-credit g3 e1 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 365       M6, M7 BUFx8    360
-credit g3 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       352       M6     BUFx8    253
-credit g0 e2 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 362       M6, M7 BUFx4    380
-credit g0 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       349       M6     BUFx4    243
-credit g1 e2 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 242       M6, M7 BUFx4    242
-credit g1 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       229       M6     BUFx4    119
-credit g2 e2 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 215       M6, M7 BUFx4    276
-credit g2 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       24        M6     none     24
-credit g3 e2 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 246       M6, M7 BUFx4    246
-credit g3 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       232       M6     BUFx4    124
-credit g0 e3 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 482       M6, M7 BUFx8    496
-credit g0 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       469       M6     BUFx8    360
-credit g1 e3 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 362       M6, M7 BUFx4    339
-credit g1 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       349       M6     BUFx4    263
-credit g2 e3 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 242       M6, M7 BUFx4    413
-credit g2 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       229       M6     BUFx4    124
-credit g3 e3 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 215       M6, M7 BUFx4    282
-credit g3 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       24        M6     none     29
+credit g0 e0 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 215       M6, M7 BUFx4    285
+credit g0 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       24        M6     none     23
+credit g1 e0 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 246       M6, M7 BUFx4    399
+credit g1 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       232       M6     BUFx4    149
+credit g2 e0 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 365       M6, M7 BUFx8    385
+credit g2 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       352       M6     BUFx8    245
+credit g3 e0 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 485       M6, M7 BUFx8    506
+credit g3 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       472       M6     BUFx8    367
+credit g0 e1 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 242       M6, M7 BUFx4    269
+credit g0 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       229       M6     BUFx4    117
+credit g1 e1 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 215       M6, M7 BUFx4    304
+credit g1 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       24        M6     none     35
+credit g2 e1 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 246       M6, M7 BUFx4    266
+credit g2 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       232       M6     BUFx4    130
+credit g3 e1 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 365       M6, M7 BUFx8    377
+credit g3 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       352       M6     BUFx8    255
+credit g0 e2 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 362       M6, M7 BUFx4    376
+credit g0 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       349       M6     BUFx4    241
+credit g1 e2 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 242       M6, M7 BUFx4    262
+credit g1 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       229       M6     BUFx4    122
+credit g2 e2 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 215       M6, M7 BUFx4    275
+credit g2 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       24        M6     none     27
+credit g3 e2 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 246       M6, M7 BUFx4    271
+credit g3 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       232       M6     BUFx4    125
+credit g0 e3 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 482       M6, M7 BUFx8    506
+credit g0 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       469       M6     BUFx8    361
+credit g1 e3 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 362       M6, M7 BUFx4    380
+credit g1 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       349       M6     BUFx4    242
+credit g2 e3 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 242       M6, M7 BUFx4    410
+credit g2 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       229       M6     BUFx4    132
+credit g3 e3 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 215       M6, M7 BUFx4    267
+credit g3 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       24        M6     none     35
 ============ ===== ===== =================================== =============================== ========= ====== ======== ===========
 
 5.3 Store Groups
@@ -325,12 +325,12 @@ alike, so each row below covers all four and gives the worst bit of any.
 ============= ======== ===== ============================== ================================ ========= ======== ======== ===========
 Bus           Width    Cycle From                           To                               Plan (um) Layers   Repeater Routed (um)
 ============= ======== ===== ============================== ================================ ========= ======== ======== ===========
-bank address  4 x 224  4     ``u_group*.u_bank_address``    ``u_group*.g_bank[*].u_bank``    336       M6, M7   BUFx4    379
+bank address  4 x 224  4     ``u_group*.u_bank_address``    ``u_group*.g_bank[*].u_bank``    336       M6, M7   BUFx4    371
                              ``u_group*.u_arbiter.grant_*``
-read data     4 x 624  6     ``u_group*.u_macro/rd_out*``   ``u_group*.u_rotate.bank_word``  172       M4, Read BUFx4    161
-window beat 0 4 x 1156 8     ``u_group*.u_rotate.window_*`` ``u_group*.u_crossbar.launch_*`` 290       M6, M7   BUFx4    392
-window beat 1 4 x 292  8     ``u_group*.u_rotate.window_*`` ``u_group*.u_crossbar.hold_*``   10        M4       none     98
-window beat 1          9     ``u_group*.u_crossbar.hold_*`` ``u_group*.u_crossbar.launch_*`` 290       M6, M7   BUFx4    397
+read data     4 x 624  6     ``u_group*.u_macro/rd_out*``   ``u_group*.u_rotate.bank_word``  172       M4, Read BUFx4    160
+window beat 0 4 x 1156 8     ``u_group*.u_rotate.window_*`` ``u_group*.u_crossbar.launch_*`` 290       M6, M7   BUFx4    400
+window beat 1 4 x 292  8     ``u_group*.u_rotate.window_*`` ``u_group*.u_crossbar.hold_*``   10        M4       none     48
+window beat 1          9     ``u_group*.u_crossbar.hold_*`` ``u_group*.u_crossbar.launch_*`` 290       M6, M7   BUFx4    404
 ============= ======== ===== ============================== ================================ ========= ======== ======== ===========
 
 The read data hop is held to the Read row of section 3.2, because its cycle
@@ -353,30 +353,30 @@ rows of its far group. The lanes are listed below.
 ============= ===== ===== ================================ ========================= ========= ====== ======== ===========
 Bus           Width Cycle From                             To                        Plan (um) Layers Repeater Routed (um)
 ============= ===== ===== ================================ ========================= ========= ====== ======== ===========
-lane e0 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return0_lane0.ret_*`` 330       M6     BUFx4    483
-lane e0 L0 g2       10    ``u_return0_lane0.ret_*``        ``u_engine0/ret0_*``      325       M6, M7 BUFx4    415
-lane e0 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return0_lane0.ret_*`` 128       M6     BUFx4    218
-lane e0 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return0_lane1.ret_*`` 330       M6     BUFx4    494
+lane e0 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return0_lane0.ret_*`` 330       M6     BUFx4    474
+lane e0 L0 g2       10    ``u_return0_lane0.ret_*``        ``u_engine0/ret0_*``      325       M6, M7 BUFx4    412
+lane e0 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return0_lane0.ret_*`` 128       M6     BUFx4    215
+lane e0 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return0_lane1.ret_*`` 330       M6     BUFx4    501
 lane e0 L1 g3       10    ``u_return0_lane1.ret_*``        ``u_engine0/ret1_*``      282       M4, M6 BUFx4    308
-lane e0 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return0_lane1.ret_*`` 150       M6     BUFx4    154
-lane e1 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return1_lane0.ret_*`` 165       M6     BUFx4    234
-lane e1 L0 g0       10    ``u_return1_lane0.ret_*``        ``u_engine1/ret0_*``      73        M4, M6 BUFx4    66
-lane e1 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return1_lane0.ret_*`` 165       M6     BUFx4    349
-lane e1 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return1_lane1.ret_*`` 330       M6     BUFx4    471
-lane e1 L1 g3       10    ``u_return1_lane1.ret_*``        ``u_engine1/ret1_*``      219       M6, M7 BUFx4    269
+lane e0 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return0_lane1.ret_*`` 150       M6     BUFx4    153
+lane e1 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return1_lane0.ret_*`` 165       M6     BUFx4    249
+lane e1 L0 g0       10    ``u_return1_lane0.ret_*``        ``u_engine1/ret0_*``      73        M4, M6 BUFx4    82
+lane e1 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return1_lane0.ret_*`` 165       M6     BUFx4    341
+lane e1 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return1_lane1.ret_*`` 330       M6     BUFx4    470
+lane e1 L1 g3       10    ``u_return1_lane1.ret_*``        ``u_engine1/ret1_*``      219       M6, M7 BUFx4    249
 lane e1 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return1_lane1.ret_*`` 22        M6     none     218
-lane e2 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return2_lane0.ret_*`` 330       M6     BUFx4    454
-lane e2 L0 g0       10    ``u_return2_lane0.ret_*``        ``u_engine2/ret0_*``      227       M6, M7 BUFx4    251
+lane e2 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return2_lane0.ret_*`` 330       M6     BUFx4    464
+lane e2 L0 g0       10    ``u_return2_lane0.ret_*``        ``u_engine2/ret0_*``      227       M6, M7 BUFx4    249
 lane e2 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return2_lane0.ret_*`` 22        M6     none     186
-lane e2 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return2_lane1.ret_*`` 165       M6     BUFx4    350
-lane e2 L1 g1       10    ``u_return2_lane1.ret_*``        ``u_engine2/ret1_*``      73        M4, M6 BUFx4    77
-lane e2 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return2_lane1.ret_*`` 165       M6     BUFx4    257
-lane e3 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return3_lane0.ret_*`` 330       M6     BUFx4    491
-lane e3 L0 g0       10    ``u_return3_lane0.ret_*``        ``u_engine3/ret0_*``      281       M4, M6 BUFx4    297
-lane e3 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return3_lane0.ret_*`` 150       M6     BUFx4    150
-lane e3 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return3_lane1.ret_*`` 330       M6     BUFx4    481
-lane e3 L1 g1       10    ``u_return3_lane1.ret_*``        ``u_engine3/ret1_*``      309       M6, M7 BUFx4    386
-lane e3 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return3_lane1.ret_*`` 128       M6     BUFx4    188
+lane e2 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return2_lane1.ret_*`` 165       M6     BUFx4    343
+lane e2 L1 g1       10    ``u_return2_lane1.ret_*``        ``u_engine2/ret1_*``      73        M4, M6 BUFx4    83
+lane e2 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return2_lane1.ret_*`` 165       M6     BUFx4    250
+lane e3 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return3_lane0.ret_*`` 330       M6     BUFx4    498
+lane e3 L0 g0       10    ``u_return3_lane0.ret_*``        ``u_engine3/ret0_*``      281       M4, M6 BUFx4    304
+lane e3 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return3_lane0.ret_*`` 150       M6     BUFx4    157
+lane e3 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return3_lane1.ret_*`` 330       M6     BUFx4    483
+lane e3 L1 g1       10    ``u_return3_lane1.ret_*``        ``u_engine3/ret1_*``      309       M6, M7 BUFx4    385
+lane e3 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return3_lane1.ret_*`` 128       M6     BUFx4    190
 ============= ===== ===== ================================ ========================= ========= ====== ======== ===========
 
 Two lanes have both sources one column away, lane 0 of engine 1 (groups 0 and
@@ -401,33 +401,33 @@ cycle p+6. The fill buses are listed below.
 ============== ===== ===== ================================== =========================== ========= ====== ======== ===========
 Bus            Width Cycle From                               To                          Plan (um) Layers Repeater Routed (um)
 ============== ===== ===== ================================== =========================== ========= ====== ======== ===========
-fill g0        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[0]``     360       M6     BUFx8    394
+fill g0        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[0]``     360       M6     BUFx8    417
                                                               ``u_fill.group_fill_valid``
-fill g0              p+3   ``u_fill.g_station[0]``            ``u_group0.*fill_entry``    407       M6, M7 BUFx8    444
+fill g0              p+3   ``u_fill.g_station[0]``            ``u_group0.*fill_entry``    407       M6, M7 BUFx8    385
                            ``u_fill.group_fill_valid``
 fill g1        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[1]``     120       M4, M6 BUFx4    277
                                                               ``u_fill.group_fill_valid``
-fill g1              p+3   ``u_fill.g_station[1]``            ``u_group1.*fill_entry``    407       M6, M7 BUFx8    363
+fill g1              p+3   ``u_fill.g_station[1]``            ``u_group1.*fill_entry``    407       M6, M7 BUFx8    354
                            ``u_fill.group_fill_valid``
-fill g2        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[2]``     120       M4, M6 BUFx4    234
+fill g2        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[2]``     120       M4, M6 BUFx4    235
                                                               ``u_fill.group_fill_valid``
-fill g2              p+3   ``u_fill.g_station[2]``            ``u_group2.*fill_entry``    407       M6, M7 BUFx8    394
+fill g2              p+3   ``u_fill.g_station[2]``            ``u_group2.*fill_entry``    407       M6, M7 BUFx8    351
                            ``u_fill.group_fill_valid``
-fill g3        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[3]``     360       M6     BUFx8    452
+fill g3        636   p+2   ``u_fill.input_*``                 ``u_fill.g_station[3]``     360       M6     BUFx8    456
                                                               ``u_fill.group_fill_valid``
-fill g3              p+3   ``u_fill.g_station[3]``            ``u_group3.*fill_entry``    407       M6, M7 BUFx8    455
+fill g3              p+3   ``u_fill.g_station[3]``            ``u_group3.*fill_entry``    407       M6, M7 BUFx8    438
                            ``u_fill.group_fill_valid``
-fill credit g0 1     p+5   ``u_group0.u_arbiter.grant_write`` ``u_fill.credit_return``    199       M5     BUFx4    203
-fill credit g0       p+6   ``u_fill.credit_return``           ``u_fill.credits``          360       M6     BUFx8    221
+fill credit g0 1     p+5   ``u_group0.u_arbiter.grant_write`` ``u_fill.credit_return``    199       M5     BUFx4    226
+fill credit g0       p+6   ``u_fill.credit_return``           ``u_fill.credits``          360       M6     BUFx8    226
                                                               ``u_fill.space``
-fill credit g1 1     p+5   ``u_group1.u_arbiter.grant_write`` ``u_fill.credit_return``    199       M5     BUFx4    222
-fill credit g1       p+6   ``u_fill.credit_return``           ``u_fill.credits``          120       M4, M6 BUFx4    14
+fill credit g1 1     p+5   ``u_group1.u_arbiter.grant_write`` ``u_fill.credit_return``    199       M5     BUFx4    219
+fill credit g1       p+6   ``u_fill.credit_return``           ``u_fill.credits``          120       M4, M6 BUFx4    10
                                                               ``u_fill.space``
-fill credit g2 1     p+5   ``u_group2.u_arbiter.grant_write`` ``u_fill.credit_return``    199       M5     BUFx4    224
-fill credit g2       p+6   ``u_fill.credit_return``           ``u_fill.credits``          120       M4, M6 BUFx4    78
+fill credit g2 1     p+5   ``u_group2.u_arbiter.grant_write`` ``u_fill.credit_return``    199       M5     BUFx4    223
+fill credit g2       p+6   ``u_fill.credit_return``           ``u_fill.credits``          120       M4, M6 BUFx4    73
                                                               ``u_fill.space``
-fill credit g3 1     p+5   ``u_group3.u_arbiter.grant_write`` ``u_fill.credit_return``    199       M5     BUFx4    222
-fill credit g3       p+6   ``u_fill.credit_return``           ``u_fill.credits``          360       M6     BUFx8    314
+fill credit g3 1     p+5   ``u_group3.u_arbiter.grant_write`` ``u_fill.credit_return``    199       M5     BUFx4    224
+fill credit g3       p+6   ``u_fill.credit_return``           ``u_fill.credits``          360       M6     BUFx8    308
                                                               ``u_fill.space``
 ============== ===== ===== ================================== =========================== ========= ====== ======== ===========
 
@@ -448,42 +448,42 @@ blocks the lower layers. The mesh buses are listed below.
 ============== ===== ===== ========================== ========================== ========= ====== ======== ===========
 Bus            Width Cycle From                       To                         Plan (um) Layers Repeater Routed (um)
 ============== ===== ===== ========================== ========================== ========= ====== ======== ===========
-mesh e0        65    c+2   ``u_mesh0.port_*``         ``u_mesh0.station_*``      199       M5     BUFx4    249
-mesh e0              c+3   ``u_mesh0.station_*``      ``u_mesh0.entries``        215       M5     BUFx4    177
+mesh e0        65    c+2   ``u_mesh0.port_*``         ``u_mesh0.station_*``      199       M5     BUFx4    304
+mesh e0              c+3   ``u_mesh0.station_*``      ``u_mesh0.entries``        215       M5     BUFx4    157
                                                       ``u_mesh0.occupancy``
-mesh e0              c+4   ``u_mesh0.entries``        ``u_engine0/mesh_*``       20        M4     none     253
+mesh e0              c+4   ``u_mesh0.entries``        ``u_engine0/mesh_*``       20        M4     none     166
                            ``u_mesh0.occupancy``
-mesh e1        65    c+2   ``u_mesh1.port_*``         ``u_mesh1.station_*``      199       M5     BUFx4    185
-mesh e1              c+3   ``u_mesh1.station_*``      ``u_mesh1.entries``        215       M5     BUFx4    160
+mesh e1        65    c+2   ``u_mesh1.port_*``         ``u_mesh1.station_*``      199       M5     BUFx4    298
+mesh e1              c+3   ``u_mesh1.station_*``      ``u_mesh1.entries``        215       M5     BUFx4    147
                                                       ``u_mesh1.occupancy``
-mesh e1              c+4   ``u_mesh1.entries``        ``u_engine1/mesh_*``       20        M4     none     224
+mesh e1              c+4   ``u_mesh1.entries``        ``u_engine1/mesh_*``       20        M4     none     164
                            ``u_mesh1.occupancy``
-mesh e2        65    c+2   ``u_mesh2.port_*``         ``u_mesh2.station_*``      199       M5     BUFx4    202
-mesh e2              c+3   ``u_mesh2.station_*``      ``u_mesh2.entries``        215       M5     BUFx4    142
+mesh e2        65    c+2   ``u_mesh2.port_*``         ``u_mesh2.station_*``      199       M5     BUFx4    276
+mesh e2              c+3   ``u_mesh2.station_*``      ``u_mesh2.entries``        215       M5     BUFx4    120
                                                       ``u_mesh2.occupancy``
-mesh e2              c+4   ``u_mesh2.entries``        ``u_engine2/mesh_*``       20        M4     none     266
+mesh e2              c+4   ``u_mesh2.entries``        ``u_engine2/mesh_*``       20        M4     none     188
                            ``u_mesh2.occupancy``
-mesh e3        65    c+2   ``u_mesh3.port_*``         ``u_mesh3.station_*``      199       M5     BUFx4    213
-mesh e3              c+3   ``u_mesh3.station_*``      ``u_mesh3.entries``        215       M5     BUFx4    198
+mesh e3        65    c+2   ``u_mesh3.port_*``         ``u_mesh3.station_*``      199       M5     BUFx4    276
+mesh e3              c+3   ``u_mesh3.station_*``      ``u_mesh3.entries``        215       M5     BUFx4    130
                                                       ``u_mesh3.occupancy``
-mesh e3              c+4   ``u_mesh3.entries``        ``u_engine3/mesh_*``       20        M4     none     217
+mesh e3              c+4   ``u_mesh3.entries``        ``u_engine3/mesh_*``       20        M4     none     175
                            ``u_mesh3.occupancy``
-mesh credit e0 1     d+2   ``u_mesh0.pop_credit``     ``u_mesh0.station_credit`` 10        M5     none     93
-mesh credit e0       d+3   ``u_mesh0.station_credit`` ``u_mesh0.credits``        199       M5     BUFx4    108
+mesh credit e0 1     d+2   ``u_mesh0.pop_credit``     ``u_mesh0.station_credit`` 10        M5     none     49
+mesh credit e0       d+3   ``u_mesh0.station_credit`` ``u_mesh0.credits``        199       M5     BUFx4    166
                                                       ``u_mesh0.south_ready``
-mesh credit e1 1     d+2   ``u_mesh1.pop_credit``     ``u_mesh1.station_credit`` 10        M5     none     81
-mesh credit e1       d+3   ``u_mesh1.station_credit`` ``u_mesh1.credits``        199       M5     BUFx4    112
+mesh credit e1 1     d+2   ``u_mesh1.pop_credit``     ``u_mesh1.station_credit`` 10        M5     none     52
+mesh credit e1       d+3   ``u_mesh1.station_credit`` ``u_mesh1.credits``        199       M5     BUFx4    165
                                                       ``u_mesh1.south_ready``
-mesh credit e2 1     d+2   ``u_mesh2.pop_credit``     ``u_mesh2.station_credit`` 10        M5     none     72
-mesh credit e2       d+3   ``u_mesh2.station_credit`` ``u_mesh2.credits``        199       M5     BUFx4    120
+mesh credit e2 1     d+2   ``u_mesh2.pop_credit``     ``u_mesh2.station_credit`` 10        M5     none     53
+mesh credit e2       d+3   ``u_mesh2.station_credit`` ``u_mesh2.credits``        199       M5     BUFx4    168
                                                       ``u_mesh2.south_ready``
-mesh credit e3 1     d+2   ``u_mesh3.pop_credit``     ``u_mesh3.station_credit`` 10        M5     none     90
-mesh credit e3       d+3   ``u_mesh3.station_credit`` ``u_mesh3.credits``        199       M5     BUFx4    106
+mesh credit e3 1     d+2   ``u_mesh3.pop_credit``     ``u_mesh3.station_credit`` 10        M5     none     70
+mesh credit e3       d+3   ``u_mesh3.station_credit`` ``u_mesh3.credits``        199       M5     BUFx4    145
                                                       ``u_mesh3.south_ready``
-mesh ready e0  1     d+1   ``u_engine0/mesh_ready``   ``u_mesh0``                240       M4     BUFx4    253
-mesh ready e1  1     d+1   ``u_engine1/mesh_ready``   ``u_mesh1``                240       M4     BUFx4    250
-mesh ready e2  1     d+1   ``u_engine2/mesh_ready``   ``u_mesh2``                240       M4     BUFx4    255
-mesh ready e3  1     d+1   ``u_engine3/mesh_ready``   ``u_mesh3``                240       M4     BUFx4    247
+mesh ready e0  1     d+1   ``u_engine0/mesh_ready``   ``u_mesh0``                240       M4     BUFx4    226
+mesh ready e1  1     d+1   ``u_engine1/mesh_ready``   ``u_mesh1``                240       M4     BUFx4    225
+mesh ready e2  1     d+1   ``u_engine2/mesh_ready``   ``u_mesh2``                240       M4     BUFx4    226
+mesh ready e3  1     d+1   ``u_engine3/mesh_ready``   ``u_mesh3``                240       M4     BUFx4    228
 ============== ===== ===== ========================== ========================== ========= ====== ======== ===========
 
 5.7 Reset
@@ -498,35 +498,35 @@ resets its registers from edge E+4. The reset buses are listed below.
 =========== ===== ===== ============================ ============================ ========= ====== ======== ===========
 Bus         Width Cycle From                         To                           Plan (um) Layers Repeater Routed (um)
 =========== ===== ===== ============================ ============================ ========= ====== ======== ===========
-reset c0    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      360       M6     BUFx8    298
+reset c0    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      360       M6     BUFx8    316
                         ``u_reset.center_rst_n``
-reset c0          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     199       M5     BUFx4    175
-reset c0          E+3   ``u_reset.column_rst_n``     ``u_engine0/rst_n``          242       M5     BUFx4    351
-reset c1    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      120       M6     BUFx4    86
+reset c0          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     199       M5     BUFx4    215
+reset c0          E+3   ``u_reset.column_rst_n``     ``u_engine0/rst_n``          242       M5     BUFx4    310
+reset c1    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      120       M6     BUFx4    104
                         ``u_reset.center_rst_n``
-reset c1          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     199       M5     BUFx4    210
-reset c1          E+3   ``u_reset.column_rst_n``     ``u_engine1/rst_n``          242       M5     BUFx4    288
-reset c2    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      120       M6     BUFx4    50
+reset c1          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     199       M5     BUFx4    195
+reset c1          E+3   ``u_reset.column_rst_n``     ``u_engine1/rst_n``          242       M5     BUFx4    309
+reset c2    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      120       M6     BUFx4    51
                         ``u_reset.center_rst_n``
-reset c2          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     199       M5     BUFx4    202
-reset c2          E+3   ``u_reset.column_rst_n``     ``u_engine2/rst_n``          242       M5     BUFx4    319
-reset c3    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      360       M6     BUFx8    290
+reset c2          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     199       M5     BUFx4    203
+reset c2          E+3   ``u_reset.column_rst_n``     ``u_engine2/rst_n``          242       M5     BUFx4    295
+reset c3    1     E+1   ``u_reset.port_rst_n``       ``u_reset.south_rst_n``      360       M6     BUFx8    261
                         ``u_reset.center_rst_n``
-reset c3          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     199       M5     BUFx4    194
-reset c3          E+3   ``u_reset.column_rst_n``     ``u_engine3/rst_n``          242       M5     BUFx4    318
-reset units 20    E+3   ``u_reset.column_rst_n``     ``u_reset.group_rst_n``      340       M6, M7 BUFx4    468
+reset c3          E+2   ``u_reset.south_rst_n``      ``u_reset.column_rst_n``     199       M5     BUFx4    189
+reset c3          E+3   ``u_reset.column_rst_n``     ``u_engine3/rst_n``          242       M5     BUFx4    335
+reset units 20    E+3   ``u_reset.column_rst_n``     ``u_reset.group_rst_n``      340       M6, M7 BUFx4    434
                                                      ``u_reset.lane_rst_n``
                                                      ``u_reset.mesh_rst_n``
                                                      ``u_reset.request_rst_n``
-reset units       E+4   ``u_reset.group_rst_n``      ``u_group*``                 340       M6, M7 BUFx4    367
+reset units       E+4   ``u_reset.group_rst_n``      ``u_group*``                 340       M6, M7 BUFx4    345
                         ``u_reset.lane_rst_n``       ``u_return*``
                         ``u_reset.mesh_rst_n``       ``u_mesh*``
                         ``u_reset.request_rst_n``    ``u_request``
-reset fill  1     E+1   ``u_reset.port_rst_n``       ``u_reset.fill_south_rst_n`` 10        M4     none     65
+reset fill  1     E+1   ``u_reset.port_rst_n``       ``u_reset.fill_south_rst_n`` 10        M4     none     83
                         ``u_reset.center_rst_n``
 reset fill        E+2   ``u_reset.fill_south_rst_n`` ``u_reset.fill_rst_ahead_n`` 10        M4     none     3
 reset fill        E+3   ``u_reset.fill_rst_ahead_n`` ``u_reset.fill_rst_n``       10        M4     none     1
-reset fill        E+4   ``u_reset.fill_rst_n``       ``u_fill``                   360       M6     BUFx8    449
+reset fill        E+4   ``u_reset.fill_rst_n``       ``u_fill``                   360       M6     BUFx8    460
 =========== ===== ===== ============================ ============================ ========= ====== ======== ===========
 
 5.8 Pixel and Scan Ports
@@ -562,8 +562,8 @@ scan_en e0        1           ``scan_en``             ``u_engine0/scan_en``   91
 scan_en e1        1           ``scan_en``             ``u_engine1/scan_en``   676       Shift  BUFx4    696
 scan_en e2        1           ``scan_en``             ``u_engine2/scan_en``   658       Shift  BUFx4    677
 scan_en e3        1           ``scan_en``             ``u_engine3/scan_en``   898       Shift  BUFx4    917
-top chain inputs  12          ``scan_in*``            ``*/SI``                453       Shift  BUFx4    335
-top chain outputs 12          ``u_*``                 ``scan_out*``           453       Shift  BUFx4    221
+top chain inputs  12          ``scan_in*``            ``*/SI``                453       Shift  BUFx4    337
+top chain outputs 12          ``u_*``                 ``scan_out*``           453       Shift  BUFx4    263
 ================= ===== ===== ======================= ======================= ========= ====== ======== ===========
 
 6 Window Latency
@@ -640,41 +640,46 @@ line of ``expected.txt``, and it does so when run as below.
 --------------
 
 The routed lengths of section 5 were measured by ``make check-buses-routed``
-on the top of run K3 after its timing ECO, with the scripts of commit
-fa7a173 and the ECO stage. The check fails on it, and two lines of its
-report are quoted below.
+on the routed top of release 1.0 after its timing ECO, the database that the
+sign-off run F13 judged, and written into the hop tables from the check's
+report by ``make bus-table-routed`` (``scripts/bus_table_routed.py``), which
+changes nothing else in this document. The check fails on it, and the lines
+of its report that fail are quoted below.
 
 .. code-block:: text
 
-   FAIL reset c0              1 bits  placed 298/175/351     plan 360/199/242     limit 500/350/350: ...
-   bus_lengths: 1 of 92 buses fail in build/flow/wallowa/eco.def
+   FAIL credit g3 e0  1 bits  placed 506/367  plan 485/472  limit 500/500: hop 1 is 506 um, over the 500 um of M6, M7
+   FAIL credit g0 e3  1 bits  placed 506/361  plan 482/469  limit 500/500: hop 1 is 506 um, over the 500 um of M6, M7
+   FAIL lane e0 L1 g3 289 bits  placed 501/308  plan 330/282  limit 500/350: hop 1 is 501 um, over the 500 um of M6
+   bus_lengths: 3 of 92 buses fail in build/flow/wallowa/eco.def
 
 The results are listed below by kind of bus.
 
 ======== ===== ==== ==== ======================== =========== ==========
 Buses    Count Pass Fail Longest routed hop       Length (um) Limit (um)
 ======== ===== ==== ==== ======================== =========== ==========
-Request  16    16   0    request e0 g3, hop 2     468         500
-Credit   16    16   0    credit g0 e3, hop 1      496         500
-Group    4     4    0    window beat 1, hop 2     397         500
-Lane     16    16   0    lane e0 L1 g3, hop 1     494         500
-Fill     8     8    0    fill g3, hop 2           455         500
-Mesh     12    12   0    mesh e2, hop 3           266         350
-Reset    6     5    1    reset units, hop 1       468         500
+Request  16    16   0    request e3 g0, hop 2     471         500
+Credit   16    14   2    credit g3 e0, hop 1      506         500
+Group    4     4    0    window beat 1, hop 2     404         500
+Lane     16    15   1    lane e0 L1 g3, hop 1     501         500
+Fill     8     8    0    fill g3, hop 1           456         500
+Mesh     12    12   0    mesh e0, hop 1           304         350
+Reset    6     6    0    reset fill, hop 4        460         500
 Ports    14    14   0    scan_en e0               935         1,000
-Total    92    91   1
+Total    92    89   3
 ======== ===== ==== ==== ======================== =========== ==========
 
-The reset stage of column 0 (``u_reset.column_rst_n[0]``) may stand anywhere
-in the hub of its group, and in K3 it stood 351 um from the engine's
-``rst_n`` pin, 1 um over the 350 um of M5. The plan puts it at the centre of
-the column, 242 um from the pin. The mesh-ready hops are 247 to 255 um,
-since ``pop_credit`` stands in the hub channel beside the credit station
-against a plan of 240 um. The plan put ``pop_credit`` under the mesh pins,
-20 um from ``mesh_ready``, until run K2 showed that this pulls each mesh
-clock gate away from its port, whose enable then misses setup by about 45 ps
-more (review finding R23). It stands in the hub channel, beside the credit
-station that it feeds, until the gate enables are mended.
+The two credit hops start at the group's grant register
+(``u_group3.u_arbiter.grant_engine[0]`` and
+``u_group0.u_arbiter.grant_engine[3]``), which also drives the access of all
+16 banks of its group and so stands in the hub. The plan gives these hops 485
+and 482 um, and placement adds 21 and 24 um. The lane hop of engine 0, lane
+1, from group 3 starts at its launch register
+(``u_group3.u_crossbar.launch_data``), which its region lets stand up to
+170 um from the plan's place. All three hops meet setup and hold in F13, and stand in the block's
+list of open items. The mesh-ready hops are 225 to 228 um against the plan's
+240 um, with ``pop_credit`` in the hub channel beside the credit station that
+it feeds (review finding R23).
 
 Lengths end at the engine pins, and the wire inside an engine is left to the
 engine's port budgets. The check measures register positions, not the
