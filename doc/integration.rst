@@ -21,9 +21,13 @@ the scan ports and its supply and ground.
 What each port does, cycle by cycle, is specified in the interface document
 (Wallowa-GDC Interface). This document gives what placement, timing, test and
 power of the chip need, and each figure names the run that produced it. The
-engine's own pins are listed in the document Warp Engine Pins. The block is
-not signed off: the top's whole sign-off run F7 ends in SIGNOFF OPEN, and
-section 10 lists what is still open and how it bears on the chip.
+engine's own pins are listed in the document Warp Engine Pins. This document
+describes release 1.0, whose run is recorded in the document Release 1.0
+Run. The engine is signed off at its own level (sign-off run
+F12, SIGNOFF PASS). The block as a whole is not signed off: the top's sign-off
+run F13 ends in SIGNOFF OPEN, with functional setup at SS and the top's
+mutant score open, and section 10 lists what is still open
+and how it bears on the chip.
 
 2 Views
 =======
@@ -96,14 +100,18 @@ the reference is written out as a fixed ``-reference_pin``, a register whose
 clock arrives nearest the mean at every corner. The file sources nothing. It
 carries the clock, uncertainty, derates, case analysis, driving cells, loads,
 slew limit and every port delay as numbers. Sign-off picks its reference
-register at each corner alone, and may name another register (it did in F7).
+register at each corner alone, and may name another register (it did in
+F13: ``u_group3.u_crossbar.launch_data[972]`` at SS,
+``u_group1.u_rotate.bank_word[441]`` at TT and
+``u_fill.g_station[0].station_data[529]`` at FF, where the hand-off SDC
+names ``u_group1.u_rotate.bank_word[525]``).
 
 2.3 Checks
 ----------
 
-Every view is checked before it is published. The checks of run V1 are
-listed below. V1 wrote the views from the databases that the sign-off runs
-F6 (engine) and F7 (top) judged.
+Every view is checked before it is published. The checks of run V2, the
+views of release 1.0, are listed below. V2 wrote the views from the
+databases that the sign-off runs F12 (engine) and F13 (top) judged.
 
 =============================== ================================ ================================
 Check                           ``warp_engine``                  ``wallowa``
@@ -112,28 +120,27 @@ Abstract and the three Liberty  228.096 x 113.400 um, 719 signal 959.040 x 573.2
 views read in a fresh session,  pins in each                     signal pins in each
 with equal pins
 Each mode's SDC read alone with Equal in both modes at SS, TT    Equal in both modes at SS, TT
-the hand-off netlist, abstracts and FF, over 703 input and 60    and FF, over 969 input (26,975
-and SPEF, timed against the     output endpoints                 in shift) and 182 output
-project's SDC                                                    endpoints
+the hand-off netlist, abstracts and FF, over 703 input (22,489   and FF, over 965 input (26,999
+and SPEF, timed against the     in shift) and 60 output          in shift) and 182 output
+project's SDC                   endpoints                        endpoints
 GDS cells against the abstract  Outline equal, one               Outline equal, 64
 and the expected macros         ``fakeram_256x64``               ``fakeram7_2048x39``, four
                                                                  ``warp_engine``
 Engine layout in the top's GDS  None                             Equal, cell for cell, to the
-                                                                 engine's own GDS (239 cells)
+                                                                 engine's own GDS (240 cells)
 =============================== ================================ ================================
 
 The timing comparison takes, at each corner and for setup and hold, the worst
 slack, the total negative slack, and the count, worst and sum of the endpoint
 slacks of the paths from the data inputs and to the outputs. The engine's
-Liberty views of run V1 are identical to those from which the top was laid
+Liberty views of run V2 are identical, apart from the library name, to those from which the top was laid
 out. Each check was seen to fail once on a bad input (``make test-views``).
 
 The standard cells that both the top and the engine use hold each of their
 shapes twice in the top's GDS, because the merge joins cells of one name from
-the kit's GDS and the engine's. The shapes coincide exactly. The engine's GDS
-is the file that F6 and F7 judged. The top's GDS was merged again by the
-rebuild of the same database, and the drc and lvs checks of F7 were made on
-the earlier merge of it.
+the kit's GDS and the engine's. The shapes coincide exactly. The GDS of each
+level in the views is the file that its sign-off run of the release (F12,
+F13) judged, copied unchanged.
 
 3 Ports
 =======
@@ -202,9 +209,9 @@ tree).
    :start-after: .. table clock-engines
    :end-before: .. end of table
 
-The means of the sign-off run F7 stand 7 ps (SS) and 9 ps (FF) above those of
-the flow's final report of the same database, which reads the flow's own
-extraction.
+The means of the sign-off run F13 stand 6.7 ps (SS) and 9.3 ps (FF)
+above those of the flow's final report of the same database, which reads the
+flow's own extraction.
 
 5 Reset
 =======
@@ -319,14 +326,19 @@ The 44 chains all shift at once, bits 11:0 of ``scan_in`` and ``scan_out``
 being the top's and bits 12 + 8 N to 19 + 8 N those of engine N. Their pins
 are listed in section 3.
 
-``scan_en`` does not meet its shift budget yet. Sign-off run F7 misses shift
-setup at SS by 2,148.9 ps and shift hold by 46.8 ps at SS (at the reset
-pipeline's port register), and flat timing of F6 with F7 misses shift setup
-at SS by 2,575.8 ps (review finding R25). Until the planned scan-enable tree
-is built, the tester must change ``scan_en`` only while ``clk`` is stopped,
-and wait at least two shift cycles (10 ns) before the next edge. This
-workaround is derived from the slack of F7 and flat timing, and has not been
-simulated with delays.
+``scan_en`` has a buffer tree of its own, with a branch to each engine pin
+and a spine along the hub channel (specification, section Scan enable). Its
+shift budget is shared out there: 2,000 ps outside the block, 1,000 ps from
+the port to each engine pin, and 2,000 ps inside the engine, each counted from
+the mean clock arrival at the registers. The shift mode meets timing in
+sign-off: in F13 shift setup holds 1,745.3 ps of slack at SS and shift
+hold 1.4 ps at FF, and flat timing of both levels meets shift setup
+at every corner (+1,453.2 ps at SS). The tester may therefore change
+``scan_en`` and ``scan_in`` with ``clk`` running, within their budgets of
+2.0 ns, and must keep ``scan_en`` high for every shift edge and low for the
+capture edge. Flat timing misses hold at FF by 4.0 ps in both modes, the
+worst on a fill port input path, and by 2.9 ps on ``pix1_ready`` into engine
+1 (section 10).
 
 9 Power
 =======
@@ -343,12 +355,17 @@ section Grid).
    :start-after: .. table power-pins
    :end-before: .. end of table
 
-The plan feeds the grid from bumps on the M9 straps, one for each supply
-every 50 um. Sign-off took every strap as an ideal source over its whole
-length, which is more favourable than bumps. The chip's bump pattern must
-therefore be analysed with the block, and the static drop is still open (F7:
-21.35% on VDD at the engines' supply nodes against 2% for the top, review
-finding R27).
+The grid is fed from bumps on the M9 straps, one for each supply on a
+50 um lattice, VDD and VSS alternating 25 um apart along each row, each a pad
+of 16 um (specification, section Bumps). Sign-off was given those bumps as
+its feed points, 1,026 for each supply, one on each M9 strap under a pad at
+each crossing with an M8 strap of the same supply. The chip's bumps must
+stand at those places, or the drop must be analysed again with the chip's
+own pattern. The static drop of F13 at TT is 1.58% (VDD) and 1.46% (VSS)
+at the top's worst nodes against the top's 2.0%, and the engine's own run
+F12 gives 0.76% (VDD) and 0.96% (VSS) against its 1.0%. Over both levels, from the bumps to
+the engine's worst cell, the drop is 1.18% (VDD) and 1.35% (VSS) against 3% a rail
+(``make ir-total``).
 
 9.2 Power by mode
 -----------------
@@ -361,30 +378,40 @@ In standby every projector is blanked or off, no fill arrives and the mesh
 ports carry only configuration beats. Each engine's root clock gate then
 stops all but its configuration decoder and mesh input, and the group, lane
 and mesh channel gates close (specification, section Standby). The ratio of
-1.91% is far below the specification's limit of 15%.
+2.28% is far below the specification's limit of 15%.
 
 10 Open Items at Hand-Off
 =========================
 
 The items that are not met at hand-off, and what each means for the chip,
-are listed below. All but the pin plan stand in the block's list of open
-items with their figures.
+are listed below with the figures of the release run. All but the pin plan
+stand in the block's list of open items, with their causes and the attempts
+made on them.
 
 ====================== ======================================== =========================================
 Item                   Figure                                   Effect on the chip
 ====================== ======================================== =========================================
-Functional setup at SS -65.2 ps, 619 endpoints, 401 of them     The fill port inputs need their budget
-                       fill port inputs (F7, R26)               cut by up to 64 ps, or the chip's fill
-                                                                registers clocked that much earlier
-Functional hold at FF  -19.0 ps, 190 endpoints inside the       None at the ports. The block does not
-                       block, 184 of them on the fill path into meet hold at FF until it is repaired
-                       the SRAMs (F7, R28)
-Shift timing           Section 8 (F7, R25)                      ``scan_en`` must change with ``clk``
-                                                                stopped
-Slew                   30 pins over 320 ps at SS, on the scan   As for shift timing
-                       enable tree (F7, R25)
-Static IR drop         21.35% (VDD) and 21.25% (VSS) against 2% The bump pattern and the path into the
-                       (F7, R27)                                engines' grid are still to be designed
+Functional setup at SS -38.3 ps, 59 endpoints, all from         The fill and mesh inputs need their
+                       ``fill_data`` and mesh data inputs into  340 ps budget cut by up to 39 ps at SS
+                       their port registers (F13)               (301 ps after the mean arrival), or
+                                                                the chip's launching registers clocked
+                                                                that much earlier
+Flat timing, outputs   -38.7 ps at SS on 134 endpoints across   The transmitters should allow the
+                       the levels, the worst from the engines'  pixel outputs 39 ps less than their
+                       pixel output registers to the ``pixN``   240 ps budget at SS. F13, which times
+                       ports, counted from the flat design's    the engines by their Liberty views,
+                       reference register, which is an engine   meets these outputs
+                       register (F12 with F13)
+Flat timing, hold      -4.0 ps at FF on 31 endpoints of the     The chip's fill inputs and
+                       top, the worst from ``fill_data[187]``,  ``pix1_ready`` need at least 4 ps of
+                       and -2.9 ps on ``pix1_ready`` into       delay outside after the mean arrival at
+                       engine 1, both modes (F12 with F13)      FF, instead of 0. F13 meets hold
+                                                                (+1.4 ps)
+Bus lengths            Credit hops g3 to e0 and g0 to e3 of     None: the three hops meet setup and
+                       506 um and lane hop e0 L1 g3 of 501 um   hold in F13
+                       against the 500 um of their layers
+Mutants of the top     22 of 30 caught in the overall draw      None at the ports: a measure of the
+                       against 26 (F13)                         bench, and no survivor changes a port
 Pin plan               ``mesh2`` interleaved with the fill port Section 3.1
-                       (V1, R29)
+                       (V2, R29)
 ====================== ======================================== =========================================
