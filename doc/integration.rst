@@ -399,9 +399,9 @@ Functional setup at SS -38.3 ps, 59 endpoints, all from         The fill and mes
 Flat timing, outputs   -38.7 ps at SS on 134 endpoints across   The transmitters should allow the
                        the levels, the worst from the engines'  pixel outputs 39 ps less than their
                        pixel output registers to the ``pixN``   240 ps budget at SS. F13, which times
-                       ports, counted from the flat design's    the engines by their Liberty views,
-                       reference register, which is an engine   meets these outputs
-                       register (F12 with F13)
+                       ports, counted from the mean of both     the engines by their Liberty views,
+                       levels' registers, about 20 ps earlier   meets these outputs
+                       at SS than the top's (F12 with F13)
 Flat timing, hold      -4.0 ps at FF on 31 endpoints of the     The chip's fill inputs and
                        top, the worst from ``fill_data[187]``,  ``pix1_ready`` need at least 4 ps of
                        and -2.9 ps on ``pix1_ready`` into       delay outside after the mean arrival at
