@@ -73,6 +73,10 @@ T18 top    tree at a510d00 eco          -53.9    -3,583     +3.9      --       0
 F11 top    T18 ECO         sign-off     -38.3    -1,348     +1.0      --       --  --         ``top_closure_2.rst``
 T19 top    tree at 91f7ab9 eco          -44.4    -3,341     +3.9      --       0   344,990    ``top_closure_2.rst``
 K8  top    T19 ECO         sign-off     -38.3    -1,223     +1.4      --       --  --         ``top_closure_2.rst``
+A1  both   tree at bb0a028 sign-off     --       --         --        --       --  --         ``release_1.rst``
+F12 engine tree at 8919a3d sign-off     +3.2     0          +0.7      --       --  --         ``release_1.rst``
+F13 top    tree at 8919a3d sign-off     -38.3    -1,223     +1.4      --       --  --         ``release_1.rst``
+V2  both   F12 and F13     views        --       --         --        --       --  --         ``release_1.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 The runs of the registered clock gate enables, an RTL change under the
@@ -97,6 +101,12 @@ section 7. Runs P1 and P2 rebuild both levels with the supply path of the
 specification's section 10 and run the sign-off command's power, ir and grid
 checks on them (and slack at the engine); their record is
 ``power_grid.rst``.
+
+Runs F12, F13 and V2 are the release run of release 1.0, one ``make
+signoff`` from a clean checkout of commit 8919a3d, which built the same
+layouts as F10 and T19. Run A1, an earlier ``make signoff`` of the same
+layouts, was stopped when its top's sign-off ran out of memory beside another
+sign-off run, and gives no figure.
 
 Run V1 wrote and checked the hand-off views of both levels from the
 databases that F6 and F7 judged. Its slacks are those of the top's
