@@ -195,21 +195,47 @@ $(BUILD)/%/eco.done: $(BUILD)/%/eco.key
 # the platform's via resistances, which gives sign-off's slacks, because the
 # router's own extraction put some SRAM clocks 25 ps earlier at FF than
 # sign-off does. On those parasitics it brings the input port registers to
-# the mean clock arrival, takes out hold buffers that port paths missing setup
-# no longer need, splits lane nets whose slew is over TOP_ECO_SLEW_LIMIT ps
-# with one more lane driver, sizes the cells of the paths under
-# TOP_ECO_SETUP_MARGIN ps of setup at the slow corner
-# (flow/wallowa/eco_setup.tcl), and puts delay cells before the endpoints
-# under the hold margin. Its gate asks for functional hold at every corner only, because the
+# the mean clock arrival, moves the far register of each hop over
+# TOP_ECO_HOP_LIMIT um toward its source, takes out hold buffers that output
+# port paths and input port paths missing setup no longer need, splits lane
+# nets whose slew is over TOP_ECO_SLEW_LIMIT ps with one more lane driver,
+# sizes the cells of the paths under TOP_ECO_SETUP_MARGIN ps of setup at the
+# slow corner (flow/wallowa/eco_setup.tcl), and puts delay cells before the
+# endpoints under the hold margin. The engines' input pins keep
+# TOP_ECO_BLOCK_HOLD_MARGIN, since flat timing of both levels read
+# pix1_ready into engine 1 2.9 ps under 0 where the top's sign-off met it.
+# Its gate asks for functional hold at every corner only, because the
 # top's setup misses stand in signoff/pending. While hold at the fast corner
 # is a listed miss too, the gate holds it to its row of signoff/gates.
-TOP_ECO_CELLS       ?= $(ECO_HOLD_CELLS)
+# The top's delay cells form a finer ladder than the engine's, ordered by
+# their delay at the fast corner (11.5 to 43.9 ps at a load of 1.5 fF), so that
+# the first that lifts a port path's hold overshoots it least. A cell is left
+# out where another gives at least its delay at the fast corner for less at
+# the slow one. A port path must fit hold at the fast corner and setup at the
+# slow one inside the same window. At the slow corner the SLVT cells take 1.70
+# to 1.83 times as long as at the fast one, the LVT cells 1.80 to 1.92 and the
+# RVT cells 1.90 to 2.04.
+TOP_ECO_CELLS       ?= BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_R \
+                       HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_SL \
+                       HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R
 TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_BLOCK_HOLD_MARGIN ?= 10
+# Delay cells that give up setup stop at this hold (ps). The ECO times their
+# nets without wire, and sign-off read the fast corner up to 2.5 ps worse
+# than the final report of the same database (runs T19 and K8).
+TOP_ECO_HOLD_FLOOR  ?= 2
 TOP_ECO_PORT_SPREAD ?= 5
 TOP_ECO_PORT_LATE   ?= 20
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_SETUP_PASSES ?= 3
 TOP_ECO_SLEW_LIMIT   ?= 300
+# Hops of the bus table over the limit on the routed top of release 1.0: the
+# credit hops from a group's grant register, which stands in the hub, to the
+# far engine's credit station, and lane hop engine 0 L1 from group 3. Pairs of
+# sink and source registers, with the limit in um.
+TOP_ECO_HOPS         ?= u_request.engine_req_credit u_group*.u_arbiter.grant_engine \
+                        u_return*_lane*.ret_data u_group*.u_crossbar.launch_data
+TOP_ECO_HOP_LIMIT    ?= 492
 
 top_eco_inputs = $(call level_sdc,wallowa) flow/common/report_layout.tcl flow/common/write_def.tcl \
                  $(call stage_hooks,wallowa,eco) $(final_inputs_wallowa)
@@ -244,7 +270,8 @@ test-eco-gate:
 $(BUILD)/wallowa/eco.key: FORCE $(BUILD)/wallowa/final.done
 	$(call stamp,$(BUILD)/wallowa/final.key $(top_eco_inputs),\
 	  $(PNR_VERSION) $(TOP_ECO_CELLS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_SPREAD) \
-	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_PASSES) $(TOP_ECO_SLEW_LIMIT) $(TOP_ECO_PORT_LATE))
+	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_PASSES) $(TOP_ECO_SLEW_LIMIT) $(TOP_ECO_PORT_LATE) \
+	  $(TOP_ECO_HOPS) $(TOP_ECO_HOP_LIMIT) $(TOP_ECO_BLOCK_HOLD_MARGIN) $(TOP_ECO_HOLD_FLOOR))
 
 $(BUILD)/wallowa/eco.done: $(BUILD)/wallowa/eco.key
 	rm -rf $(call eco_results,wallowa) $(BUILD)/wallowa/logs/asap7/wallowa/eco \
@@ -262,8 +289,11 @@ $(BUILD)/wallowa/eco.done: $(BUILD)/wallowa/eco.key
 	  ECO_SOURCE_DIR=$(CURDIR)/$(call results,wallowa) ECO_SPEF=$(CURDIR)/$(top_eco_spef) \
 	  ECO_SDC=$(CURDIR)/constraints/wallowa.func.sdc $(top_eco_libs) \
 	  ECO_HOLD_CELLS='$(TOP_ECO_CELLS)' ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_PORT_SPREAD=$(TOP_ECO_PORT_SPREAD) ECO_PORT_LATE=$(TOP_ECO_PORT_LATE) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	  ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_REPORT=$(CURDIR)/$(call eco_reports,wallowa)/eco_timing.rpt
+	  ECO_BLOCK_HOLD_MARGIN=$(TOP_ECO_BLOCK_HOLD_MARGIN) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) \
+	  ECO_PORT_SPREAD=$(TOP_ECO_PORT_SPREAD) \
+	  ECO_PORT_LATE=$(TOP_ECO_PORT_LATE) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) \
+	  ECO_HOPS='$(TOP_ECO_HOPS)' ECO_HOP_LIMIT=$(TOP_ECO_HOP_LIMIT) ECO_REPORT=$(CURDIR)/$(call eco_reports,wallowa)/eco_timing.rpt
 	test -s $(call eco_results,wallowa)/6_1_fill.odb
 	$(call eco_orfs,wallowa) do-6_report
 	$(call eco_orfs,wallowa) do-gds $(final_gds_wallowa)

@@ -114,6 +114,88 @@ foreach port [get_ports -filter "direction == input"] {
 puts $report "Input ports given their buffer again: $buffered\n"
 
 # -----------------------------------------------------------------------------
+# Hop lengths
+# -----------------------------------------------------------------------------
+# Stations are at most 500 um apart on M6 and M7 (specification, section
+# Stations), measured as the bus-length check measures them: between the
+# centres of the two registers of a hop. ECO_HOPS lists pairs of register
+# names, sink first. Each sink register of a pair whose source register of the
+# pair stands more than ECO_HOP_LIMIT um away moves straight toward it, first
+# along x and then along y, by the excess. The limit stays a few um inside the
+# bus table's so that legalization cannot take it back over.
+# Database names keep the netlist's escapes, which the patterns leave out.
+proc register_match {pattern name} {
+  set name [string map {\\ ""} $name]
+  set glob [string map {[ \\[ ] \\]} $pattern]
+  foreach tail {{\[*} {.*} {$*}} {
+    if {[string match $glob$tail $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set hop_limit [expr {$::env(ECO_HOP_LIMIT) * $dbu}]
+set hop_pairs $::env(ECO_HOPS)
+puts $report [format "Hop lengths (limit %s um)" $::env(ECO_HOP_LIMIT)]
+set hop_moved 0
+foreach {sink_pattern source_pattern} $hop_pairs {
+  regexp {^[^*?]*} $sink_pattern sink_prefix
+  set sinks {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string first $sink_prefix $name] != 0} continue
+    if {[register_match $sink_pattern $name]} {
+      lappend sinks $inst
+    }
+  }
+  if {![llength $sinks]} {
+    error "eco_timing: no register matches $sink_pattern"
+  }
+  foreach inst $sinks {
+    set data [get_pins -quiet [$inst getName]/D]
+    if {![llength $data]} continue
+    lassign [inst_center $inst] x y
+    set far ""
+    set worst 0
+    foreach start [get_fanin -to $data -startpoints_only -flat] {
+      if {[catch {sta::sta_to_db_inst [get_property $start instance]} source]} continue
+      if {![register_match $source_pattern [$source getName]]} continue
+      lassign [inst_center $source] sx sy
+      set length [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$length > $worst} {
+        set worst $length
+        set far   $source
+      }
+    }
+    if {$far eq "" || $worst <= $hop_limit} continue
+    lassign [inst_center $far] sx sy
+    set excess [expr {$worst - $hop_limit}]
+    set step_x [expr {min($excess, abs($sx - $x))}]
+    set step_y [expr {min($excess - $step_x, abs($sy - $y))}]
+    set dx [expr {round($step_x) * ($sx > $x ? 1 : -1)}]
+    set dy [expr {round($step_y) * ($sy > $y ? 1 : -1)}]
+    lassign [$inst getLocation] ox oy
+    $inst setLocation [expr {$ox + $dx}] [expr {$oy + $dy}]
+    $inst setPlacementStatus PLACED
+    lappend new_cells $inst
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+    puts $report [format "  %-44s from %-44s %6.1f um, moved %5.1f %5.1f um" \
+                    [string map {\\ ""} [$inst getName]] [string map {\\ ""} [$far getName]] \
+                    [expr {$worst / $dbu}] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]]
+    incr hop_moved
+  }
+}
+puts $report "  $hop_moved registers moved\n"
+
+# -----------------------------------------------------------------------------
 # Port register clocks
 # -----------------------------------------------------------------------------
 # The port budgets count from the mean clock arrival at the registers, at each
@@ -251,9 +333,11 @@ puts $report "  $split leaf nets split, $resized leaf buffers resized\n"
 # -----------------------------------------------------------------------------
 # Hold repair before routing counted from a reference register picked on
 # estimated parasitics, and padded port paths that the routed clock no longer
-# needs padded. A hold buffer on a port path that misses setup is taken out
-# where every hold path through it keeps ECO_HOLD_MARGIN at every corner
-# without it.
+# needs padded. A hold buffer on an input port path that misses setup, or on
+# any output port path, is taken out where every hold path through it keeps
+# ECO_HOLD_MARGIN at every corner without it. The output paths from the
+# engines' pixel registers carried up to five such buffers with over 100 ps of
+# hold to spare at the fast corner.
 set margin $::env(ECO_HOLD_MARGIN)
 
 proc through_delay {inst corner} {
@@ -273,8 +357,12 @@ proc through_delay {inst corner} {
 }
 
 set candidates {}
-foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scene slow \
-                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+set port_paths [concat \
+  [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scene slow \
+     -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] \
+  [find_timing_paths -to [all_outputs] -path_delay max -scene slow \
+     -group_path_count 1000000 -endpoint_path_count 1]]
+foreach path $port_paths {
   foreach point [get_property $path points] {
     set pin  [get_property $point pin]
     if {[get_property $pin is_port]} continue
@@ -309,7 +397,8 @@ foreach name [dict keys $candidates] {
   }
   incr removed
 }
-puts $report "Hold buffers on port paths that miss setup: [dict size $candidates], $removed taken out\n"
+puts $report "Hold buffers on input port paths that miss setup and on output port paths:\
+              [dict size $candidates], $removed taken out\n"
 
 # -----------------------------------------------------------------------------
 # Lane slew
@@ -416,24 +505,30 @@ proc delay_sites {pin} {
   return $sites
 }
 
+# Hold at an engine's input pins comes from the engine's view, and flat timing
+# of both levels read it up to 3 ps worse, so those endpoints keep
+# ECO_BLOCK_HOLD_MARGIN instead.
+set block_margin $::env(ECO_BLOCK_HOLD_MARGIN)
+
+proc endpoint_margin {pin} {
+  global margin block_margin
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  return [expr {[[$inst getMaster] getName] eq "warp_engine" ? $block_margin : $margin}]
+}
+
 set endpoints {}
 foreach corner $corners {
   foreach path [find_timing_paths -path_delay min -scene $corner -group_path_count 1000000 \
-                  -endpoint_path_count 1 -slack_max $margin] {
+                  -endpoint_path_count 1 -slack_max [expr {max($margin, $block_margin)}]] {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} continue
+    if {[get_property $path slack] >= [endpoint_margin $pin]} continue
     dict set endpoints [get_full_name $pin] 1
   }
 }
 
-puts $report [format "  %-58s %-22s %21s %21s %8s" endpoint cells "hold before ([join $corners { }])" \
-                "hold after" "setup"]
-set fixed   0
-set unfixed {}
-foreach name [dict keys $endpoints] {
-  set pin    [get_pins $name]
-  set before [hold_slacks $pin]
-  set floor  [expr {min(0.0, [setup_slack $pin])}]
+# Cells on the sites of the worst hold path, each as large as setup allows
+proc pad_sites {pin cells margin max_chain floor} {
   set chain  {}
   set capped 0
   while {!$capped && [worst [hold_slacks $pin]] < $margin && [llength $chain] < $max_chain} {
@@ -459,23 +554,71 @@ foreach name [dict keys $endpoints] {
     }
     lappend chain $inst
   }
+  return $chain
+}
 
-  # A miss that no site can take without setup is closed at the endpoint all
-  # the same, to 0 ps, because hold fails at every clock and setup only at
-  # this one.
-  set gave_setup 0
-  while {[worst [hold_slacks $pin]] < 0 && [llength $chain] <= $max_chain} {
+# remove_buffers with an empty list takes out every buffer, the clock tree too.
+proc drop_cells {insts} {
+  if {[llength $insts]} {
+    remove_buffers $insts
+  }
+}
+
+# Cells at the endpoint until its hold reaches ECO_HOLD_FLOOR ps
+set hold_floor $::env(ECO_HOLD_FLOOR)
+
+proc pad_endpoint {pin cells count} {
+  global hold_floor
+  set added {}
+  while {[worst [hold_slacks $pin]] < $hold_floor && [llength $added] < $count} {
     set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
                 -location [delay_location $pin] -buffer_name eco_hold -net_name eco_hold_net]
     foreach cell [lrange $cells 1 end] {
-      if {[worst [hold_slacks $pin]] >= 0} break
+      if {[worst [hold_slacks $pin]] >= $hold_floor} break
       replace_cell $inst [lindex [get_lib_cells */$cell] 0]
     }
-    lappend chain $inst
+    lappend added $inst
+  }
+  return $added
+}
+
+puts $report [format "  %-58s %-22s %21s %21s %8s" endpoint cells "hold before ([join $corners { }])" \
+                "hold after" "setup"]
+set fixed   0
+set unfixed {}
+foreach name [dict keys $endpoints] {
+  set pin    [get_pins $name]
+  set before [hold_slacks $pin]
+  set least  [endpoint_margin $pin]
+  set floor  [expr {min(0.0, [setup_slack $pin])}]
+  set chain  [pad_sites $pin $cells $least $max_chain $floor]
+
+  # A miss that no site can take without setup is closed at the endpoint all
+  # the same, to ECO_HOLD_FLOOR ps, because hold fails at every clock and
+  # setup only at this one. The cells of the sites then go again where the endpoint alone
+  # gives better setup, since a site cell that kept setup on its own can
+  # leave the endpoint more to make up than it saved.
+  set gave_setup 0
+  if {[worst [hold_slacks $pin]] < $hold_floor} {
     set gave_setup 1
+    set sites [llength $chain]
+    lappend chain {*}[pad_endpoint $pin $cells [expr {$max_chain + 1 - $sites}]]
+    if {$sites} {
+      set chain_setup [setup_slack $pin]
+      set chain_hold  [worst [hold_slacks $pin]]
+      drop_cells $chain
+      set alone [pad_endpoint $pin $cells [expr {$max_chain + 1}]]
+      if {[worst [hold_slacks $pin]] >= min($hold_floor, $chain_hold) && [setup_slack $pin] > $chain_setup} {
+        set chain $alone
+      } else {
+        drop_cells $alone
+        set chain [pad_sites $pin $cells $least $max_chain $floor]
+        lappend chain {*}[pad_endpoint $pin $cells [expr {$max_chain + 1 - [llength $chain]}]]
+      }
+    }
   }
   set after [hold_slacks $pin]
-  if {[worst $after] < $margin} {
+  if {[worst $after] < $least} {
     lappend unfixed $name
   }
   if {![llength $chain]} continue
