@@ -341,13 +341,16 @@ test-bus-table-routed:
 CI_OUT   = build/ci
 CI_CORES = 3
 
-# The function checks of both levels and the layout run side by side, on
-# 3 + 3 + 8 of the machine's 15 cores. Each layout step runs alone in its
-# own make, so that the stock flow's stages keep their order.
+# The function checks of both levels and the layout run side by side. Each
+# layout step runs alone in its own make, so that the stock flow's stages keep
+# their order, and the checks of a level start as soon as the stage that they
+# read is built: the engine's beside the top's layout, and the top's early
+# sign-off beside its clock tree and routing. The function checks take 3 + 3
+# of the machine's 15 cores, the flow 8, and the checks beside it the rest.
 CI_MAKE = $(MAKE) --no-print-directory -j1
 
 ci:
-	$(MAKE) --no-print-directory -j3 ci-function-engine ci-function-top ci-layout
+	$(MAKE) --no-print-directory -j8 ci-function-engine ci-function-top ci-survivors ci-layout
 
 ci-function: ci-function-engine ci-function-top
 
@@ -358,6 +361,8 @@ ci-function-engine:
 ci-function-top:
 	$(SIGNOFF) run signoff/wallowa.toml --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(CI_OUT)/wallowa.function
+
+ci-survivors:
 	$(CI_MAKE) test-merge-exclusive
 	$(CI_MAKE) prove-survivors
 	$(CI_MAKE) test-prove-survivors
@@ -365,35 +370,58 @@ ci-function-top:
 # Both levels through detailed routing at full size, each with its ECO, and
 # the top on the views written from the engine. Each project check runs under
 # scripts/own_check.sh alone, so that a miss cannot hide a check after it.
-ci-layout:
+ci-layout: ci-engine-checks ci-top-early ci-top-checks ci-top-buses
+
+ci-layout-cases:
 	$(CI_MAKE) test-own-check
 	$(CI_MAKE) test-route-gate
 	$(CI_MAKE) test-eco-gate
+
+ci-engine-layout: ci-layout-cases
 	$(CI_MAKE) eco-engine
 	$(CI_MAKE) views-engine
-	$(CI_MAKE) eco-top
+
+ci-engine-checks: ci-engine-layout
 	$(SIGNOFF) run signoff/warp_engine.toml --early $(BUILD)/warp_engine/placed.def \
 	  -j $(CI_CORES) --out $(CI_OUT)/warp_engine.early
-	$(SIGNOFF) run signoff/wallowa.toml --early $(BUILD)/wallowa/placed.def \
-	  -j $(CI_CORES) --out $(CI_OUT)/wallowa.early
 	$(CI_MAKE) layout-gate-engine
-	$(CI_MAKE) layout-gate-top
 	$(CI_MAKE) test-layout-gate
 	scripts/own_check.sh floorplan_engine $(CI_MAKE) check-floorplan-engine
-	scripts/own_check.sh floorplan_top $(CI_MAKE) check-floorplan-top
-	$(CI_MAKE) test-check-floorplan
-	scripts/own_check.sh bus_lengths $(CI_MAKE) check-buses
-	$(CI_MAKE) test-bus-lengths
-	$(CI_MAKE) test-bus-table-routed
-	scripts/own_check.sh layout_figures $(CI_MAKE) layout-figures
-	$(CI_MAKE) test-layout-figures
-	$(CI_MAKE) test-ir-total
-	$(CI_MAKE) test-scan-shift
 	scripts/own_check.sh equiv $(CI_MAKE) equiv-engine
-	scripts/own_check.sh equiv $(CI_MAKE) equiv-top
 	$(CI_MAKE) test-equiv
 	$(CI_MAKE) views-warp_engine
 	$(CI_MAKE) test-views
+	$(CI_MAKE) test-ir-total
+	$(CI_MAKE) test-scan-shift
+
+ci-top-placed: ci-engine-layout
+	$(CI_MAKE) place-top
+
+# The checks beside the top's layout take its placement as built, since the
+# layout's own make stamps the same stage meanwhile.
+ci_placed_top = -o $(BUILD)/wallowa/place.done
+
+ci-top-early: ci-top-placed
+	$(SIGNOFF) run signoff/wallowa.toml --early $(BUILD)/wallowa/placed.def \
+	  -j $(CI_CORES) --out $(CI_OUT)/wallowa.early
+	scripts/own_check.sh floorplan_top $(CI_MAKE) $(ci_placed_top) check-floorplan-top
+	$(CI_MAKE) $(ci_placed_top) test-check-floorplan
+	$(CI_MAKE) test-bus-lengths
+	$(CI_MAKE) test-bus-table-routed
+
+ci-top-layout: ci-top-placed
+	$(CI_MAKE) eco-top
+
+# The hops are held to the bus table on the routed top, since its ECO moves
+# registers of the longest hops.
+ci-top-buses: ci-top-layout
+	scripts/own_check.sh bus_lengths $(CI_MAKE) check-buses-routed
+
+ci-top-checks: ci-top-layout
+	$(CI_MAKE) layout-gate-top
+	scripts/own_check.sh layout_figures $(CI_MAKE) layout-figures
+	$(CI_MAKE) test-layout-figures
+	scripts/own_check.sh equiv $(CI_MAKE) equiv-top
 
 # The open-item runner on checks that pass, miss, cannot run, give no verdict
 # or fail after their verdict
@@ -409,7 +437,9 @@ test-own-check:
 	$(call expect_check,error,own_check,$(own_check_test)/after.log,-,sh -c 'scripts/verdict.sh case 0 && exit 2')
 
 .PHONY: bus-lengths check-buses check-buses-routed test-bus-lengths bus-table-routed test-bus-table-routed \
-        ci ci-function ci-function-engine ci-function-top ci-layout test-own-check
+        ci ci-function ci-function-engine ci-function-top ci-survivors ci-layout ci-layout-cases \
+        ci-engine-layout ci-engine-checks ci-top-placed ci-top-early ci-top-layout ci-top-checks ci-top-buses \
+        test-own-check
 
 # -----------------------------------------------------------------------------
 # Lane merge check
@@ -999,7 +1029,7 @@ signoff-checks:
 	scripts/own_check.sh idle_power $(MAKE) --no-print-directory idle-power
 	scripts/own_check.sh layout_figures $(MAKE) --no-print-directory layout-figures
 	scripts/own_check.sh ir_drop $(MAKE) --no-print-directory ir-total
-	scripts/own_check.sh bus_lengths $(MAKE) --no-print-directory check-buses
+	scripts/own_check.sh bus_lengths $(MAKE) --no-print-directory check-buses-routed
 	scripts/own_check.sh scan_shift $(MAKE) --no-print-directory scan-shift-engine
 	scripts/own_check.sh scan_shift $(MAKE) --no-print-directory scan-shift-top
 	$(MAKE) --no-print-directory test-flat-timing
