@@ -285,8 +285,8 @@ credit g1 e0 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_
 credit g1 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       232       M6     BUFx4    149
 credit g2 e0 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 365       M6, M7 BUFx8    385
 credit g2 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       352       M6     BUFx8    245
-credit g3 e0 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 485       M6, M7 BUFx8    506
-credit g3 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       472       M6     BUFx8    367
+credit g3 e0 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 485       M6, M7 BUFx8    492
+credit g3 e0       5     ``u_request.engine_req_credit``     ``u_engine0/req_credit*``       472       M6     BUFx8    381
 credit g0 e1 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 242       M6, M7 BUFx4    269
 credit g0 e1       5     ``u_request.engine_req_credit``     ``u_engine1/req_credit*``       229       M6     BUFx4    117
 credit g1 e1 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 215       M6, M7 BUFx4    304
@@ -303,8 +303,8 @@ credit g2 e2 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_
 credit g2 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       24        M6     none     27
 credit g3 e2 1     4     ``u_group3.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 246       M6, M7 BUFx4    271
 credit g3 e2       5     ``u_request.engine_req_credit``     ``u_engine2/req_credit*``       232       M6     BUFx4    125
-credit g0 e3 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 482       M6, M7 BUFx8    506
-credit g0 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       469       M6     BUFx8    361
+credit g0 e3 1     4     ``u_group0.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 482       M6, M7 BUFx8    492
+credit g0 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       469       M6     BUFx8    375
 credit g1 e3 1     4     ``u_group1.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 362       M6, M7 BUFx4    380
 credit g1 e3       5     ``u_request.engine_req_credit``     ``u_engine3/req_credit*``       349       M6     BUFx4    242
 credit g2 e3 1     4     ``u_group2.u_arbiter.grant_engine`` ``u_request.engine_req_credit`` 242       M6, M7 BUFx4    410
@@ -356,7 +356,7 @@ Bus           Width Cycle From                             To                   
 lane e0 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return0_lane0.ret_*`` 330       M6     BUFx4    474
 lane e0 L0 g2       10    ``u_return0_lane0.ret_*``        ``u_engine0/ret0_*``      325       M6, M7 BUFx4    412
 lane e0 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return0_lane0.ret_*`` 128       M6     BUFx4    215
-lane e0 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return0_lane1.ret_*`` 330       M6     BUFx4    501
+lane e0 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return0_lane1.ret_*`` 330       M6     BUFx4    492
 lane e0 L1 g3       10    ``u_return0_lane1.ret_*``        ``u_engine0/ret1_*``      282       M4, M6 BUFx4    308
 lane e0 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return0_lane1.ret_*`` 150       M6     BUFx4    153
 lane e1 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return1_lane0.ret_*`` 165       M6     BUFx4    249
@@ -371,7 +371,7 @@ lane e2 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return2_lane0.ret
 lane e2 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return2_lane1.ret_*`` 165       M6     BUFx4    343
 lane e2 L1 g1       10    ``u_return2_lane1.ret_*``        ``u_engine2/ret1_*``      73        M4, M6 BUFx4    83
 lane e2 L1 g3 289   9     ``u_group3.u_crossbar.launch_*`` ``u_return2_lane1.ret_*`` 165       M6     BUFx4    250
-lane e3 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return3_lane0.ret_*`` 330       M6     BUFx4    498
+lane e3 L0 g0 289   9     ``u_group0.u_crossbar.launch_*`` ``u_return3_lane0.ret_*`` 330       M6     BUFx4    492
 lane e3 L0 g0       10    ``u_return3_lane0.ret_*``        ``u_engine3/ret0_*``      281       M4, M6 BUFx4    304
 lane e3 L0 g2 289   9     ``u_group2.u_crossbar.launch_*`` ``u_return3_lane0.ret_*`` 150       M6     BUFx4    157
 lane e3 L1 g1 289   9     ``u_group1.u_crossbar.launch_*`` ``u_return3_lane1.ret_*`` 330       M6     BUFx4    483
@@ -640,18 +640,17 @@ line of ``expected.txt``, and it does so when run as below.
 --------------
 
 The routed lengths of section 5 were measured by ``make check-buses-routed``
-on the routed top of release 1.0 after its timing ECO, the database that the
-sign-off run F13 judged, and written into the hop tables from the check's
-report by ``make bus-table-routed`` (``scripts/bus_table_routed.py``), which
-changes nothing else in this document. The check fails on it, and the lines
-of its report that fail are quoted below.
+on the routed top of run T24 (commit 130fac3) after its timing ECO, the
+database that the sign-off run F14 judged, and written into the hop tables
+from the check's report by ``make bus-table-routed``
+(``scripts/bus_table_routed.py``), which changes nothing else in this
+document. Every bus holds, and the check ends as quoted below.
 
 .. code-block:: text
 
-   FAIL credit g3 e0  1 bits  placed 506/367  plan 485/472  limit 500/500: hop 1 is 506 um, over the 500 um of M6, M7
-   FAIL credit g0 e3  1 bits  placed 506/361  plan 482/469  limit 500/500: hop 1 is 506 um, over the 500 um of M6, M7
-   FAIL lane e0 L1 g3 289 bits  placed 501/308  plan 330/282  limit 500/350: hop 1 is 501 um, over the 500 um of M6
-   bus_lengths: 3 of 92 buses fail in build/flow/wallowa/eco.def
+   PASS credit g3 e0          1 bits  placed 492/381         plan 485/472         limit 500/500
+   PASS lane e0 L1 g3       289 bits  placed 492/308         plan 330/282         limit 500/350
+   bus_lengths: all 92 buses of doc/bus_table.rst hold in build/flow/wallowa/eco.def
 
 The results are listed below by kind of bus.
 
@@ -659,27 +658,29 @@ The results are listed below by kind of bus.
 Buses    Count Pass Fail Longest routed hop       Length (um) Limit (um)
 ======== ===== ==== ==== ======================== =========== ==========
 Request  16    16   0    request e3 g0, hop 2     471         500
-Credit   16    14   2    credit g3 e0, hop 1      506         500
+Credit   16    16   0    credit g3 e0, hop 1      492         500
 Group    4     4    0    window beat 1, hop 2     404         500
-Lane     16    15   1    lane e0 L1 g3, hop 1     501         500
+Lane     16    16   0    lane e0 L1 g3, hop 1     492         500
 Fill     8     8    0    fill g3, hop 1           456         500
 Mesh     12    12   0    mesh e0, hop 1           304         350
 Reset    6     6    0    reset fill, hop 4        460         500
 Ports    14    14   0    scan_en e0               935         1,000
-Total    92    89   3
+Total    92    92   0
 ======== ===== ==== ==== ======================== =========== ==========
 
-The two credit hops start at the group's grant register
-(``u_group3.u_arbiter.grant_engine[0]`` and
+On the routed top of release 1.0 three hops were over the limit: the credit
+hops from group 3 to engine 0 and from group 0 to engine 3 (506 um each) and
+the lane hop of engine 0, lane 1, from group 3 (501 um). A credit hop starts
+at the group's grant register (``u_group3.u_arbiter.grant_engine[0]`` and
 ``u_group0.u_arbiter.grant_engine[3]``), which also drives the access of all
-16 banks of its group and so stands in the hub. The plan gives these hops 485
-and 482 um, and placement adds 21 and 24 um. The lane hop of engine 0, lane
-1, from group 3 starts at its launch register
-(``u_group3.u_crossbar.launch_data``), which its region lets stand up to
-170 um from the plan's place. All three hops meet setup and hold in F13, and stand in the block's
-list of open items. The mesh-ready hops are 225 to 228 um against the plan's
-240 um, with ``pop_credit`` in the hub channel beside the credit station that
-it feeds (review finding R23).
+16 banks of its group and so stands in the hub. The top's ECO now moves the
+far register of every hop over 492 um straight toward its source, by the
+excess (``TOP_ECO_HOPS`` in ``flow/layout_stages.mk``). On T24 it moved the two
+credit stations by 14.1 and 14.4 um and nine return lane registers by 0.5 to
+9.2 um. The credit hops that follow grow to 375 and 381 um (limit 500), and
+the lane's next hop stays within 308 um (limit 350). The mesh-ready hops are 225 to 228 um against the
+plan's 240 um, with ``pop_credit`` in the hub channel beside the credit
+station that it feeds (review finding R23).
 
 Lengths end at the engine pins, and the wire inside an engine is left to the
 engine's port budgets. The check measures register positions, not the
