@@ -77,6 +77,13 @@ A1  both   tree at bb0a028 sign-off     --       --         --        --       -
 F12 engine tree at 8919a3d sign-off     +3.2     0          +0.7      --       --  --         ``release_1.rst``
 F13 top    tree at 8919a3d sign-off     -38.3    -1,223     +1.4      --       --  --         ``release_1.rst``
 V2  both   F12 and F13     views        --       --         --        --       --  --         ``release_1.rst``
+T20 top    T19, scratch    eco          -34.5    -687       +3.8      --       --  344,933    ``top_closure_3.rst``
+T21 top    T19, scratch    eco          -29.6    -577       +3.3      --       --  --         ``top_closure_3.rst``
+T22 top    T19, scratch    eco          -29.7    -589       +3.1      --       --  --         ``top_closure_3.rst``
+T23 top    T19, scratch    eco          -25.1    -563       +1.4      --       --  344,932    ``top_closure_3.rst``
+T24 top    tree at 130fac3 eco          -29.6    -691       +4.6      --       0   344,932    ``top_closure_3.rst``
+F14 top    T24 ECO         sign-off     -24.9    -355       +2.5      --       --  --         ``top_closure_3.rst``
+V3  both   F12 and F14     views        --       --         --        --       --  --         ``top_closure_3.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 The runs of the registered clock gate enables, an RTL change under the
@@ -101,6 +108,10 @@ section 7. Runs P1 and P2 rebuild both levels with the supply path of the
 specification's section 10 and run the sign-off command's power, ir and grid
 checks on them (and slack at the engine); their record is
 ``power_grid.rst``.
+
+Runs T20 to T24 are timing ECOs on the routed database of T19, the
+release's layout, and F14 is the top's whole sign-off of T24, with V3 the
+hand-off views written from T24 and F12's engine.
 
 Runs F12, F13 and V2 are the release run of release 1.0, one ``make
 signoff`` from a clean checkout of commit 8919a3d, which built the same

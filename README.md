@@ -17,9 +17,10 @@ to a 30-bit pixel stream for its projector.
 
 ![Routed top level](doc/images/wallowa_routed.png)
 
-The picture is the routed top of release 1.0 after its timing ECO (M3 and M4
-shown, with the macro and engine outlines; `make readme-picture` draws it from
-the ECO database, which is the same layout as run T19's). Both levels are
+The picture is the routed top of run T24 (commit 130fac3) after its timing
+ECO (M3 and M4 shown, with the macro and engine outlines; `make
+readme-picture` draws it from the ECO database). T24 is the layout of
+release 1.0 with a new timing ECO. Both levels are
 routed to GDS at full size on their designed floorplans with the
 specification's clock, and the RTL is frozen (specification, section 1.1).
 
@@ -30,60 +31,67 @@ signoff` from a clean checkout (runs F12, F13 and V2, recorded in
 own level (F12, SIGNOFF PASS). The block as a whole is not signed off: the
 top's run F13 ends in SIGNOFF OPEN, with 27 checks passed and two open.
 
+**Since the release**, the top's timing ECO was reworked (runs T20 to T24,
+[runs/top_closure_3.rst](runs/top_closure_3.rst)). Its whole sign-off F14
+on T24 ends in SIGNOFF OPEN again, with 27 checks passed and the same two
+open, and the figures below come from it unless a row names another run.
+
 Closed: the engine's whole sign-off (F12, as F9 and F10 before it); at the
-top, every sign-off check but slack and mutants passes in F13 (drc, LVS,
+top, every sign-off check but slack and mutants passes in F14 (drc, LVS,
 routing, levels, clocks and port skew, electrical, power 833.2 mW, IR drop,
-grid, hold in both modes at every corner, shift setup, record); equivalence
-and scan shift through every chain at both levels; IR drop over both levels
-1.18% (VDD) and 1.35% (VSS) against 3%; idle power 2.28% against 15%; SLVT
-share, engine utilization and channels.
+grid, hold in both modes at every corner, shift setup); equivalence and scan
+shift through every chain at both levels; IR drop over both levels 1.18%
+(VDD) and 1.35% (VSS) against 3%; idle power 2.28% against 15%; SLVT share,
+engine utilization and channels; bus lengths (all 92 buses on the routed top
+of T24); flat timing's crossing paths between the levels.
 
 Open at the top (each stands in [signoff/pending](signoff/pending) with its
 figure, cause and attempts): functional setup at SS on input port paths
-(F13: -38.3 ps, 59 endpoints, all `fill_data` and mesh data into their port
-registers), the top's mutant score (22 of 30 against 26), flat timing across
-the levels (-38.7 ps setup at SS, -4.0 ps hold at FF) and three bus hops 1 to
-6 um over 500 um. Their effect on the chip is given in the integration
+(F14: -24.9 ps, 35 endpoints, all `fill_data` and mesh data into their port
+registers), the top's mutant score (22 of 30 against 26) and flat timing
+inside the top (-24.9 ps setup at SS on output port paths, -2.3 ps hold at
+FF on input port paths). Their effect on the chip is given in the integration
 notes, section Open Items at Hand-Off.
 
 ## Targets and Results
 
-Figures come from the release run of commit 8919a3d (sign-off runs F12 and
-F13, views V2 and the project checks of `make signoff`,
-[runs/release_1.rst](runs/release_1.rst)) unless a row names another run.
-Runs T19 (commit 91f7ab9) and K8 built and read the same layout as the
-release. Earlier runs are recorded in [runs/](runs/README.rst).
+Figures come from sign-off run F14 on T24 (commit 130fac3), views V3 and
+the project checks of `make signoff-checks` on that build
+([runs/top_closure_3.rst](runs/top_closure_3.rst)) for the top and both
+levels, and from the release run of commit 8919a3d (sign-off run F12,
+[runs/release_1.rst](runs/release_1.rst)) for the engine, unless a row
+names another run. Earlier runs are recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | Setup at SS, engine | 678 ps | +3.2 ps in sign-off (func) | F12 | met |
 | Hold, engine | >= 0 at SS and FF | +0.7 ps in sign-off (SS; +4.8 ps at FF) | F12 | met |
-| Setup at SS, top | 678 ps | sign-off -38.3 ps, 59 endpoints, all input ports into their port registers (TT +69.3 ps, FF +123.2 ps) | F13 | open |
-| Hold, top | >= 0 at SS and FF | sign-off +1.4 ps at FF, both modes, every corner | F13 | met |
-| Routing, top | M1 to M7, no violations | sign-off: no routing violation, open or short, no deck marker in a judged rule on the 1,114 sampled windows, LVS passes; no router marker after the ECO | F13 | met |
-| Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | F13 bench `workload` | met |
-| Window latency, every pair | <= 13 cycles | 11 on all 16 pairs | F13 bench `latency` | met |
+| Setup at SS, top | 678 ps | sign-off -24.9 ps, 35 endpoints, all input ports into their port registers (TT +75.5 ps, FF +127.0 ps); release 1.0: -38.3 ps, 59 endpoints (F13) | F14 | open |
+| Hold, top | >= 0 at SS and FF | sign-off +2.5 ps at FF, both modes, every corner | F14 | met |
+| Routing, top | M1 to M7, no violations | sign-off: no routing violation, open or short, no deck marker in a judged rule on the 1,114 sampled windows, LVS passes; no router marker after the ECO | F14 | met |
+| Sustained rate, slowest engine | >= 0.4 pixel per cycle | 0.492 | F14 bench `workload` | met |
+| Window latency, every pair | <= 13 cycles | 11 on all 16 pairs | F14 bench `latency` | met |
 | Engine insertion delay | <= 280 ps at SS | 224.2 ps mean, skew 21.4 ps | F12 | met |
-| Top clock | balanced to the engine views | registers 590.4 ps mean at SS in sign-off; engines 352 to 374 ps at the pin plus 224 ps inside (flow extraction) | F13, V2 | met |
-| Clock-pin slew | <= 60 ps at TT | engine 30.1 ps, top 31.5 ps | F12, F13 | met |
-| Port registers about the mean | within 5% of the period (33.9 ps) | engine 8.4 ps, top 25.2 ps at SS (func) | F12, F13 | met |
+| Top clock | balanced to the engine views | registers 590.4 ps mean at SS in sign-off; engines 352 to 374 ps at the pin plus 224 ps inside (flow extraction) | F14, V3 | met |
+| Clock-pin slew | <= 60 ps at TT | engine 30.1 ps, top 31.5 ps | F12, F14 | met |
+| Port registers about the mean | within 5% of the period (33.9 ps) | engine 8.4 ps, top 25.2 ps at SS (func) | F12, F14 | met |
 | Engine utilization | 64% at the floorplan (specification, section 9.4) | 63.7% at the floorplan; 67.0% routed, reported only | `make layout-figures` | met |
 | Channels between engines | <= 12 um | 11.664 um | `make layout-figures` | met |
-| SLVT share | <= 35% | flat 10.2% of 525,553 cells; engine 8.4%, top 14.8% | `make layout-figures` | met |
-| Static IR drop | 3% per rail over both levels, 1.0% engine, 2.0% top | engine 0.76% (VDD) and 0.96% (VSS); top 1.58% and 1.46% at its worst nodes, 0.42% and 0.39% at the engine pins; 1.18% and 1.35% over both levels | F12, F13, `make ir-total` | met |
-| Idle standard-cell power | <= 15% of full load at TT | 2.28% (13.98 of 613.18 mW) | `make idle-power` | met |
-| Flat timing across both levels | sign-off | func setup at SS -38.7 ps (56 top endpoints, worst -30.8 ps on input ports; 134 across the levels, worst on engine 3's pixel outputs); hold at FF -4.0 ps (31 top endpoints) and -2.9 ps (`pix1_ready` into engine 1), both modes; shift setup met | `make flat-timing` on F12 with F13 | open |
-| Scan shift, every chain | all chains shift and read back | engine 21,752 flops on 8 chains, top 25,950 flops on 12 chains, on the routed netlists before and after the ECO | `make scan-shift-engine scan-shift-top`, release record section 4 | met |
+| SLVT share | <= 35% | flat 10.2% of 524,798 cells; engine 8.4%, top 15.1% | `make layout-figures` | met |
+| Static IR drop | 3% per rail over both levels, 1.0% engine, 2.0% top | engine 0.76% (VDD) and 0.96% (VSS); top 1.58% and 1.46% at its worst nodes, 0.42% and 0.39% at the engine pins; 1.18% and 1.35% over both levels | F12, F14, `make ir-total` | met |
+| Idle standard-cell power | <= 15% of full load at TT | 2.28% (13.98 of 613.2 mW) | `make idle-power` | met |
+| Flat timing across both levels | sign-off | inside the top: func setup at SS -24.9 ps (23 endpoints, worst on the output `fill_parity_error`), hold at FF -2.3 ps (23 endpoints, input ports), both modes; across the levels met (+9.6 ps setup, +4.3 ps hold; release 1.0: -38.7 and -2.9 ps); engines met; shift setup met | `make flat-timing` on F12 with F14 | open |
+| Scan shift, every chain | all chains shift and read back | engine 21,752 flops on 8 chains, top 25,950 flops on 12 chains, on the ECO netlists | `make scan-shift-engine scan-shift-top` | met |
 | Equivalence, last netlists | proved | both levels' ECO netlists equal to their RTL | `make equiv-engine equiv-top` | met |
-| Bus lengths | longest hop of each layer (bus table) | 89 of 92 buses within; credit g3 e0 and g0 e3 506 um, lane e0 L1 g3 501 um against 500 | `make check-buses`, routed column of the bus table | open |
-| Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F12, F13 | met |
+| Bus lengths | longest hop of each layer (bus table) | all 92 buses within on the routed top; longest 492 um against 500 (credit g3 e0, lane e0 L1 g3); release 1.0: 506 and 501 um | `make check-buses-routed` on T24, routed column of the bus table | met |
+| Coverage, lines and branches | 90% | engine 99.1% and 98.4%, top 99.2% and 98.6% | F12, F14 | met |
 | Mutants, engine | 85% and 70% | 96.7% and 85% | F12 | met |
-| Mutants, top | 85% and 70% | 73.3% (22 of 30) and 85%; no survivor changes a port, 3 of the 11 are proved equivalent (`make prove-survivors`) | F13 | open |
+| Mutants, top | 85% and 70% | 73.3% (22 of 30) and 85%; no survivor changes a port, 3 of the 11 are proved equivalent (`make prove-survivors`) | F14 | open |
 | Cells, engine | about 85,000 (specification, section 11.8) | 85,089 synthesized | F12 | met |
-| Slew, top | 320 ps at every corner | no pin over the limit in either mode | F13 | met |
-| Power, top | sign-off's power check | 833.2 mW at TT, 739.5 mW of it in the engines and SRAMs (pass) | F13 | met |
-| Cells, top | about 79,000 (specification, section 11.8) | 79,347 synthesized, 142,709 placed | F13 | met |
-| Die area | <= 552,000 um2 top, <= 26,000 um2 engine | 549,731 um2 and 25,866 um2 | F13, F12 | met |
+| Slew, top | 320 ps at every corner | no pin over the limit in either mode | F14 | met |
+| Power, top | sign-off's power check | 833.2 mW at TT, 739.5 mW of it in the engines and SRAMs (pass) | F14 | met |
+| Cells, top | about 79,000 (specification, section 11.8) | 79,347 synthesized, 141,954 placed | F14 | met |
+| Die area | <= 552,000 um2 top, <= 26,000 um2 engine | 549,731 um2 and 25,866 um2 | F14, F12 | met |
 
 The die is 959.040 x 573.210 um (0.550 mm2, 1.67 to 1) and the engine
 228.096 x 113.400 um. The die is taller than the planned 510 um because the
@@ -108,16 +116,21 @@ the proofs of the top's mutant survivors, each with its bad input, builds the en
 the top through routing and GDS, runs the early sign-off on each placed
 database, the layout gates (unconstrained endpoints, unmatched constraints,
 macros, supplies, unrouted nets, router DRC and slack against
-signoff/pending and signoff/gates), the floorplan, bus length and layout figure checks, the
-equivalence proofs of both routed netlists, the engine's hand-off views, and
+signoff/pending and signoff/gates), the floorplan and layout figure checks, the
+bus-length check on the routed top, the equivalence proofs of both routed
+netlists, the engine's hand-off views, and
 the bad inputs of the gates, of the views, of the bus table's routed-column
-script and of every project check whose inputs CI builds. `make signoff` rebuilds both levels and runs the sign-off
+script and of every project check whose inputs CI builds. Each level's
+checks start as soon as the stage that they read is built, beside the
+layout that follows it. `make signoff` rebuilds both levels and runs the sign-off
 command on each, writes the hand-off views, and runs every project check
 (flat timing, idle power, IR drop over both levels, layout figures, bus
 lengths, scan shift, equivalence) and the bad inputs of flat timing and idle
 power.
 
-A whole `make signoff` from a clean checkout took 2 hours 34 minutes on the
+`make ci` took 32 minutes 42 seconds on a clean clone of commit 34d0735
+(runs/top_closure_3.rst, section 6). A whole `make signoff` from a clean
+checkout took 2 hours 34 minutes on the
 machine of 15 cores and 47 GB (the release run); two whole sign-off runs must
 not run side by side there, since the top's alone peaks near 39 GB.
 `make bus-table-routed BUS_REPORT=FILE` writes the routed lengths of a report
