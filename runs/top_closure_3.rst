@@ -203,7 +203,7 @@ Flat timing              setup at SS -24.9 ps in the top (23), crossing +9.6 ps;
                          +6.5 ps; shift met
 ======================== ================================================================ ======
 
-Flat timing's crossing paths now meet at every corner: the pixel output
+Flat timing's crossing paths now meet at every corner in both modes: the pixel output
 paths lost their hold buffers (section 2), and ``pix_ready`` into each
 engine kept 10 ps of hold in the ECO (+4.3 ps at FF flat, against -2.9 ps
 on release 1.0). In the top, hold at FF misses on input port paths
@@ -213,7 +213,10 @@ the mean of both levels' registers, about 571 ps at SS against 601 ps for
 F14's reference register, so input paths gain setup there and lose hold.
 The worst setup of the top in flat timing is now the output
 ``fill_parity_error`` (-24.9 ps), which F14 reads +49.5 ps. The reference
-accounts for about 15 ps of that difference, and the rest was not traced.
+accounts for about 15 ps of that difference. A single-corner session of the
+project's own at SS, on F14's netlist and parasitics with the top's SDC and
+the engine's Liberty view, reads the same output -17.9 ps, and the rest of
+the difference was not traced.
 
 6 Continuous Integration
 ========================
@@ -225,14 +228,15 @@ check starting when the stage that it reads is built: the engine's early
 sign-off, layout gate, floorplan, equivalence and views beside the top's
 layout, and the top's early sign-off and floorplan checks beside its clock
 tree and routing. The bus-length check reads the routed top after its ECO,
-since the ECO moves registers (9 minutes, in a lane of its own).
+since the ECO moves registers (under a minute, in a lane of its own).
 
 ``.ci/run`` on a clean clone of commit 34d0735, with an empty HOME and
 nothing else running, passed in 32 minutes 42 seconds (run ci10), against
 46 minutes on 73d594a. Its top's ECO DEF has the same checksum as T24's. The
-aim of 30 minutes is not reached: the engine's layout (5 minutes), the
-top's (18 minutes) and the bus-length check on the routed top (9 minutes)
-still follow one another.
+aim of 30 minutes is not reached, because the engine's layout (8 minutes,
+beside the function checks) and the top's (23 minutes, 8.5 of them in the
+ECO) still follow one another. The function checks ended after 13 minutes,
+and the checks after the top's ECO took one.
 
 7 Attempts on the Remaining Misses
 ==================================
