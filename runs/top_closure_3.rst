@@ -236,7 +236,10 @@ nothing else running, passed in 32 minutes 42 seconds (run ci10), against
 aim of 30 minutes is not reached, because the engine's layout (8 minutes,
 beside the function checks) and the top's (23 minutes, 8.5 of them in the
 ECO) still follow one another. The function checks ended after 13 minutes,
-and the checks after the top's ECO took one.
+and the checks after the top's ECO took one. A second run on a clean clone
+of commit c04a345, which changes only documents, passed in 29 minutes 39
+seconds (run ci11), so the time lies near the aim and varies by about three
+minutes from run to run.
 
 7 Attempts on the Remaining Misses
 ==================================
