@@ -197,7 +197,9 @@ $(BUILD)/%/eco.done: $(BUILD)/%/eco.key
 # sign-off does. On those parasitics it brings the input port registers to
 # the mean clock arrival, moves the far register of each hop over
 # TOP_ECO_HOP_LIMIT um toward its source, takes out hold buffers that output
-# port paths and input port paths missing setup no longer need, splits lane
+# port paths and input port paths missing setup no longer need, and those that
+# only input ports feed on the paths to input port endpoints near their setup
+# limit (TOP_ECO_PORT_WINDOW), splits lane
 # nets whose slew is over TOP_ECO_SLEW_LIMIT ps with one more lane driver,
 # sizes the cells of the paths under TOP_ECO_SETUP_MARGIN ps of setup at the
 # slow corner (flow/wallowa/eco_setup.tcl), and puts delay cells before the
@@ -224,6 +226,13 @@ TOP_ECO_BLOCK_HOLD_MARGIN ?= 10
 # nets without wire, and sign-off read the fast corner up to 2.5 ps worse
 # than the final report of the same database (runs T19 and K8).
 TOP_ECO_HOLD_FLOOR  ?= 2
+# Input port endpoints under this setup slack (ps) at the slow corner lose the
+# hold buffers that only input ports feed, and the path of each startpoint to
+# them is padded again on its own, at pins that no other startpoint feeds. The
+# fill port's parity bits gather twelve ports each, and cells inside their XOR
+# trees or at their D pins delayed every port for the hold of one
+# (runs/top_closure_4.rst).
+TOP_ECO_PORT_WINDOW ?= 60
 TOP_ECO_PORT_SPREAD ?= 5
 TOP_ECO_PORT_LATE   ?= 20
 TOP_ECO_SETUP_MARGIN ?= 5
@@ -271,7 +280,8 @@ $(BUILD)/wallowa/eco.key: FORCE $(BUILD)/wallowa/final.done
 	$(call stamp,$(BUILD)/wallowa/final.key $(top_eco_inputs),\
 	  $(PNR_VERSION) $(TOP_ECO_CELLS) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_PORT_SPREAD) \
 	  $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_SETUP_PASSES) $(TOP_ECO_SLEW_LIMIT) $(TOP_ECO_PORT_LATE) \
-	  $(TOP_ECO_HOPS) $(TOP_ECO_HOP_LIMIT) $(TOP_ECO_BLOCK_HOLD_MARGIN) $(TOP_ECO_HOLD_FLOOR))
+	  $(TOP_ECO_HOPS) $(TOP_ECO_HOP_LIMIT) $(TOP_ECO_BLOCK_HOLD_MARGIN) $(TOP_ECO_HOLD_FLOOR) \
+	  $(TOP_ECO_PORT_WINDOW))
 
 $(BUILD)/wallowa/eco.done: $(BUILD)/wallowa/eco.key
 	rm -rf $(call eco_results,wallowa) $(BUILD)/wallowa/logs/asap7/wallowa/eco \
@@ -290,7 +300,7 @@ $(BUILD)/wallowa/eco.done: $(BUILD)/wallowa/eco.key
 	  ECO_SDC=$(CURDIR)/constraints/wallowa.func.sdc $(top_eco_libs) \
 	  ECO_HOLD_CELLS='$(TOP_ECO_CELLS)' ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_BLOCK_HOLD_MARGIN=$(TOP_ECO_BLOCK_HOLD_MARGIN) ECO_HOLD_FLOOR=$(TOP_ECO_HOLD_FLOOR) \
-	  ECO_PORT_SPREAD=$(TOP_ECO_PORT_SPREAD) \
+	  ECO_PORT_WINDOW=$(TOP_ECO_PORT_WINDOW) ECO_PORT_SPREAD=$(TOP_ECO_PORT_SPREAD) \
 	  ECO_PORT_LATE=$(TOP_ECO_PORT_LATE) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  ECO_SETUP_PASSES=$(TOP_ECO_SETUP_PASSES) ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) \
 	  ECO_HOPS='$(TOP_ECO_HOPS)' ECO_HOP_LIMIT=$(TOP_ECO_HOP_LIMIT) ECO_REPORT=$(CURDIR)/$(call eco_reports,wallowa)/eco_timing.rpt

@@ -401,6 +401,106 @@ puts $report "Hold buffers on input port paths that miss setup and on output por
               [dict size $candidates], $removed taken out\n"
 
 # -----------------------------------------------------------------------------
+# Input port cones
+# -----------------------------------------------------------------------------
+# An input port register whose D pin gathers several ports, such as a parity
+# bit of the fill port, must fit each port's hold at the fast corner and its
+# setup at the slow corner in one window. A hold buffer that the flow put
+# inside such a cone, or a cell at the D pin, delays every port of the cone,
+# while each port needs only its own padding. The endpoints of input port
+# paths under ECO_PORT_WINDOW ps of setup at the slow corner therefore lose
+# the hold buffers that only input ports feed, and the delay cells below pad
+# the path of each startpoint to them on its own (pad_starts). Buffers that a
+# register feeds as well, such as those between a load-enable mux and its D
+# pin, stay.
+set window $::env(ECO_PORT_WINDOW)
+
+# The input ports, clocks aside, whose paths reach a pin
+proc cone_ports {pin} {
+  set ports {}
+  foreach start [get_fanin -to $pin -startpoints_only] {
+    if {![get_property $start is_port]} continue
+    if {[llength [get_clocks -quiet [get_full_name $start]]]} continue
+    lappend ports $start
+  }
+  return $ports
+}
+
+# Whether only input ports, clocks aside, feed an instance. A buffer that a
+# port drives directly is that port's buffer and stays.
+proc ports_only {inst} {
+  set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+  set net   [[sta::sta_to_db_pin $input] getNet]
+  if {$net ne "NULL" && [llength [$net getBTerms]]} {
+    return 0
+  }
+  foreach start [get_fanin -to $input -startpoints_only] {
+    if {![get_property $start is_port]} {
+      return 0
+    }
+    if {[llength [get_clocks -quiet [get_full_name $start]]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set cone_endpoints {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -scene slow \
+                -group_path_count 1000000 -endpoint_path_count 1 -slack_max $window] {
+  set pin  [get_property $path endpoint]
+  if {[get_property $pin is_port]} continue
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  if {[[$inst getMaster] isBlock]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  dict set cone_endpoints [get_full_name $pin] 1
+}
+
+set cone_buffers {}
+dict for {name unused} $cone_endpoints {
+  set pin [get_pins $name]
+  foreach port [cone_ports $pin] {
+    foreach {type corner} {max slow min fast} {
+      foreach path [find_timing_paths -from $port -to $pin -path_delay $type -scene $corner] {
+        foreach point [get_property $path points] {
+          set point_pin [get_property $point pin]
+          if {[get_property $point_pin is_port]} continue
+          set inst [get_property $point_pin instance]
+          if {[dict exists $cone_buffers [get_full_name $inst]]} continue
+          if {[string match hold* [get_full_name $inst]] && [get_property [get_property $inst liberty_cell] is_buffer]
+              && [ports_only $inst]} {
+            dict set cone_buffers [get_full_name $inst] 1
+          }
+        }
+      }
+    }
+  }
+}
+
+set cone_nets {}
+foreach name [dict keys $cone_buffers] {
+  set db_inst [sta::sta_to_db_inst [get_cells $name]]
+  foreach iterm [$db_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set cone_nets [$net getName] 1
+    }
+  }
+}
+if {[dict size $cone_buffers]} {
+  remove_buffers [lmap name [dict keys $cone_buffers] { get_cells $name }]
+}
+foreach net_name [dict keys $cone_nets] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    touch $net
+  }
+}
+puts $report "Input port endpoints under [format %.0f $::env(ECO_PORT_WINDOW)] ps of setup:\
+              [dict size $cone_endpoints], hold buffers taken out of their port paths:\
+              [dict size $cone_buffers]\n"
+
+# -----------------------------------------------------------------------------
 # Lane slew
 # -----------------------------------------------------------------------------
 # The lane plan keeps each planned segment within LANE_SEGMENT um, but a
@@ -582,6 +682,112 @@ proc pad_endpoint {pin cells count} {
   return $added
 }
 
+# The least setup slack at the slow corner of the paths through a pin
+proc through_setup {site} {
+  return [path_slack [find_timing_paths -through $site -path_delay max -scene slow]]
+}
+
+# Each startpoint of an endpoint of the port cones, port or register, that is
+# below the margin gets cells on its own hold path, at pins that no other
+# startpoint feeds, from its start: the first input pin after the port buffer
+# or the register first. A pin inside an XOR tree, which several ports feed,
+# takes no cell, so that no port spends another's setup. A site keeps the
+# setup of every path through it, or what it had where that was less, and
+# each cell is as large as setup allows, up to max_cells for a startpoint. A startpoint
+# still under ECO_HOLD_FLOOR then gets cells up to the floor, setup given up
+# on its own paths to this endpoint only: a port at its first site that leads
+# to no other endpoint, a register at its last, rather than at the D pin,
+# where they would delay every startpoint. The ladder leaves out the RVT
+# cells, which take the longest at the slow corner for their delay at the
+# fast one.
+proc start_hold {start pin} {
+  global corners
+  return [lmap corner $corners {
+    path_slack [find_timing_paths -from $start -to $pin -path_delay min -scene $corner] }]
+}
+
+proc start_sites {start pin} {
+  set sites {}
+  set paths [find_timing_paths -from $start -to $pin -path_delay min -scene fast]
+  if {![llength $paths]} {
+    return $sites
+  }
+  foreach point [get_property [lindex $paths 0] points] {
+    set site [get_property $point pin]
+    if {[get_property $site is_port] || [get_property $site direction] ne "input"} continue
+    if {[get_property $site is_register_clock]} continue
+    if {[get_full_name $site] eq [get_full_name $pin]} continue
+    set net [[sta::sta_to_db_pin $site] getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]]} continue
+    set feeds [lmap feed [get_fanin -to $site -startpoints_only] { get_full_name $feed }]
+    if {$feeds ne [list [get_full_name $start]]} continue
+    lappend sites $site
+  }
+  return $sites
+}
+
+proc pad_starts {pin cells margin max_cells} {
+  global hold_floor
+  set cells [lsearch -all -inline -not $cells *_R]
+  set added {}
+  set gave  0
+  foreach start [get_fanin -to $pin -startpoints_only] {
+    if {[get_property $start is_port] && [llength [get_clocks -quiet [get_full_name $start]]]} continue
+    if {[worst [start_hold $start $pin]] >= $margin} continue
+    # The sites come from the worst hold path as it stands after each cell,
+    # since a port that enters a gate at two pins has a path through each.
+    set count 0
+    while {[worst [start_hold $start $pin]] < $margin && $count < $max_cells} {
+      set placed 0
+      foreach site [start_sites $start $pin] {
+        set floor [expr {min(0.0, [through_setup $site])}]
+        set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $site \
+                    -location [delay_location $site] -buffer_name eco_hold -net_name eco_hold_net]
+        if {[through_setup $site] < $floor} {
+          remove_buffers [list $inst]
+          continue
+        }
+        set kept [lindex $cells 0]
+        foreach cell [lrange $cells 1 end] {
+          if {[worst [start_hold $start $pin]] >= $margin} break
+          replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+          if {[through_setup $site] < $floor} {
+            replace_cell $inst [lindex [get_lib_cells */$kept] 0]
+            break
+          }
+          set kept $cell
+        }
+        lappend added $inst
+        set placed 1
+        break
+      }
+      if {!$placed} break
+      incr count
+    }
+    while {[worst [start_hold $start $pin]] < $hold_floor && $count < $max_cells} {
+      set sites {}
+      foreach site [start_sites $start $pin] {
+        set ends [lmap end [get_fanout -from $site -endpoints_only] { get_full_name $end }]
+        if {$ends eq [list [get_full_name $pin]]} {
+          lappend sites $site
+        }
+      }
+      if {![llength $sites]} break
+      set site [lindex $sites [expr {[get_property $start is_port] ? 0 : "end"}]]
+      set inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $site \
+                  -location [delay_location $site] -buffer_name eco_hold -net_name eco_hold_net]
+      foreach cell [lrange $cells 1 end] {
+        if {[worst [start_hold $start $pin]] >= $hold_floor} break
+        replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+      }
+      lappend added $inst
+      incr count
+      set gave 1
+    }
+  }
+  return [list $added $gave]
+}
+
 puts $report [format "  %-58s %-22s %21s %21s %8s" endpoint cells "hold before ([join $corners { }])" \
                 "hold after" "setup"]
 set fixed   0
@@ -591,15 +797,24 @@ foreach name [dict keys $endpoints] {
   set before [hold_slacks $pin]
   set least  [endpoint_margin $pin]
   set floor  [expr {min(0.0, [setup_slack $pin])}]
-  set chain  [pad_sites $pin $cells $least $max_chain $floor]
+  set gave_setup 0
+  if {[dict exists $cone_endpoints $name]} {
+    lassign [pad_starts $pin $cells $least [expr {2 * $max_chain}]] chain gave_setup
+  } else {
+    set chain [pad_sites $pin $cells $least $max_chain $floor]
+  }
 
   # A miss that no site can take without setup is closed at the endpoint all
   # the same, to ECO_HOLD_FLOOR ps, because hold fails at every clock and
   # setup only at this one. The cells of the sites then go again where the endpoint alone
   # gives better setup, since a site cell that kept setup on its own can
   # leave the endpoint more to make up than it saved.
-  set gave_setup 0
-  if {[worst [hold_slacks $pin]] < $hold_floor} {
+  if {[dict exists $cone_endpoints $name]} {
+    if {[worst [hold_slacks $pin]] < $hold_floor} {
+      set gave_setup 1
+      lappend chain {*}[pad_endpoint $pin $cells [expr {$max_chain + 1}]]
+    }
+  } elseif {[worst [hold_slacks $pin]] < $hold_floor} {
     set gave_setup 1
     set sites [llength $chain]
     lappend chain {*}[pad_endpoint $pin $cells [expr {$max_chain + 1 - $sites}]]
