@@ -640,8 +640,8 @@ line of ``expected.txt``, and it does so when run as below.
 --------------
 
 The routed lengths of section 5 were measured by ``make check-buses-routed``
-on the routed top of run T24 (commit 130fac3) after its timing ECO, the
-database that the sign-off run F14 judged, and written into the hop tables
+on the routed top of run T31 (commit 36225b9) after its timing ECO, the
+database that the sign-off run F15 judged, and written into the hop tables
 from the check's report by ``make bus-table-routed``
 (``scripts/bus_table_routed.py``), which changes nothing else in this
 document. Every bus holds, and the check ends as quoted below.
@@ -675,7 +675,7 @@ at the group's grant register (``u_group3.u_arbiter.grant_engine[0]`` and
 ``u_group0.u_arbiter.grant_engine[3]``), which also drives the access of all
 16 banks of its group and so stands in the hub. The top's ECO now moves the
 far register of every hop over 492 um straight toward its source, by the
-excess (``TOP_ECO_HOPS`` in ``flow/layout_stages.mk``). On T24 it moved the two
+excess (``TOP_ECO_HOPS`` in ``flow/layout_stages.mk``). On T31, as on T24, it moved the two
 credit stations by 14.1 and 14.4 um and nine return lane registers by 0.5 to
 9.2 um. The credit hops that follow grow to 375 and 381 um (limit 500), and
 the lane's next hop stays within 308 um (limit 350). The mesh-ready hops are 225 to 228 um against the

@@ -22,11 +22,11 @@ What each port does, cycle by cycle, is specified in the interface document
 (Wallowa-GDC Interface). This document gives what placement, timing, test and
 power of the chip need, and each figure names the run that produced it. The
 engine's own pins are listed in the document Warp Engine Pins. This document
-describes the top of run T24, the layout of release 1.0 with the timing ECO
-recorded in the run record Runs T20 to T24 and F14, and the engine of
+describes the top of run T31, the layout of release 1.0 with the timing ECO
+recorded in the run record Runs T25 to T31 and F15, and the engine of
 release 1.0. The engine is signed off at its own level (sign-off run F12,
 SIGNOFF PASS). The block as a whole is not signed off: the top's sign-off
-run F14 ends in SIGNOFF OPEN, with functional setup at SS and the top's
+run F15 ends in SIGNOFF OPEN, with functional setup at SS and the top's
 mutant score open, and section 10 lists what is still open and how it bears
 on the chip.
 
@@ -102,17 +102,17 @@ clock arrives nearest the mean at every corner. The file sources nothing. It
 carries the clock, uncertainty, derates, case analysis, driving cells, loads,
 slew limit and every port delay as numbers. Sign-off picks its reference
 register at each corner alone, and may name another register (it did in
-F14: ``u_group1.g_bank[8].u_bank.fill_entry[1][1]`` at SS,
-``u_group0.g_bank[14].u_bank.fill_entry[0][26]`` at TT and
-``u_group3.u_crossbar.launch_data[880]`` at FF, where the hand-off SDC
+F15: ``u_group2.g_bank[12].u_bank.fill_entry[0][36]`` at SS,
+``u_group1.u_crossbar.hold_beat[224]`` at TT and
+``u_group3.u_crossbar.launch_data[1094]`` at FF, where the hand-off SDC
 names ``u_group1.u_rotate.bank_word[519]``).
 
 2.3 Checks
 ----------
 
-Every view is checked before it is published. The checks of run V3 are
-listed below. V3 wrote the views from the databases that the sign-off runs
-F12 (engine) and F14 (top) judged.
+Every view is checked before it is published. The checks of run V4 are
+listed below. V4 wrote the views from the databases that the sign-off runs
+F12 (engine) and F15 (top) judged.
 
 =============================== ================================ ================================
 Check                           ``warp_engine``                  ``wallowa``
@@ -134,13 +134,13 @@ Engine layout in the top's GDS  None                             Equal, cell for
 The timing comparison takes, at each corner and for setup and hold, the worst
 slack, the total negative slack, and the count, worst and sum of the endpoint
 slacks of the paths from the data inputs and to the outputs. The engine's
-Liberty views of run V3 are identical, apart from the library name, to those from which the top was laid
+Liberty views of run V4 are identical, apart from the library name, to those from which the top was laid
 out. Each check was seen to fail once on a bad input (``make test-views``).
 
 The standard cells that both the top and the engine use hold each of their
 shapes twice in the top's GDS, because the merge joins cells of one name from
 the kit's GDS and the engine's. The shapes coincide exactly. The GDS of each
-level in the views is the file that its sign-off run (F12, F14) judged,
+level in the views is the file that its sign-off run (F12, F15) judged,
 copied unchanged.
 
 3 Ports
@@ -210,7 +210,7 @@ tree).
    :start-after: .. table clock-engines
    :end-before: .. end of table
 
-The means of the sign-off run F14 stand 6.7 ps (SS) and 9.3 ps (FF)
+The means of the sign-off run F15 stand 6.7 ps (SS) and 9.3 ps (FF)
 above those of the flow's final report of the same database, which reads the
 flow's own extraction.
 
@@ -332,8 +332,8 @@ and a spine along the hub channel (specification, section Scan enable). Its
 shift budget is shared out there: 2,000 ps outside the block, 1,000 ps from
 the port to each engine pin, and 2,000 ps inside the engine, each counted from
 the mean clock arrival at the registers. The shift mode meets timing in
-sign-off: in F14 shift setup holds 1,745.2 ps of slack at SS and shift
-hold 2.5 ps at FF, and flat timing of both levels meets shift setup
+sign-off: in F15 shift setup holds 1,746.4 ps of slack at SS and shift
+hold 2.0 ps at FF, and flat timing of both levels meets shift setup
 at every corner (+1,453.2 ps at SS). The tester may therefore change
 ``scan_en`` and ``scan_in`` with ``clk`` running, within their budgets of
 2.0 ns, and must keep ``scan_en`` high for every shift edge and low for the
@@ -362,7 +362,7 @@ of 16 um (specification, section Bumps). Sign-off was given those bumps as
 its feed points, 1,026 for each supply, one on each M9 strap under a pad at
 each crossing with an M8 strap of the same supply. The chip's bumps must
 stand at those places, or the drop must be analysed again with the chip's
-own pattern. The static drop of F14 at TT is 1.58% (VDD) and 1.46% (VSS)
+own pattern. The static drop of F15 at TT is 1.58% (VDD) and 1.46% (VSS)
 at the top's worst nodes against the top's 2.0%, and the engine's own run
 F12 gives 0.76% (VDD) and 0.96% (VSS) against its 1.0%. Over both levels, from the bumps to
 the engine's worst cell, the drop is 1.18% (VDD) and 1.35% (VSS) against 3% a rail
@@ -385,27 +385,29 @@ and mesh channel gates close (specification, section Standby). The ratio of
 =========================
 
 The items that are not met at hand-off, and what each means for the chip,
-are listed below with the figures of the sign-off run F14 and of the
+are listed below with the figures of the sign-off run F15 and of the
 project's checks on its build. All but the pin plan stand in the block's
 list of open items, with their causes and the attempts made on them.
 
 ====================== ======================================== =========================================
 Item                   Figure                                   Effect on the chip
 ====================== ======================================== =========================================
-Functional setup at SS -24.9 ps, 35 endpoints, all from         The fill and mesh inputs need their
-                       ``fill_data`` and mesh data inputs into  340 ps budget cut by up to 25 ps at SS
-                       their port registers (F14)               (315 ps after the mean arrival), or
-                                                                the chip's launching registers clocked
-                                                                that much earlier
-Flat timing, top       -24.9 ps setup at SS on 23 endpoints,    F14, which times the top alone, meets
-                       the worst on the output                  ``fill_parity_error`` by 49.5 ps; the
-                       ``fill_parity_error``, and -2.3 ps hold  difference was not traced. The fill
-                       at FF on 23 input endpoints, the worst   inputs need at least 2.3 ps of delay
-                       from ``fill_data[31]``, both modes,      outside after the mean arrival at FF,
-                       counted from the mean of both levels'    instead of 0. F14 meets hold (+2.5 ps)
-                       registers (F12 with F14)
+Functional setup at SS -14.4 ps, 14 endpoints: 13 from          The fill and mesh inputs need their
+                       ``fill_data`` and mesh inputs into       340 ps budget cut by up to 15 ps at SS
+                       their port registers, and inside the     (325 ps after the mean arrival), or
+                       block the enable of group 0's clock      the chip's launching registers clocked
+                       gate from ``u_request``, -7.2 ps (F15)   that much earlier; the gate enable
+                                                                lowers the block's SS frequency by
+                                                                about 1%
+Flat timing, top       -25.7 ps setup at SS on 8 endpoints,     F15, which times the top alone, meets
+                       the worst on the output                  ``fill_parity_error`` by 48.3 ps; the
+                       ``fill_parity_error``, and -2.9 ps hold  difference was not traced. The fill
+                       at FF on 36 input endpoints, the worst   inputs need at least 2.9 ps of delay
+                       from ``fill_data[146]``, both modes,     outside after the mean arrival at FF,
+                       counted from the mean of both levels'    instead of 0. F15 meets hold (+2.0 ps)
+                       registers (F12 with F15)
 Mutants of the top     22 of 30 caught in the overall draw      None at the ports: a measure of the
-                       against 26 (F14)                         bench, and no survivor changes a port
+                       against 26 (F15)                         bench, and no survivor changes a port
 Pin plan               ``mesh2`` interleaved with the fill port Section 3.1
-                       (V3, R29)
+                       (V4, R29)
 ====================== ======================================== =========================================

@@ -176,13 +176,13 @@ test-views: $(VIEWS)/warp_engine.done
 # The engine's pin table and the tables of the integration document, from the
 # hand-off views, the sign-off runs and the project's reports. Each run is
 # named in the tables by the name given here.
-HANDOFF_VIEWS_RUN  ?= V3
+HANDOFF_VIEWS_RUN  ?= V4
 HANDOFF_TOP_RUN    ?= build/signoff/wallowa
-HANDOFF_TOP_NAME   ?= F14
+HANDOFF_TOP_NAME   ?= F15
 HANDOFF_ENGINE_RUN ?= build/signoff/warp_engine
 HANDOFF_ENGINE_NAME ?= F12
 HANDOFF_IDLE       ?= $(IDLE_OUT)/idle_power.rpt
-HANDOFF_IDLE_NAME  ?= F12 and F14
+HANDOFF_IDLE_NAME  ?= F12 and F15
 
 handoff_sdcs = $(foreach mode,$(VIEW_MODES),--sdc $(mode)=$(VIEWS)/$1/$1_$(mode).sdc)
 

@@ -84,6 +84,15 @@ T23 top    T19, scratch    eco          -25.1    -563       +1.4      --       -
 T24 top    tree at 130fac3 eco          -29.6    -691       +4.6      --       0   344,932    ``top_closure_3.rst``
 F14 top    T24 ECO         sign-off     -24.9    -355       +2.5      --       --  --         ``top_closure_3.rst``
 V3  both   F12 and F14     views        --       --         --        --       --  --         ``top_closure_3.rst``
+T25 top    T19, scratch    eco          -136.7   -2,180     +5.3      --       --  --         ``top_closure_4.rst``
+T26 top    T19, scratch    eco          -388.3   -5,647     +4.6      --       --  --         ``top_closure_4.rst``
+T27 top    T19, scratch    eco          -86.6    -632       +4.7      --       --  --         ``top_closure_4.rst``
+T28 top    T19, scratch    eco          -80.5    -827       +4.7      --       --  --         ``top_closure_4.rst``
+T29 top    T19, scratch    eco          -75.5    -726       +4.8      --       --  --         ``top_closure_4.rst``
+T30 top    T19, scratch    eco          -20.7    -471       +4.7      --       --  --         ``top_closure_4.rst``
+T31 top    tree at 36225b9 eco          -20.6    -430       +4.5      --       0   344,833    ``top_closure_4.rst``
+F15 top    T31 ECO         sign-off     -14.4    -92        +2.0      --       --  --         ``top_closure_4.rst``
+V4  both   F12 and F15     views        --       --         --        --       --  --         ``top_closure_4.rst``
 === ====== =============== ============ ======== ========== ========= ======== === ========== ========================
 
 The runs of the registered clock gate enables, an RTL change under the
@@ -111,7 +120,10 @@ checks on them (and slack at the engine); their record is
 
 Runs T20 to T24 are timing ECOs on the routed database of T19, the
 release's layout, and F14 is the top's whole sign-off of T24, with V3 the
-hand-off views written from T24 and F12's engine.
+hand-off views written from T24 and F12's engine. Runs T25 to T31 are timing ECOs
+on the same database that pad each startpoint of an input port endpoint on
+its own path (T25 to T30 trials of the working tree), F15 is the top's whole
+sign-off of T31, and V4 the hand-off views written from T31 and F12's engine.
 
 Runs F12, F13 and V2 are the release run of release 1.0, one ``make
 signoff`` from a clean checkout of commit 8919a3d, which built the same

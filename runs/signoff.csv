@@ -1,18 +1,18 @@
 name,figure,value
 wallowa,bench_pixels_per_cycle,0.492
 wallowa,bench_window_latency_cycles,11
-wallowa,cell_area_um2,22838.6
+wallowa,cell_area_um2,22739.3
 wallowa,core_area_um2,546426
 wallowa,die_area_um2,549731
 wallowa,excepted_endpoints,0
 wallowa,exceptions,1
-wallowa,hold_slack_ns,0.002545
+wallowa,hold_slack_ns,0.001966
 wallowa,period_ns,0.678
-wallowa,power_mw,833.152
-wallowa,setup_slack_ns,-0.024872
+wallowa,power_mw,832.882
+wallowa,setup_slack_ns,-0.014376
 wallowa,synth_cells,79347
 wallowa,timed_endpoints,142086
-wallowa,wire_length_um,5.08206e+06
+wallowa,wire_length_um,5.08095e+06
 warp_engine,bench_pixels_per_cycle,0.492
 warp_engine,bench_window_latency_cycles,11
 warp_engine,cell_area_um2,16205
